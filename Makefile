@@ -1,0 +1,21 @@
+# Weald-IOV build: simulation, models, flow and sign-off
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+BUILD ?= build
+THREADS ?= 8
+export THREADS
+
+include $(wildcard tb/tb.mk)
+include $(wildcard models/model.mk)
+include $(wildcard flow/flow.mk)
+
+.PHONY: help ci signoff-ci early
+
+help:
+	@echo "make sim | sim4 | model | synth | place | ci | signoff"
+
+# CI: function checks, the flow through global placement and the early checks
+ci:
+	bash scripts/ci.sh

@@ -1,0 +1,223 @@
+Weald-IOV plan
+==============
+
+Weald-IOV is the lockstep voter of a dual-redundant I/O bridge.
+Processor sides A and B send the same outbound DMA writes and doorbells on their own 128-bit links.
+We store each side's copy in that side's bank, pair the copies per device queue, compare every beat, and send side A's copy out on the release link.
+A mismatch, a skew timeout or a corrupted beat freezes the block with both banks intact.
+What the ports and registers do is specified in the Weald-IOV interface document, and this plan covers how the block is built.
+
+The block is one flat level, ``weald_iov``, in sky130hd.
+Our own Yosys and OpenROAD Tcl flow builds it, one script a stage with a saved database after each, driven by make.
+It runs at 12.5 ns (80 MHz) in the first stepping and 12.0 ns (83.3 MHz) in the second, which is reached by timing ECO on the routed 80 MHz database.
+Since the ECO may add no flops, every path is designed for 12.0 ns.
+Timing is flat across the whole block, so no budget is shared between levels, and the whole static IR-drop limit of 3% per rail belongs to this level.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - instances
+     - contents
+   * - ``weald_ingress``
+     - ``u_ingress_a``, ``u_ingress_b``
+     - input register, two-entry skid buffer behind the registered ready, byte-parity check, 128-bit CRC-32, framing, admission, slot address, write register to the bank
+   * - ``weald_queue_mgr``
+     - ``u_queue_a``, ``u_queue_b``
+     - four SRAMs as one 512 x 128 bank, one ring per device queue, a four-entry descriptor FIFO per queue in clock-gated flops
+   * - ``weald_pair_sched``
+     - ``u_sched``
+     - unscheduled counts of both sides, round-robin grant, skew check, read commands to both banks, read-port arbitration with the readout, cycle counter and ``SKEW_LIMIT``
+   * - ``weald_compare``
+     - ``u_compare``
+     - read capture of both banks, beat, header and CRC compare, freeze state and cause, failing descriptors, readout handshake
+   * - ``weald_release``
+     - ``u_release``
+     - release buffer with credits, parity generation, release link registers
+   * - ``weald_axil_regs``
+     - ``u_regs``
+     - AXI4-Lite slave on ``axil_clk`` and the register file
+   * - wrappers
+     -
+     - ``weald_sram_512x32`` (one SRAM and its pin drivers), ``weald_clock_gate``, ``weald_reset_sync``
+
+Pipeline
+--------
+
+Cycle numbers count from the cycle in which the later side's last beat transfers at its port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - stage
+     - what happens
+   * - 0
+     - port
+     - beat captured by the input register
+   * - 1
+     - ingress
+     - parity check, CRC update, framing, admission, slot address
+   * - 2
+     - write
+     - write register drives SRAM port 0, descriptor pushed with the final CRC
+   * - 3
+     - schedule
+     - both heads present, round-robin grant, both descriptors popped, read command registered
+   * - 4
+     - address
+     - read address registers drive port 1 of both banks
+   * - 5
+     - read
+     - data leaves the SRAMs after the falling edge and is captured beside ``dout1``
+   * - 6
+     - compare
+     - header, CRC and beat compare, freeze decision
+   * - 7
+     - transport
+     - the beat moves from the read channel to the release buffer in the south-east
+   * - 8
+     - release
+     - header beat on ``rel_data``
+
+The latency is 8 cycles against the 10 allowed.
+We spend one of the two spare cycles on the transport stage, because the compare sits in the read channel between the SRAM rows and the release pins are up to 3 mm away at the east end of the south edge.
+
+The scheduler loop is the hard timing path.
+In one cycle the registered per-queue request flags go through the round-robin arbiter, and both sides' unscheduled counts of the granted queue step down while pushes step them up.
+Both counts sit in ``u_sched`` beside the arbiter, and the queue managers only push, so the loop holds no adder or wide multiplexer and no wire longer than the scheduler itself.
+A transaction of n beats takes n consecutive read commands, and the next grant is made in the cycle of the last one, so its header read follows with no gap.
+
+Sizes
+-----
+
+The ring depth is floor(512 / ``NUM_QUEUES``) beats, 42 at 12 queues and 64 at 8.
+A depth that is not a power of two wraps by compare and clear, and each pointer carries a lap bit so a full ring and an empty one differ at equal indices, as in the ring buffer over block memory of the hardware TCP/IP unit thesis (section 3.2.3, with the wraparound comparison of section 3.2.2).
+The descriptor FIFO binds before the ring, since four transactions of at most five beats use 20 slots.
+A descriptor holds the start slot (9 bits), the length (3), the CRC (32), a format-error flag (1) and the push time (16), 61 bits in all, so the descriptor state is 61 x 4 x 2 x ``NUM_QUEUES`` flops: 3,904 at 8 queues and 5,856 at 12.
+
+The release buffer returns a credit to the scheduler when a beat leaves it or is dropped.
+A credit taken at a read command in cycle 4 comes back at the earliest in cycle 9 (read, capture, compare, transport, release, and the registered return), so six credits sustain one beat per cycle.
+We use eight, which covers the registered ``rel_ready`` and one spare.
+
+``NUM_QUEUES`` sets most of the flop area.
+It is planned at 8 and allowed 6 to 12.
+The first synthesis counts the cells at 8 and 12 and takes the value nearest the statement of work's 36,000 cells.
+The counts and the choice are in the run records.
+
+Memories
+--------
+
+Each bank is four ``sky130_sram_2kbyte_1rw1r_32x512_8`` (683.1 x 416.5 um), SRAM k holding bits 32k+31:32k.
+Port 0 only writes (``wmask0`` all ones, ``web0`` low) and port 1 only reads.
+Port 0's pins are on the macro's bottom edge and port 1's on its top edge.
+Read data arrives after the falling edge, so a read has half a cycle to reach its capture register, and ``dout1`` can drive only 27.6 fF, so that register stands within about 100 um of its pin (review finding R8).
+The SRAM inputs carry a 0.04 ns slew limit that no cell meets at the slow corner.
+Each SRAM input is therefore driven by its own buffer inside ``weald_sram_512x32``, placed at its pin, and the pins are held to the SDC's own transition limit (finding R7).
+
+The kit gives a typical-corner Liberty alone.
+Its arcs are derated late by the standard cells' slow-to-typical delay ratio at ss, about 1.9, and early by 0.6 at ff, never by less than 10% (finding R11).
+Every figure that rests on the SRAM timing is therefore an estimate.
+Static IR drop is analysed with 6 mW for each SRAM.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - func
+     - shift
+   * - ``clk``
+     - port ``clk``
+     - 12.5 ns (ECO revision 12.0 ns)
+     - 40 ns
+   * - ``axil_clk``
+     - ``weald_clock_gate`` on ``clk``, enabled every second cycle by a divider register
+     - 25 ns, generated
+     - not defined, since ``scan_en`` holds the gate open
+
+``axil_phase`` comes from its own register, a copy of the divider kept by synthesis, so it can sit beside its west pin.
+Its output budget counts against ``clk``, because the outside master that uses it as a clock enable runs from ``clk``.
+
+Both resets pass through ``weald_reset_sync``, two flops that assert and release on ``clk`` edges.
+We synchronize assertion as well as release because the two domains exchange data as synchronous paths.
+An asynchronous assertion of one reset would change the other domain's inputs at an arbitrary time, for example in the setup window of a ``SKEW_LIMIT`` load, and could stop the divider with a runt pulse on ``axil_clk``.
+With both edges on ``clk``, every such change is an ordinary timed path.
+In scan mode (``scan_mode`` high) the synchronizers are bypassed.
+
+The modes are ``func`` and ``shift`` (scan shift, ``scan_en`` and ``scan_mode`` high, 25 MHz, eight chains).
+Clock gating covers the descriptor entries and queue pointers through ``weald_clock_gate``, an ``sdlclkp`` whose test enable is ``scan_en``.
+
+Timing budgets at ss_100C_1v60
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - budget at 12.5 ns
+     - at 12.0 ns
+   * - input port to first register
+     - 12.5 - 5.4 - 0.375 = 6.7 ns
+     - 6.2 ns
+   * - last register to output port
+     - 12.5 - 6.0 - 0.375 = 6.1 ns
+     - 5.6 ns
+   * - ``axil_phase`` to its port (against ``clk``)
+     - 12.5 - 10.0 - 0.375 = 2.1 ns
+     - 1.6 ns
+   * - AXI4-Lite ports (against ``axil_clk``)
+     - 25.0 - 10.0 - 0.75 = 14.2 ns
+     - 13.2 ns
+   * - SRAM read, falling edge to capture
+     - 6.25 - 0.375 - read delay
+     - 6.0 - 0.375 - read delay
+   * - core to ``axil_clk`` and back
+     - one core period
+     - one core period
+
+Setup uncertainty is 3% of each period (0.375 ns on ``clk``, 0.75 ns on ``axil_clk``, 1.2 ns in shift) and hold uncertainty 50 ps.
+The ECO revision keeps the 80 MHz uncertainties, which are 15 ps and 30 ps stricter than 3% of its periods, and keeps the nanosecond I/O budgets.
+On-chip variation is 5% early and late.
+Hold is met at ff_n40C_1v95.
+
+Floorplan
+---------
+
+The die starts at about 3,460 x 1,730 um (2:1), and the final outline is set at RTL freeze from the measured utilization of 46%, counting the SRAMs.
+The SRAMs are 2.28 mm2 of roughly 2.6 to 2.75 mm2 of placed area, so logic density is low except along the south edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - y (um)
+     - contents
+   * - north strip
+     - 1,575 to 1,730
+     - write registers of bank B
+   * - row B
+     - 1,158 to 1,575
+     - B0 to B3, mirrored (MX): read pins face the channel, write pins face north
+   * - read channel
+     - 977 to 1,158
+     - read capture registers of both banks, compare slices
+   * - row A
+     - 560 to 977
+     - A0 to A3, R0: write pins face south, read pins face the channel
+   * - south band
+     - 0 to 560
+     - input registers under their pins, both ingress units, ``u_sched`` and the descriptor state in the middle, ``u_release`` in the east under the release pins, ``u_regs`` in the west
+
+The rows are bit-sliced.
+Column k (SRAMs Ak and Bk) stands over the pins of bits 32k+31:32k of both sides, so each interleaved pair of input bits feeds its two banks with a short vertical run.
+Gaps of at least 60 um between columns carry bank B's write data up and the read data down, since the SRAMs block met1 to met4.
+The south edge sets the congestion, so the release pins are spread over the east end and the release logic is kept out of the ingress fan-in.
+Signals route on met1 to met4.
+Power uses met1 rails, met4 and met5 straps, and met5 crosses the SRAMs to reach their met4 supply pins.
