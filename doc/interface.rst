@@ -16,8 +16,8 @@ Clocks and parameters
 ``axil_clk`` rises on every second rising edge of ``clk``.
 ``axil_phase`` is high in the ``clk`` cycle that ends with an ``axil_clk`` rising edge, so a master that runs from ``clk`` can use it as its clock enable.
 
-``NUM_QUEUES`` is the number of device queues, 12 in this implementation (the design accepts 6 to 12).
-Each queue owns a ring of ``DEPTH`` = floor(512 / ``NUM_QUEUES``) beats in each bank (42 at 12 queues) and four descriptor entries on each side.
+``NUM_QUEUES`` is the number of device queues, 8 in this implementation (the design accepts 6 to 12).
+Each queue owns a ring of ``DEPTH`` = floor(512 / ``NUM_QUEUES``) beats in each bank (64 at 8 queues) and four descriptor entries on each side.
 Software reads both figures from the CONFIG register.
 
 Ports

@@ -104,9 +104,10 @@ A credit taken at a read command in cycle 4 comes back at the earliest in cycle 
 We use eight, which covers the registered ``rel_ready`` and one spare.
 
 ``NUM_QUEUES`` sets most of the flop area.
-It is planned at 8 and allowed 6 to 12.
-The first synthesis counts the cells at 8 and 12 and takes the value nearest the statement of work's 36,000 cells.
-The counts and the choice are in the run records.
+It was planned at 8 and allowed 6 to 12.
+The first synthesis gave 30,822 logic cells at 6 queues, 38,852 at 8 and 46,016 at 12 (buffers and ties aside), so 8 comes nearest to the statement of work's 36,000 and stays.
+The ring depth is then 64, a power of two.
+The run record of the first synthesis has the counts.
 
 Memories
 --------

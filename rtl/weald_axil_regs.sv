@@ -5,7 +5,7 @@
 // synchronous crossing, and a bank readout is a four-phase handshake with the
 // compare unit that ends on its acknowledge or when the core goes into reset.
 module weald_axil_regs #(
-  parameter int NUM_QUEUES = 12
+  parameter int NUM_QUEUES = 8
 ) (
   input  logic         axil_clk,
   input  logic         axil_rst_n,

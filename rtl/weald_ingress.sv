@@ -4,7 +4,7 @@
 // The processing stage runs the 128-bit CRC-32, assigns bank slots and loads the
 // write register, and the descriptor is pushed in the cycle after the last beat.
 module weald_ingress #(
-  parameter  int NUM_QUEUES = 12,
+  parameter  int NUM_QUEUES = 8,
   localparam int DEPTH      = 512 / NUM_QUEUES,
   localparam int INDEX_W    = $clog2(DEPTH),
   localparam int PTR_W      = INDEX_W + 1

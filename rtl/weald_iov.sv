@@ -1,5 +1,5 @@
 module weald_iov #(
-  parameter int NUM_QUEUES = 12
+  parameter int NUM_QUEUES = 8
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -5,7 +5,7 @@
 // cycle counter, SKEW_LIMIT and the skew check, and lets a bank readout use the
 // read ports in any cycle that carries no release read.
 module weald_pair_sched #(
-  parameter  int NUM_QUEUES = 12,
+  parameter  int NUM_QUEUES = 8,
   localparam int DEPTH      = 512 / NUM_QUEUES
 ) (
   input  logic                                clk,

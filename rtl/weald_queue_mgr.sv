@@ -4,7 +4,7 @@
 // lap bit, so a full ring and an empty one differ at equal indices. Each queue also
 // has a four-entry descriptor FIFO in clock-gated flops, popped by the scheduler.
 module weald_queue_mgr #(
-  parameter  int NUM_QUEUES = 12,
+  parameter  int NUM_QUEUES = 8,
   localparam int DEPTH      = 512 / NUM_QUEUES,
   localparam int INDEX_W    = $clog2(DEPTH),
   localparam int PTR_W      = INDEX_W + 1
