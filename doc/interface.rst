@@ -212,7 +212,7 @@ The block freezes on the first of these causes.
      - skew timeout
      - queue, leading side
 
-Causes found in the same cycle are ranked by code, lowest first, and side A before side B.
+Causes found in the same cycle are ranked by code, lowest first, then side A before side B, then the lowest queue number.
 Only the first cause is recorded.
 ``freeze`` goes high no later than three cycles after the cause is detected, and a parity or format error is detected in the cycle after its beat transfers at the port.
 
@@ -374,6 +374,8 @@ While the core domain is in reset:
 - a bank readout already waiting is answered SLVERR.
 
 A transaction cut by ``rst_n`` on the release link is not resumed.
+The block does not realign the two streams after ``rst_n``, so the senders must restart both sides at the same transaction.
+If they resume at different transactions, the pairs differ and the block freezes with a header or CRC mismatch.
 After ``rst_n`` ends, each ingress waits for a beat with ``first`` high, so a payload beat left over from before the reset is never taken as a header.
 
 While the AXI4-Lite domain is in reset, ``axil_clk`` is stopped, ``axil_phase`` is low, and ``awready``, ``wready``, ``arready``, ``bvalid`` and ``rvalid`` are low.
