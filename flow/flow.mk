@@ -1,0 +1,106 @@
+# Weald-IOV physical flow through placement
+#
+# Each stage writes one database under $(FLOW_BUILD). A stage reruns when the
+# content of its inputs changes: every input is hashed into a stamp, and make
+# compares stamps, not dates.
+
+FLOW_BUILD ?= build/flow
+FLOW_THREADS ?= 8
+OPENROAD ?= openroad
+YOSYS ?= yosys
+
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FLOW_ENV = FLOW_BUILD=$(FLOW_BUILD) THREADS=$(FLOW_THREADS) RTL_FILES="$(RTL_FILES)"
+FLOW_COMMON = flow/config.tcl flow/load.tcl
+
+# stamp(name, inputs): rewrite the stamp only when the hashed content of the
+# inputs changes (names and dates do not count)
+define stamp
+	@mkdir -p $(FLOW_BUILD)/stamps $(FLOW_BUILD)/reports $(FLOW_BUILD)/logs
+	@sha256sum $(2) | cut -d" " -f1 | sha256sum > $(FLOW_BUILD)/stamps/$(1).new
+	@cmp -s $(FLOW_BUILD)/stamps/$(1).new $(FLOW_BUILD)/stamps/$(1).hash \
+	  || mv $(FLOW_BUILD)/stamps/$(1).new $(FLOW_BUILD)/stamps/$(1).hash
+	@rm -f $(FLOW_BUILD)/stamps/$(1).new
+endef
+
+.PHONY: synth floorplan global-place place place-report flow-clean check-floorplan layout-image
+.PHONY: FORCE
+FORCE:
+
+# Stamps are remade on every call, after the databases they hash, and change
+# date only when the content changed
+SRAM_VIEWS = $(FLOW_BUILD)/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef $(FLOW_BUILD)/kit/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+FLOW_SDC = flow/flow_sdc.tcl flow/rc.tcl constraints/weald_iov_func.sdc
+
+$(FLOW_BUILD)/stamps/kit.hash: FORCE
+	$(call stamp,kit,flow/kit_views.tcl)
+$(FLOW_BUILD)/stamps/synth.hash: $(SRAM_VIEWS) FORCE
+	$(call stamp,synth,flow/synth.tcl $(RTL_FILES) $(SRAM_VIEWS))
+$(FLOW_BUILD)/stamps/floorplan.hash: $(FLOW_BUILD)/synth.v FORCE
+	$(call stamp,floorplan,flow/floorplan.tcl $(FLOW_COMMON) $< $(SRAM_VIEWS))
+$(FLOW_BUILD)/stamps/pins.hash: $(FLOW_BUILD)/2_floorplan.odb FORCE
+	$(call stamp,pins,flow/pins.tcl $(FLOW_COMMON) $<)
+$(FLOW_BUILD)/stamps/tap.hash: $(FLOW_BUILD)/3_pins.odb FORCE
+	$(call stamp,tap,flow/tapcell.tcl $(FLOW_COMMON) $<)
+$(FLOW_BUILD)/stamps/pdn.hash: $(FLOW_BUILD)/4_tap.odb FORCE
+	$(call stamp,pdn,flow/pdn.tcl $(FLOW_COMMON) $<)
+$(FLOW_BUILD)/stamps/scan_replace.hash: $(FLOW_BUILD)/5_pdn.odb FORCE
+	$(call stamp,scan_replace,flow/scan_replace.tcl $(FLOW_COMMON) $<)
+$(FLOW_BUILD)/stamps/global_place.hash: $(FLOW_BUILD)/6_scan.odb FORCE
+	$(call stamp,global_place,flow/global_place.tcl $(FLOW_SDC) $(FLOW_COMMON) $<)
+$(FLOW_BUILD)/stamps/scan_stitch.hash: $(FLOW_BUILD)/7_global_place.odb FORCE
+	$(call stamp,scan_stitch,flow/scan_stitch.tcl $(FLOW_COMMON) $<)
+$(FLOW_BUILD)/stamps/place.hash: $(FLOW_BUILD)/8_scan_stitch.odb FORCE
+	$(call stamp,place,flow/place.tcl $(FLOW_SDC) $(FLOW_COMMON) $<)
+$(FLOW_BUILD)/stamps/place_report.hash: $(FLOW_BUILD)/9_place.odb FORCE
+	$(call stamp,place_report,flow/place_report.tcl $(FLOW_SDC) $(FLOW_COMMON) $<)
+
+# Stages
+$(SRAM_VIEWS) &: $(FLOW_BUILD)/stamps/kit.hash
+	tclsh flow/kit_views.tcl $(FLOW_BUILD)/kit
+
+$(FLOW_BUILD)/synth.v: $(FLOW_BUILD)/stamps/synth.hash
+	$(FLOW_ENV) $(YOSYS) -q -l $(FLOW_BUILD)/logs/1_synth.log -c flow/synth.tcl > /dev/null
+
+$(FLOW_BUILD)/2_floorplan.odb: $(FLOW_BUILD)/stamps/floorplan.hash
+	$(FLOW_ENV) $(OPENROAD) -exit -no_init -log $(FLOW_BUILD)/logs/2_floorplan.log flow/floorplan.tcl > /dev/null
+
+$(FLOW_BUILD)/3_pins.odb: $(FLOW_BUILD)/stamps/pins.hash
+	$(FLOW_ENV) $(OPENROAD) -exit -no_init -log $(FLOW_BUILD)/logs/3_pins.log flow/pins.tcl > /dev/null
+
+$(FLOW_BUILD)/4_tap.odb: $(FLOW_BUILD)/stamps/tap.hash
+	$(FLOW_ENV) $(OPENROAD) -exit -no_init -log $(FLOW_BUILD)/logs/4_tap.log flow/tapcell.tcl > /dev/null
+
+$(FLOW_BUILD)/5_pdn.odb: $(FLOW_BUILD)/stamps/pdn.hash
+	$(FLOW_ENV) $(OPENROAD) -exit -no_init -log $(FLOW_BUILD)/logs/5_pdn.log flow/pdn.tcl > /dev/null
+
+$(FLOW_BUILD)/6_scan.odb: $(FLOW_BUILD)/stamps/scan_replace.hash
+	$(FLOW_ENV) $(OPENROAD) -exit -no_init -log $(FLOW_BUILD)/logs/6_scan.log flow/scan_replace.tcl > /dev/null
+
+$(FLOW_BUILD)/7_global_place.odb: $(FLOW_BUILD)/stamps/global_place.hash
+	$(FLOW_ENV) $(OPENROAD) -exit -no_init -log $(FLOW_BUILD)/logs/7_global_place.log flow/global_place.tcl > /dev/null
+
+$(FLOW_BUILD)/8_scan_stitch.odb: $(FLOW_BUILD)/stamps/scan_stitch.hash
+	$(FLOW_ENV) $(OPENROAD) -exit -no_init -log $(FLOW_BUILD)/logs/8_scan_stitch.log flow/scan_stitch.tcl > /dev/null
+
+$(FLOW_BUILD)/9_place.odb: $(FLOW_BUILD)/stamps/place.hash
+	$(FLOW_ENV) $(OPENROAD) -exit -no_init -log $(FLOW_BUILD)/logs/9_place.log flow/place.tcl > /dev/null
+
+$(FLOW_BUILD)/reports/place_12.5ns.summary $(FLOW_BUILD)/reports/place_12.0ns.summary: $(FLOW_BUILD)/reports/place_%ns.summary: $(FLOW_BUILD)/stamps/place_report.hash
+	$(FLOW_ENV) CLK_PERIOD=$* $(OPENROAD) -exit -no_init -log $(FLOW_BUILD)/logs/10_place_report_$*.log flow/place_report.tcl > /dev/null
+
+synth: $(FLOW_BUILD)/synth.v
+floorplan: $(FLOW_BUILD)/5_pdn.odb
+global-place: $(FLOW_BUILD)/8_scan_stitch.odb
+place: $(FLOW_BUILD)/9_place.odb
+place-report: $(FLOW_BUILD)/reports/place_12.5ns.summary $(FLOW_BUILD)/reports/place_12.0ns.summary
+	@cat $^
+
+check-floorplan: $(FLOW_BUILD)/9_place.odb
+	$(FLOW_ENV) $(OPENROAD) -exit -no_init flow/check_floorplan.tcl
+
+layout-image: $(FLOW_BUILD)/9_place.odb
+	$(FLOW_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init flow/layout_image.tcl
+
+flow-clean:
+	rm -rf $(FLOW_BUILD)

@@ -1,0 +1,29 @@
+Runs
+====
+
+Every run below is on the real RTL (``NUM_QUEUES`` = 12), built by
+``make place-report`` from a clean ``build/flow``, with the figures taken at
+ss_100C_1v60 from the placed database and estimated wire parasitics. The
+clocks are ideal until the tree is built, so hold slack here is only a
+sanity figure. The SRAM arcs rest on the kit's typical Liberty with the
+slow-corner derate of 1.9, so every slack on an SRAM path is an estimate.
+
+``runs.csv`` has one line a run: the stage reached, setup WNS and TNS at
+12.5 ns and 12.0 ns, hold WNS, global-placement overflow, DRC markers (none
+before routing), standard-cell area without taps and the utilization of the
+core, SRAMs included. A run that decided something has a record:
+
+.. list-table::
+   :header-rows: 1
+
+   * - record
+     - decision
+   * - ``gpl_scan_enable.rst``
+     - scan enable connected after global placement, not before
+   * - ``place_drivers_ties.rst``
+     - SRAM pin drivers held through placement, one tie cell a constant pin
+   * - ``floorplan_check.rst``
+     - the floorplan check run on the placed database and on two bad copies
+
+The layout picture ``placed.png`` is written by ``make layout-image``
+(``flow/layout_image.tcl``) from the last placed database.

@@ -1,0 +1,9 @@
+run,rtl,stage_reached,wns_12p5_ns,tns_12p5_ns,wns_12p0_ns,tns_12p0_ns,hold_wns_ns,gpl_overflow,drc,cell_area_um2,utilization_pct,cells,record,note
+synth_q12,NUM_QUEUES 12,synthesis,,,,,,,,406581,,48251,,10158 flops and 193 clock gates; 46080 cells without buffers and ties; area before scan
+gpl_sce_connected,NUM_QUEUES 12,global placement (stopped),,,,,,,,,,,gpl_scan_enable.rst,timing-driven placement still in rebuffering after 34 min
+gpl_untimed,NUM_QUEUES 12,placement (stopped),-105.89,-138037.67,,,,0.10,,,,,gpl_scan_enable.rst,figures after global placement without repair; repair_design unfinished after 20 min
+place_no_drivers,NUM_QUEUES 12,placement,-0.08,-0.08,-0.58,-3.47,0.27,0.099,,,49.4,,place_drivers_ties.rst,16 of 416 SRAM pin drivers left; tie net slew 3.64 ns on web0 and wmask0
+gpl_driver_cells_held,NUM_QUEUES 8,global placement (failed),,,,,,,,,,40602,place_drivers_ties.rst,RSZ-3006 with the driver cells dont_touch
+place_probe_buffers,NUM_QUEUES 8,placement,-0.018,-0.018,-0.518,-2.817,0.269,0.098,,448434,47.4,40602,floorplan_check.rst,repair used probec_p_8 buffers; two chains fail the floorplan check
+place_delay_port_buffers,NUM_QUEUES 8,placement,-0.197,-0.261,-0.697,-4.351,0.435,<0.10,,453009,47.5,40602,floorplan_check.rst,every violating endpoint is a scan port path; buffer_ports chose clkdlybuf4s15_1; floorplan check 47 passed 0 failed; early sign-off PARTIAL with lock sdc constrained exceptions placement passed
+place_q8,NUM_QUEUES 8,placement,0.100,0.000,-0.400,-2.275,0.291,<0.10,,448142,47.4,40602,floorplan_check.rst,port buffers buf_4 and delay cells kept out; 12.0 ns misses are all chain-end paths to scan_out; floorplan check 47 passed 0 failed

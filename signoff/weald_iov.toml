@@ -1,0 +1,50 @@
+# Weald-IOV sign-off, 80 MHz base revision
+include = "signoff/weald_iov.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/synth.v"
+odb = "build/flow/final.odb"
+gds = "build/flow/final.gds"
+
+# Modes
+
+[[mode]]
+name = "func"
+sdc = ["constraints/weald_iov_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/weald_iov_shift.sdc"]
+
+# SRAM
+# The flow's LEF is the kit's with an antenna gate area on every input pin.
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/flow/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
+
+[[timing.macro_pin]]
+name = ["*u_sram/addr0*", "*u_sram/addr1*", "*u_sram/wmask0*"]
+reason = "The SRAM's Liberty limits these inputs to 0.04 ns, which no sky130hd cell reaches into the pin's own 6.9 fF at the slow corner (buf_4 gives about 0.06 ns). Each pin has its own buffer placed beside it, and the SDC holds the pin to 0.10 ns."
+
+# Scan
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "Scan flops are swapped in before global placement and stitched into eight chains after it. The RTL declares the scan ports and ties scan_out low."
+
+# Crossings
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n", "axil_rst_n"]
+modes = ["func"]
+reason = "Both resets are outside pins, asynchronous to clk, and each enters a two-flop synchronizer on clk (weald_reset_sync) that asserts and releases the domain's reset."
+
+# Bench, power workload, coverage and mutants
+# Kept by the testbench's owner: [power], [[extra_bench]], [coverage],
+# [[mutants.keep]], [[fault]] and [[allow]] entries go below this line.
