@@ -19,3 +19,8 @@ help:
 # CI: function checks, the flow through global placement and the early checks
 ci:
 	bash scripts/ci.sh
+
+# Placed database: constraints match, nothing unconstrained, macros legal, supplies tied
+.PHONY: check-placed
+check-placed: $(FLOW_BUILD)/9_place.odb
+	for mode in func shift; do DB=$(FLOW_BUILD)/9_place.odb MODE=$$mode openroad -exit -no_init scripts/check_placed.tcl || exit 1; done

@@ -1,0 +1,99 @@
+Weald-IOV verification
+======================
+
+The top-level testbench ``weald_iov_tb`` (``tb/weald_iov_tb.sv``) drives the block only through its ports and checks everything it sees against the reference model in ``tb/weald_ref_model.sv``.
+Both were written from the interface specification, before and apart from the RTL.
+The bench reads ``NUM_QUEUES`` and ``DEPTH`` from the CONFIG register at the start of every run, so it follows the parameter without being told.
+
+Reference model
+---------------
+
+The model takes each side's accepted beats with their cycle numbers.
+It parses them as ingress does (hunting for ``first`` after ``rst_n``, format and parity checks), computes zlib's CRC-32 of each transaction, pairs the k-th transaction of side A in a queue with the k-th of side B, and decides for each pair whether it is released, released with inverted parity (data mismatch) or never released.
+It also applies the skew rule as seen at the ports and predicts the first freeze cause with its side or queue, ranked as the specification ranks causes found in the same cycle.
+
+The bench checks every transaction on the release link against the next pair its queue may release: whole transactions only, ``rel_first`` on the header alone, side A's data, even parity (inverted from the first differing beat after a data mismatch) and per-queue order.
+A released transaction that no pair explains fails the run, which is how a payload beat taken for a header is caught.
+Every cycle it also checks the reset rules (readies, ``rel_valid`` and ``freeze`` low while the core is in reset, AXI4-Lite readies and valids and ``axil_phase`` low while that domain is in reset), ``rel_*`` held while ``rel_ready`` is low, readies low while frozen, ``freeze`` sticky until ``rst_n``, ``axil_phase`` alternating with its first edge within two cycles of the AXI4-Lite reset, and AXI4-Lite responses that change only at ``axil_clk`` edges and hold until taken.
+A watchdog ends a run after 400,000 cycles.
+
+Runs
+----
+
+All twelve runs take about two seconds together in Verilator once built.
+Each ends with ``BENCH PASS``, or prints ``BENCH FAIL`` with the cycle and the cause.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it checks
+     - findings
+   * - ``+test=workload``
+     - Identical streams of about 1,700 mixed writes and doorbells across all queues with both senders saturated and ``rel_ready`` high. Every queue appears once per round in random order, so no queue fills its four descriptor entries. The first transaction is one of the longest, so store-and-forward leaves no bubble, and prints ``FIGURE release_beat_rate_pct``, which must be 100.
+     - R2
+   * - ``+test=latency``
+     - 48 transactions one at a time, either side later by 0 to 12 cycles, some with a gap before the last beat. Each header must be on ``rel_data`` exactly 8 cycles after the later side's last beat. Prints ``FIGURE latency_cycles``.
+     -
+   * - ``+test=doorbell``
+     - Three bursts of 300 doorbells to one queue at one per cycle on both sides, each leaving at one per cycle, then 200 more with ``rel_ready`` at 50%.
+     - R2
+   * - ``+test=backpressure`` (seeds 1 and 2)
+     - Random valid gaps on both sides (50 to 100%), random ``rel_ready`` (40 to 100%), random queues including a phase on two queues only, payloads that read as headers.
+     -
+   * - ``+test=freeze_ingress``
+     - Parity on a data beat (A) and on a header (B), length above 4, queue out of range, type 2 or 3, doorbell with a length, ``first`` where a data beat is expected, no ``first`` where a header is expected, parity on B with a format error on A in the same cycle, parity on both sides in one cycle. Each checks the cause, side and freeze timing, FAIL registers at 0, that nothing sent with or after the fault is released, and that a transaction whose header was already on ``rel_data`` (two of its beats taken, ``rel_ready`` then low) completes after the freeze.
+     -
+   * - ``+test=freeze_compare``
+     - Header mismatch in the address and in a reserved bit, CRC mismatch, and a data mismatch built from two payloads that differ by a multiple of the CRC-32 generator, so their CRCs are equal. Checks cause and queue, the FAIL registers (length, flag, each side's CRC, push-time difference, start slot in the queue's ring), both banks' copies read back word by word, the inverted parity of the released data-mismatch transaction, and the completion of a transaction already on ``rel_data``.
+     - R5
+   * - ``+test=skew``
+     - Lag 1,023 and 1,024 at the reset limit, 39 and 40 at a written limit with side B leading, the review's case (A at 0 and 1, B at 99 and 198, limit 100), a drift of 3 cycles per doorbell that freezes once the lag reaches 100, a steady 3-cycle lead over 300 doorbells that never freezes, a limit written below a running age of 300 (no freeze before the write, freeze after it), and limit 0 with a one-cycle lead.
+     - R1
+   * - ``+test=reset_core``
+     - ``rst_n`` alone while side A, side B and both are inside a transaction whose payload reads as valid doorbell headers. The senders then finish their transaction and restart at a common boundary, and nothing but the model's transactions may be released. Registers during a long core reset (ID and CONFIG OKAY, the rest SLVERR with no effect), a STATUS read and a transaction in the first cycle after ``rst_n`` ends, and ``rst_n`` in mid-traffic with AXI4-Lite reads running.
+     - R4
+   * - ``+test=reset_axil``
+     - ``axil_rst_n`` alone in mid-traffic with accesses running (no transaction lost or added), a read in the first cycle after it, and ``axil_rst_n`` alone after a parity freeze, reading STATUS and ``SKEW_LIMIT`` in the first cycle after, with ``freeze`` still high.
+     - R6
+   * - ``+test=reset_min``
+     - Resets at their minimum of four cycles from random traffic states (some frozen): ``rst_n`` alone, ``axil_rst_n`` alone, both together, and both with a random offset, each followed by traffic and register checks. Then each reset and both together at each of 20 cycle offsets into a ``SKEW_LIMIT`` write (the value afterwards is the old or the new one, never a mix), and ``rst_n`` at each of 16 offsets into a bank readout (OKAY with the right word or SLVERR with 0).
+     -
+   * - ``+test=axil``
+     - ID, CONFIG, SKEW_LIMIT and its strobes (bytes 2 and 3 ignored, bits 1:0 of the address ignored), STATUS, FAIL registers at 0, twelve unmapped addresses read and written, writes to read-only registers and banks, address before data and data before address, responses held back by ``bready`` and ``rready``, a write and a read presented together (the read returns the new value), every register access within eight ``axil_clk`` cycles, bank readout while not frozen (SLVERR), and register reads during traffic. It then freezes with ``rel_ready`` low while 5-beat transactions still owe reads, finds them in both banks by reading each queue's ring, checks each readout within 11 ``axil_clk`` cycles, and raises ``rel_ready`` to check that the held transaction completes.
+     - R3
+   * - ``make sim4``
+     - Icarus four-state run of the design (elaborated to plain Verilog by Yosys, since Icarus cannot read packed-array parameters) through both resets, a write, a doorbell and a STATUS read. No ready, valid, ``freeze`` or ``axil_phase`` may be unknown after reset. The same run with ``axil_rst_n`` left unknown (``+bad_input``) must fail, and does.
+     -
+
+``make sim`` builds the bench once with Verilator and runs every entry of design.json, and fails if any run does not end with ``BENCH PASS``.
+
+Results on the RTL
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - measured
+     - specification
+   * - release beat rate, workload
+     - 100% (5,264 beats in 5,264 cycles)
+     - 100%
+   * - uncontended latency
+     - 8 cycles in every sample
+     - 8 (at most 10)
+
+Every run passes at 12.5 ns and 12.0 ns with ``NUM_QUEUES`` = 8.
+Mutants and coverage have not yet been run against this bench.
+
+Points of the specification open to more than one reading
+----------------------------------------------------------
+
+- At ``SKEW_LIMIT`` = 0, the port rule (freeze when s >= the limit) says a pair that arrives in the same cycle on both sides freezes, while the age rule says no side ever leads, so it does not. The bench tests limit 0 only with a one-cycle lead.
+- The port rule for skew holds only while the leading side has fewer than four unpaired transactions in the queue. Beyond that, ingress holds the leading side and its push times move with the other side, so a fast drift never reaches the limit. The drift run spaces its doorbells 40 cycles apart for this reason, and the specification could say so.
+- "The header compare includes the CRCs, so a data beat can differ only if a bank changed after ingress" is not so. Two payloads that differ by a multiple of the CRC-32 generator pass the header compare from the ports, which is how the data-mismatch case is built.
+- Which transactions of other queues may still be released around an ingress or skew fault is not visible at the ports. The bench forbids any transaction completed after the faulty beat (or after the skew limit was reached) and accepts either outcome for earlier ones.
+- When a data-mismatch freeze rises ("once the transaction is complete") is not pinned to the release link or the reads, so the bench checks only that it follows.
+- Where a ring's pointer restarts after ``rst_n`` is not stated. The bench takes stored transactions from the FAIL start slots, or searches the ring, and assumes a transaction's beats sit in consecutive slots of its ring with wraparound.
+- CONFIG bits outside the three listed fields are not specified. The bench expects them to read 0.
