@@ -177,10 +177,12 @@ For each queue, if one side has pushed more descriptors than the other, the olde
 The block freezes with cause skew when that age is at or above ``SKEW_LIMIT``.
 
 Seen at the ports with no back-pressure: if the later side's last beat of a transaction arrives s cycles after the earlier side's last beat of the same transaction, the block freezes when s >= ``SKEW_LIMIT`` and does not freeze for that transaction when s <= ``SKEW_LIMIT`` - 1.
+This holds for a limit of 1 or more, and while the leading side has fewer than four unpaired transactions in the queue.
+A fifth transaction of the leading side waits in its ingress until a descriptor entry frees, so its push time, and therefore its age, starts later than its arrival at the port.
 For a doorbell, the last beat is the header.
 A side that drifts slowly behind the other freezes once its lag reaches the limit, however many transactions it spreads over.
 ``SKEW_LIMIT`` resets to 1024.
-A limit of 0 freezes as soon as one side leads.
+A limit of 0 freezes as soon as one side leads by a cycle or more, and copies that arrive in the same cycle do not freeze.
 
 Freeze
 ------
@@ -225,8 +227,9 @@ While frozen:
 - both banks keep every transaction that was not released, for readout.
 
 A transaction never leaves cut short, except by ``rst_n``.
-If a data beat differs between the banks after its header passed, that beat and every later beat of the transaction leave with all 16 parity bits inverted, so the port block rejects them, and the block freezes with cause 5 once the transaction is complete.
-The header compare includes the CRCs, so a data beat can differ only if a bank changed after ingress.
+If a data beat differs between the banks after its header passed, that beat and every later beat of the transaction leave with all 16 parity bits inverted, so the port block rejects them, and the block freezes with cause 5 once the transaction's last beat has been compared.
+The transaction granted behind it is dropped.
+A data beat can differ after the header passed when the two payloads differ but have equal CRC-32, or when a stored word changed in a bank after ingress.
 
 A transaction that contains a parity or format error is never released, since its descriptor is never queued.
 
@@ -263,7 +266,7 @@ Only ``SKEW_LIMIT`` can be written.
      - CONFIG
      - RO
      - see contents
-     - [3:0] ``NUM_QUEUES`` (0 reads as 16), [15:8] ``DEPTH``, [18:16] descriptor entries per queue (4)
+     - [3:0] ``NUM_QUEUES``, [15:8] ``DEPTH``, [18:16] descriptor entries per queue (4), other bits 0
    * - 0x0008
      - SKEW_LIMIT
      - RW
@@ -358,7 +361,7 @@ Resets
 ------
 
 ``rst_n`` resets the core domain: the ingress units, queues, scheduler, compare, release and the core registers (freeze, its cause, the FAIL registers and ``SKEW_LIMIT``).
-The banks keep their contents, but every ring is emptied.
+The banks keep their contents, but every ring is emptied, and queue q's next transaction is stored from slot q * ``DEPTH`` on.
 ``axil_rst_n`` resets the AXI4-Lite slave and the ``axil_clk`` divider.
 Each reset alone leaves the other domain running as before.
 
@@ -405,6 +408,8 @@ Where requests meet
      - release read first, readout in the next cycle without one
    * - ``SKEW_LIMIT`` write and a running skew check
      - as in the Responses section
+   * - a freeze and transactions of other queues
+     - a transaction whose header passed the compare before ``freeze`` is recorded completes, and one that had not is dropped. Which transactions of other queues that is, around a parity, format or skew cause, is decided by cycle timing that the ports do not show, so the bench accepts either outcome for transactions that completed at the ports before the faulty beat and forbids any completed after it
    * - freeze cause and a grant in the same cycle
      - the granted transaction is released only if its header passes the compare before ``freeze`` is recorded. The order relative to an unrelated cause in the same cycle is free, and the bench accepts either outcome as long as the rules of the Freeze section hold
    * - two freeze causes in one cycle

@@ -1,4 +1,4 @@
-# Weald-IOV physical flow through placement
+# Weald-IOV physical flow
 #
 # Each stage writes one database under $(FLOW_BUILD). A stage reruns when the
 # content of its inputs changes: every input is hashed into a stamp, and make
@@ -24,6 +24,7 @@ define stamp
 endef
 
 .PHONY: synth floorplan global-place place place-report flow-clean check-floorplan layout-image
+.PHONY: ci-place cts clock-report global-route route gds
 .PHONY: FORCE
 FORCE:
 
@@ -54,6 +55,16 @@ $(FLOW_BUILD)/stamps/place.hash: $(FLOW_BUILD)/8_scan_stitch.odb FORCE
 	$(call stamp,place,flow/place.tcl $(FLOW_SDC) $(FLOW_COMMON) $<)
 $(FLOW_BUILD)/stamps/place_report.hash: $(FLOW_BUILD)/9_place.odb FORCE
 	$(call stamp,place_report,flow/place_report.tcl $(FLOW_SDC) $(FLOW_COMMON) $<)
+$(FLOW_BUILD)/stamps/cts.hash: $(FLOW_BUILD)/9_place.odb FORCE
+	$(call stamp,cts,flow/cts.tcl flow/corners.tcl $(FLOW_SDC) $(FLOW_COMMON) $<)
+$(FLOW_BUILD)/stamps/clock_report.hash: $(FLOW_BUILD)/10_cts.odb FORCE
+	$(call stamp,clock_report,flow/clock_report.tcl $(FLOW_SDC) $(FLOW_COMMON) $<)
+$(FLOW_BUILD)/stamps/global_route.hash: $(FLOW_BUILD)/10_cts.odb FORCE
+	$(call stamp,global_route,flow/global_route.tcl flow/corners.tcl $(FLOW_SDC) $(FLOW_COMMON) $<)
+$(FLOW_BUILD)/stamps/route.hash: $(FLOW_BUILD)/11_grt.odb FORCE
+	$(call stamp,route,flow/detail_route.tcl $(FLOW_COMMON) $<)
+$(FLOW_BUILD)/stamps/gds.hash: $(FLOW_BUILD)/final.def FORCE
+	$(call stamp,gds,flow/stream_gds.py $< $(GDS_LEFS) $(GDS_FILES))
 
 # Stages
 $(SRAM_VIEWS) &: $(FLOW_BUILD)/stamps/kit.hash
@@ -89,10 +100,42 @@ $(FLOW_BUILD)/9_place.odb: $(FLOW_BUILD)/stamps/place.hash
 $(FLOW_BUILD)/reports/place_12.5ns.summary $(FLOW_BUILD)/reports/place_12.0ns.summary: $(FLOW_BUILD)/reports/place_%ns.summary: $(FLOW_BUILD)/stamps/place_report.hash
 	$(FLOW_ENV) CLK_PERIOD=$* $(OPENROAD) -exit -no_init -log $(FLOW_BUILD)/logs/10_place_report_$*.log flow/place_report.tcl > /dev/null
 
+$(FLOW_BUILD)/10_cts.odb: $(FLOW_BUILD)/stamps/cts.hash
+	$(FLOW_ENV) $(OPENROAD) -exit -no_init -log $(FLOW_BUILD)/logs/10_cts.log flow/cts.tcl > /dev/null
+
+$(FLOW_BUILD)/reports/clock_ss_100C_1v60.txt $(FLOW_BUILD)/reports/clock_ff_n40C_1v95.txt: $(FLOW_BUILD)/reports/clock_%.txt: $(FLOW_BUILD)/stamps/clock_report.hash
+	$(FLOW_ENV) CORNER=$* $(OPENROAD) -exit -no_init -log $(FLOW_BUILD)/logs/10_clock_$*.log flow/clock_report.tcl > /dev/null
+
+$(FLOW_BUILD)/11_grt.odb: $(FLOW_BUILD)/stamps/global_route.hash
+	$(FLOW_ENV) $(OPENROAD) -exit -no_init -log $(FLOW_BUILD)/logs/11_grt.log flow/global_route.tcl > /dev/null
+
+$(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def &: $(FLOW_BUILD)/stamps/route.hash
+	$(FLOW_ENV) $(OPENROAD) -exit -no_init -log $(FLOW_BUILD)/logs/12_route.log flow/detail_route.tcl > /dev/null
+
+# GDS
+# The LEFs go to KLayout by absolute path, the cell layouts from the kit.
+GDS_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+  $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+  $(FLOW_BUILD)/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+GDS_FILES = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
+  $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds
+
+$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/stamps/gds.hash
+	klayout -zz -r flow/stream_gds.py -rd lyt=$(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt \
+	  -rd def_file=$(FLOW_BUILD)/final.def -rd lefs="$(GDS_LEFS)" -rd gds_files="$(GDS_FILES)" \
+	  -rd top=weald_iov -rd out=$@ > $(FLOW_BUILD)/logs/13_gds.log 2>&1 || { cat $(FLOW_BUILD)/logs/13_gds.log; exit 1; }
+
 synth: $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/5_pdn.odb
 global-place: $(FLOW_BUILD)/8_scan_stitch.odb
 place: $(FLOW_BUILD)/9_place.odb
+ci-place: $(FLOW_BUILD)/9_place.odb
+cts: $(FLOW_BUILD)/10_cts.odb
+clock-report: $(FLOW_BUILD)/reports/clock_ss_100C_1v60.txt $(FLOW_BUILD)/reports/clock_ff_n40C_1v95.txt
+	@cat $^
+global-route: $(FLOW_BUILD)/11_grt.odb
+route: $(FLOW_BUILD)/final.odb
+gds: $(FLOW_BUILD)/final.gds
 place-report: $(FLOW_BUILD)/reports/place_12.5ns.summary $(FLOW_BUILD)/reports/place_12.0ns.summary
 	@cat $^
 

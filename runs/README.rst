@@ -1,11 +1,12 @@
 Runs
 ====
 
-Every run below is on the real RTL (``NUM_QUEUES`` = 12), built by
-``make place-report`` from a clean ``build/flow``, with the figures taken at
-ss_100C_1v60 from the placed database and estimated wire parasitics. The
-clocks are ideal until the tree is built, so hold slack here is only a
-sanity figure. The SRAM arcs rest on the kit's typical Liberty with the
+Every run below is on the real RTL, with ``NUM_QUEUES`` as the ``rtl``
+column of ``runs.csv`` gives it, built by the flow's make targets. Placed
+runs are ``make place-report`` from a clean ``build/flow``, with the figures
+taken at ss_100C_1v60 from the placed database and estimated wire
+parasitics. The clocks are ideal until the tree is built, so hold slack
+before it is only a sanity figure. Later stages give hold at ff_n40C_1v95. The SRAM arcs rest on the kit's typical Liberty with the
 slow-corner derate of 1.9, so every slack on an SRAM path is an estimate.
 
 ``runs.csv`` has one line a run: the stage reached, setup WNS and TNS at
@@ -24,6 +25,8 @@ core, SRAMs included. A run that decided something has a record:
      - SRAM pin drivers held through placement, one tie cell a constant pin
    * - ``floorplan_check.rst``
      - the floorplan check run on the placed database and on two bad copies
+   * - ``scan_chain_ends.rst``
+     - each chain starts and ends on the flops nearest its scan pins
 
 The layout picture ``placed.png`` is written by ``make layout-image``
 (``flow/layout_image.tcl``) from the last placed database.

@@ -7,3 +7,4 @@ gpl_driver_cells_held,NUM_QUEUES 8,global placement (failed),,,,,,,,,,40602,plac
 place_probe_buffers,NUM_QUEUES 8,placement,-0.018,-0.018,-0.518,-2.817,0.269,0.098,,448434,47.4,40602,floorplan_check.rst,repair used probec_p_8 buffers; two chains fail the floorplan check
 place_delay_port_buffers,NUM_QUEUES 8,placement,-0.197,-0.261,-0.697,-4.351,0.435,<0.10,,453009,47.5,40602,floorplan_check.rst,every violating endpoint is a scan port path; buffer_ports chose clkdlybuf4s15_1; floorplan check 47 passed 0 failed; early sign-off PARTIAL with lock sdc constrained exceptions placement passed
 place_q8,NUM_QUEUES 8,placement,0.100,0.000,-0.400,-2.275,0.291,<0.10,,448142,47.4,40602,floorplan_check.rst,port buffers buf_4 and delay cells kept out; 12.0 ns misses are all chain-end paths to scan_out; floorplan check 47 passed 0 failed
+place_chain_ends,NUM_QUEUES 8,placement,0.410,0.000,-0.090,-0.214,0.291,<0.10,,448071,47.4,40602,scan_chain_ends.rst,chain heads and tails on the clk flops nearest the scan pins; three scan_out tails miss 12.0 ns; global placement rerun with unchanged settings

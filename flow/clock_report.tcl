@@ -1,0 +1,150 @@
+# Clock insertion delay and skew by group, at the corner in CORNER
+source flow/config.tcl
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "ss_100C_1v60"}]
+source flow/load.tcl
+set database [expr {[info exists ::env(CLOCK_ODB)] ? $::env(CLOCK_ODB) : "$build/10_cts.odb"}]
+read_db $database
+source flow/rc.tcl
+set ::clock_tree_built 1
+source flow/flow_sdc.tcl
+if {[info exists ::env(CLOCK_SPEF)]} {
+  read_spef $::env(CLOCK_SPEF)
+} else {
+  estimate_parasitics -placement
+}
+sta::worst_slack_cmd max
+
+# Latency of the rising clock edge at a clock pin, early and late
+proc latency {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set found {}
+  foreach side {min max} {
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {![regexp {^\S+ \S+ \S+ (\S+) \^ \(clock prop} [$path tag] -> clock]} continue
+      lappend found [sta::time_sta_ui [$path arrival]]
+    }
+    $paths finish
+  }
+  if {![llength $found]} { return {} }
+  return [list [tcl::mathfunc::min {*}$found] [tcl::mathfunc::max {*}$found]]
+}
+
+# Groups
+set block [ord::get_db_block]
+set groups [dict create sram {} descriptor {} axil {} port {} free {}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    foreach name {clk0 clk1} { dict lappend groups sram [get_pins [$inst getName]/$name] }
+  }
+}
+
+# Registers on port paths: those within four cells of a port
+set skip_inputs {clk scan_en scan_mode rst_n axil_rst_n}
+proc is_register {inst} {
+  return [string match sky130_fd_sc_hd__sdf* [[$inst getMaster] getName]]
+}
+proc registers_from {net depth} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[is_register $inst]} {
+      lappend found [$inst getName]
+    } elseif {$depth > 1 && ![[$inst getMaster] isBlock]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend found {*}[registers_from [$output getNet] [expr {$depth - 1}]] }
+      }
+    }
+  }
+  return $found
+}
+proc registers_to {net depth} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[is_register $inst]} {
+      lappend found [$inst getName]
+    } elseif {$depth > 1 && ![[$inst getMaster] isBlock]} {
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend found {*}[registers_to [$input getNet] [expr {$depth - 1}]] }
+      }
+    }
+  }
+  return $found
+}
+set port_registers {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getName] in $skip_inputs || [$bterm getSigType] in {POWER GROUND}} continue
+  if {[$bterm getIoType] eq "INPUT"} {
+    set names [registers_from $net 4]
+  } else {
+    set names [registers_to $net 4]
+  }
+  foreach name $names { dict set port_registers $name 1 }
+}
+
+# A clock pin fed through a clock gate, past any tree buffers
+proc behind_gate {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} { set driver [$candidate getInst] }
+    }
+    if {$driver eq ""} { return 0 }
+    set master [[$driver getMaster] getName]
+    if {[string match *sdlclkp* $master]} { return 1 }
+    if {![regexp {__(clkbuf|buf|clkinv|inv)_} $master]} { return 0 }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
+foreach pin [all_registers -clock_pins] {
+  set instance [$pin instance]
+  set inst [[sta::sta_to_db_inst $instance] getName]
+  set cell [get_property $instance ref_name]
+  if {[string match sky130_sram* $cell]} continue
+  if {[dict exists $port_registers $inst]} {
+    dict lappend groups port $pin
+    continue
+  }
+  set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
+  if {"axil_clk" in $clocks} {
+    dict lappend groups axil $pin
+  } elseif {[behind_gate [[sta::sta_to_db_inst $instance] findITerm CLK]]} {
+    dict lappend groups descriptor $pin
+  } else {
+    dict lappend groups free $pin
+  }
+}
+
+# Figures
+set report [expr {[info exists ::env(CLOCK_REPORT)] ? $::env(CLOCK_REPORT) : "$build/reports/clock_$corner.txt"}]
+set file [open $report w]
+puts $file "corner $corner, late latency of the rising edge at each clock pin"
+puts $file [format "%-11s %6s %9s %9s %9s %9s" group pins min_ns mean_ns max_ns skew_ns]
+set everything {}
+dict for {group pins} $groups {
+  set times {}
+  foreach pin $pins {
+    set pair [latency $pin]
+    if {![llength $pair]} { error "no propagated clock at [get_full_name $pin]" }
+    lappend times [lindex $pair 1]
+  }
+  if {![llength $times]} { error "clock group $group is empty" }
+  lappend everything {*}$times
+  set low [tcl::mathfunc::min {*}$times]
+  set high [tcl::mathfunc::max {*}$times]
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  puts $file [format "%-11s %6d %9.3f %9.3f %9.3f %9.3f" $group [llength $pins] $low $mean $high [expr {$high - $low}]]
+}
+set low [tcl::mathfunc::min {*}$everything]
+set high [tcl::mathfunc::max {*}$everything]
+puts $file [format "%-11s %6s %9.3f %9s %9.3f %9.3f" all "" $low "" $high [expr {$high - $low}]]
+close $file
+puts [exec cat $report]

@@ -1,0 +1,157 @@
+# Clock tree from clk, then setup and hold repair at the slow and fast corners
+source flow/config.tcl
+source flow/corners.tcl
+read_db $build/9_place.odb
+source flow/rc.tcl
+set clk_period $base_period
+source flow/flow_sdc.tcl
+sram_derate_envelope
+set_dont_use $dont_use
+
+set block [ord::get_db_block]
+
+# SRAM clock pins off the tree
+# The tree builder gives macros a tree of their own, which clocked SRAMs well
+# ahead of the flops that write and capture them. The 16 pins are taken off
+# clk here and hung on the leaf nets of those flops once the tree stands.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach name {clk0 clk1} {
+    set iterm [$inst findITerm $name]
+    lappend sram_clock_pins $iterm
+    $iterm disconnect
+  }
+}
+puts "cts: [llength $sram_clock_pins] SRAM clock pins held off the tree"
+
+# The tree builder follows clk through the divider's clock gate only while
+# axil_clk is not defined there. Otherwise it sees no path to the AXI4-Lite
+# registers and delays their whole branch by some 5 ns. The clock comes back
+# with the constraints after the tree.
+delete_generated_clock [get_clocks axil_clk]
+
+# Tree
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 \
+  -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
+  -sink_clustering_enable -apply_ndr none -repair_clock_nets
+
+# Root buffer at the clock pin
+# The port is driven by a buf_4 outside, which cannot drive the wire to the
+# tree's root in the middle of the die. The buffer goes in after the tree,
+# since the tree builder skips a net that already has a clock buffer.
+set dbu [$block getDbUnitsPerMicron]
+set box [[$block findBTerm clk] getBBox]
+set root_x [expr {[$box xMax] / double($dbu) + 12.0}]
+set root_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+insert_buffer -net clk -buffer_cell sky130_fd_sc_hd__clkbuf_16 -location [list $root_x $root_y] \
+  -buffer_name clk_root -net_name clk_root
+
+# Clock wires over 500 um get a buffer, since some H-tree branches to
+# distant leaves had 0.85 ns of slew at the slow corner.
+estimate_parasitics -placement
+repair_clock_nets -max_wire_length 500
+
+# SRAM clock pins on the leaves
+# Each pin joins the leaf net of the free-running clk flops whose buffer is
+# nearest, which at clk1 are the capture flops beside dout1 and at clk0 the
+# write registers, so the macro is clocked with the flops it talks to.
+set clock_net [[$block findBTerm clk] getNet]
+proc clock_leaves {block} {
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {![string match sky130_fd_sc_hd__clkbuf_* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL"} continue
+    set flops 0
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "CLK" && [string match sky130_fd_sc_hd__sdf* [[[$iterm getInst] getMaster] getName]]} { incr flops }
+    }
+    if {$flops == 0} continue
+    set box [$inst getBBox]
+    lappend leaves [list $net [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  return $leaves
+}
+proc leaf_root {net} {
+  # The sdlclkp outputs lead to gated leaves, which are left out
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { return $net }
+    set master [[$driver getMaster] getName]
+    if {[string match *sdlclkp* $master]} { return "" }
+    if {![string match sky130_fd_sc_hd__clkbuf_* $master]} { return $net }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+set leaves {}
+foreach leaf [clock_leaves $block] {
+  if {[leaf_root [lindex $leaf 0]] eq $clock_net} { lappend leaves $leaf }
+}
+if {![llength $leaves]} { error "no free-running leaf nets under clk" }
+set report [open $build/reports/sram_clock_leaves.txt w]
+foreach iterm $sram_clock_pins {
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  foreach leaf $leaves {
+    lassign $leaf net lx ly
+    set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  $iterm connect $best
+  puts $report "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] [$best getName] [format %.1f [expr {$best_distance / 1000.0}]] um"
+}
+close $report
+
+# Timing with the tree
+# The port budgets count from the registers' mean clock arrival, which
+# exists only now, so the constraints are read again. Setup is repaired in
+# func mode as sign-off times it, with scan_en and scan_mode held low: left
+# free at 12.5 ns, the 10 ns scan enable budget and the reset bypass show
+# setup and removal misses that no mode has.
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc $func_sdc
+sram_derate_envelope
+estimate_parasitics -placement
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+
+# Setup
+# Setup is repaired with the ECO revision's 0.5 ns in hand, so the 12.5 ns
+# database already meets 12.0 ns.
+set setup_margin 0.5
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+
+# Hold
+# scan_en is let go, so the shift paths through SCD are held too. The
+# margin covers the step from estimated to extracted parasitics.
+set hold_margin 0.05
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_margin
+set_case_analysis 0 [get_ports scan_en]
+global_connect
+
+# Legalize
+detailed_placement
+check_placement -verbose
+optimize_mirroring
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+write_db $build/10_cts.odb

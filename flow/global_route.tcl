@@ -1,0 +1,36 @@
+# Global route, antenna repair
+source flow/config.tcl
+source flow/corners.tcl
+read_db $build/10_cts.odb
+source flow/rc.tcl
+set clk_period $base_period
+set ::clock_tree_built 1
+read_sdc $func_sdc
+sram_derate_envelope
+set_dont_use $dont_use
+
+# Layer capacity
+# Set here only, since the placer reads the same adjustments and would spread
+# the cells for them. The lower layers carry the cells' pins and the short
+# local nets, so they keep the least of their tracks.
+set route_adjustments {met1 0.45 met2 0.3 met3 0.2 met4 0.15}
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+pin_access
+global_route -congestion_report_file $build/reports/congestion.rpt -verbose
+
+# Antennas
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+check_placement -verbose
+check_antennas -report_file $build/reports/grt_antennas.rpt
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+write_db $build/11_grt.odb
