@@ -85,3 +85,25 @@ A case stays open until the test or run beside it exists and passes, and the las
      - serious
      - ``axil_phase`` has its own register beside its west pin. Its budget counts against ``clk``, the clock of the master that uses it, which leaves 2.1 ns at 80 MHz and 1.6 ns at 83.3 MHz, and it is closed at 12.0 ns in the base.
      - placed timing of run ``place_q8`` at ss: ``axil_phase`` has +0.34 ns at 12.0 ns. Sign-off timing not run yet
+
+Changes after the review
+------------------------
+
+Three changes to the reviewed plan were worked through the same way before they were built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - change
+     - case worked through it
+     - covered by
+   * - A transport stage between the compare in the read channel and the release buffer, so the latency is 8 cycles, not 7.
+     - The credit loop grows to six cycles (read command in cycle 4, credit back in cycle 9). Six credits would just sustain one beat per cycle with no margin for the registered ``rel_ready``, so the release buffer has eight entries. The latency stays two cycles inside the limit of 10.
+     - bench runs ``test=workload`` (100%) and ``test=latency`` (8 cycles)
+   * - Both resets assert as well as release on ``clk`` edges (case S1).
+     - A reset pulse shorter than two ``clk`` edges could pass unseen, and ``clk`` must run during reset. The specification states a minimum of four cycles and a running clock. A port stays ready for two cycles after its reset input falls, which the specification states as the time the domain enters reset.
+     - bench run ``test=reset_min``
+   * - A ring slot is freed when its own beat passes the compare, not when the header passes.
+     - The pairing model shows that freeing all of a transaction's slots at the header pass lets ingress overwrite a slot whose read still waits for a credit (a counterexample of 13 steps). The model frees a transaction's slots when its last beat passes. The RTL frees each slot when its own beat passes, which the model does not cover. By then that slot's read is complete, so the hazard cannot arise, but this rests on reasoning alone.
+     - ``make model`` (pairing model, freeing at the last beat), bench run ``test=backpressure``

@@ -12,11 +12,35 @@ The picture is the placed database of the run named in the table below (`runs/pl
 
 ## Status
 
-STATUS_PLACEHOLDER
+The design is **not signed off**.
+The RTL, the testbench and the flow through detailed placement are complete at full size, with `NUM_QUEUES` = 8.
+The clock tree, routing, GDS and the full `signoff` run are not done yet, and neither is the 83.3 MHz ECO revision, so most sign-off targets are still open.
+RTL freeze has not been declared.
+Open items are listed in `signoff/pending` where the sign-off command judges them, and in the table below.
+Every figure that rests on SRAM timing uses the kit's typical-only Liberty with the plan's derate, and is an estimate.
 
 ## Targets and results
 
-TABLE_PLACEHOLDER
+Figures come from the runs named beside them, recorded in `runs/` (`runs/runs.csv` and one record a decisive run), at the commit given.
+Placed timing uses estimated wire parasitics and ideal clocks.
+
+| target | specification | measured | run, commit | state |
+|---|---|---|---|---|
+| core clock, first stepping | 12.5 ns at ss_100C_1v60 with 5% OCV, setup uncertainty 0.375 ns | placed WNS +0.410 ns, TNS 0 | `place_chain_ends`, 0a4b4c9 | open until routed and signed off |
+| core clock, ECO revision | 12.0 ns, same uncertainties | placed WNS -0.090 ns, three scan-out paths | `place_chain_ends`, 0a4b4c9 | open, ECO not started |
+| hold | 50 ps uncertainty, at ss and ff | not measured before the clock tree | | open |
+| release rate | one beat per cycle, back to back across queues | 100% (5,264 beats in 5,264 cycles) | bench `test=workload`, fd377c5 | met in RTL simulation |
+| latency | at most 10 cycles | 8 cycles, every sample | bench `test=latency`, fd377c5 | met in RTL simulation |
+| AXI4-Lite clock | half the core clock, divided and synchronous | clock gate on `clk`, generated clock `axil_clk` | RTL and SDC | built |
+| scan | shift at 25 MHz on eight chains | eight chains of 986 flops, shift-mode SDC at 40 ns | `place_chain_ends`, 0a4b4c9 | scan shift simulation not written yet |
+| clock gating | queue and descriptor state | 129 clock gates | first synthesis, 931566e | built |
+| port budgets | 5.4 ns in, 6.0 ns out on the links, 10 ns on AXI4-Lite and scan | in the SDC; early sign-off PARTIAL with `sdc`, `constrained` and `exceptions` passing | early check on a placed database, 24e0bc7 | open until the whole run |
+| outline | about 2:1 at 46% utilization, fixed at RTL freeze | 3,460 x 1,730 um, 47.4% placed before the clock tree | `place_chain_ends`, 0a4b4c9 | open until RTL freeze |
+| pins | links and sideband on the south edge in the port block's order, the rest on the west | held by `make check-floorplan`, 47 of 47 checks pass | `place_chain_ends`, 0a4b4c9 | met at placement |
+| layers | signals on met1 to met4, met4 and met5 power straps | flow routing layers met1 to met4, straps on met4 and met5 | flow settings | open until routed |
+| static IR drop | 3% per rail with 6 mW per SRAM | not run | | open |
+| size | about 36,000 cells | 40,602 cells, 38,852 without buffers and ties | first synthesis, 931566e | near plan |
+| SRAMs | eight 512 x 32 | eight `sky130_sram_2kbyte_1rw1r_32x512_8`, 2,276,263 um2 | floorplan | built |
 
 ## Using it
 
