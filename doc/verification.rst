@@ -34,6 +34,8 @@ Each ends with ``BENCH PASS``, or prints ``BENCH FAIL`` with the cycle and the c
      - R2
    * - ``+test=latency``
      - 48 transactions one at a time, either side later by 0 to 12 cycles, some with a gap before the last beat. Each header must be on ``rel_data`` exactly 8 cycles after the later side's last beat. Prints ``FIGURE latency_cycles``.
+       Then every queue with each side later and lengths 2 to 4, under the same check.
+       While a sender is idle its data lines carry beats that read as headers of length 5 to 7, and no side may be held back (valid high with ready low) in the whole run.
      -
    * - ``+test=doorbell``
      - Three bursts of 300 doorbells to one queue at one per cycle on both sides, each leaving at one per cycle, then 200 more with ``rel_ready`` at 50%.
@@ -49,18 +51,23 @@ Each ends with ``BENCH PASS``, or prints ``BENCH FAIL`` with the cycle and the c
      - R5
    * - ``+test=skew``
      - Lag 1,023 and 1,024 at the reset limit, 39 and 40 at a written limit with side B leading, the review's case (A at 0 and 1, B at 99 and 198, limit 100), a drift of 3 cycles per doorbell that freezes once the lag reaches 100, a steady 3-cycle lead over 300 doorbells that never freezes, a limit written below a running age of 300 (no freeze before the write, freeze after it), and limit 0 with a one-cycle lead.
+       Every queue at limit 100 with lags 63, 64 and 99 (no freeze) and 100 (freeze, with the queue and leading side), so that each age bit up to bit 6 is seen set and clear below the limit.
+       Four unpaired transactions on side A, then on side B, of every queue at limit 60, which must freeze with that queue and side, and not before the oldest has waited 60 cycles.
      - R1
    * - ``+test=reset_core``
      - ``rst_n`` alone while side A, side B and both are inside a transaction whose payload reads as valid doorbell headers. The senders then finish their transaction and restart at a common boundary, and nothing but the model's transactions may be released. Registers during a long core reset (ID and CONFIG OKAY, the rest SLVERR with no effect), a STATUS read and a transaction in the first cycle after ``rst_n`` ends, and ``rst_n`` in mid-traffic with AXI4-Lite reads running.
      - R4
    * - ``+test=reset_axil``
      - ``axil_rst_n`` alone in mid-traffic with accesses running (no transaction lost or added), a read in the first cycle after it, and ``axil_rst_n`` alone after a parity freeze, reading STATUS and ``SKEW_LIMIT`` in the first cycle after, with ``freeze`` still high.
+       A refused bank readout (not frozen) abandoned by ``axil_rst_n`` at each of 12 offsets, each followed by a freeze and a readout that must answer OKAY with the stored word.
+       A frozen bank readout abandoned at each of 20 offsets, each followed by two readouts that must answer OKAY with the stored words within 11 ``axil_clk`` cycles.
      - R6
    * - ``+test=reset_min``
      - Resets at their minimum of four cycles from random traffic states (some frozen): ``rst_n`` alone, ``axil_rst_n`` alone, both together, and both with a random offset, each followed by traffic and register checks. Then each reset and both together at each of 20 cycle offsets into a ``SKEW_LIMIT`` write (the value afterwards is the old or the new one, never a mix), and ``rst_n`` at each of 16 offsets into a bank readout (OKAY with the right word or SLVERR with 0).
      -
    * - ``+test=axil``
      - ID, CONFIG, SKEW_LIMIT and its strobes (bytes 2 and 3 ignored, bits 1:0 of the address ignored), STATUS, FAIL registers at 0, twelve unmapped addresses read and written, writes to read-only registers and banks, address before data and data before address, responses held back by ``bready`` and ``rready``, a write and a read presented together (the read returns the new value), every register access within eight ``axil_clk`` cycles, bank readout while not frozen (SLVERR), and register reads during traffic. It then freezes with ``rel_ready`` low while 5-beat transactions still owe reads, finds them in both banks by reading each queue's ring, checks each readout within 11 ``axil_clk`` cycles, and raises ``rel_ready`` to check that the held transaction completes.
+       Last, it freezes with four 5-beat transactions waiting in every queue, raises ``rel_ready`` at once, and reads words of each queue's first slot in both banks, each within 11 ``axil_clk`` cycles.
      - R3
    * - ``make sim4``
      - Icarus four-state run of the design (elaborated to plain Verilog by Yosys, since Icarus cannot read packed-array parameters) through both resets, a write, a doorbell and a STATUS read. No ready, valid, ``freeze`` or ``axil_phase`` may be unknown after reset. The same run with ``axil_rst_n`` left unknown (``+bad_input``) must fail, and does.
@@ -85,7 +92,10 @@ Results on the RTL
      - 8 (at most 10)
 
 Every run passes at 12.5 ns and 12.0 ns with ``NUM_QUEUES`` = 8.
-Mutants and coverage have not yet been run against this bench.
+The sign-off mutant check passes with two survivors, and neither changes anything seen at the ports.
+One lowers the admission room of queue 6 on side B by up to nine slots, but a ring of 64 slots never holds more than four descriptors' worth of beats (20) and the transaction being read, so no admission changes.
+The other alters the readout error flag only while no readout is acknowledged, and the flag is used only together with the acknowledge.
+Coverage has not yet been run against this bench.
 
 Points of the specification open to more than one reading
 ----------------------------------------------------------

@@ -139,6 +139,8 @@ module weald_iov_tb;
   longint     last_transfer[2];
   int         beats_into_txn[2];
   int         txn_remaining[2];
+  bit         idle_noise = 0;
+  bit         expect_no_hold = 0;
 
   // release receiver
   int     rel_ready_pct = 100;
@@ -247,16 +249,23 @@ module weald_iov_tb;
         if (cycle >= head.not_before && $urandom_range(99) < valid_pct[side]) presenting[side] = 1;
       end
       if (presenting[side]) head = queue_head(side);
+      // Idle cycles may carry a beat that reads as a header of length 5 to 7
+      if (!presenting[side] && idle_noise) begin
+        head.first  = 1'($urandom());
+        head.data   = random_beat();
+        head.data[54:52] = 3'(5 + $urandom_range(2));
+        head.parity = 16'($urandom());
+      end
       if (side == SIDE_A) begin
         a_valid = presenting[side];
-        if (presenting[side]) begin
+        if (presenting[side] || idle_noise) begin
           a_first  = head.first;
           a_data   = head.data;
           a_parity = head.parity;
         end
       end else begin
         b_valid = presenting[side];
-        if (presenting[side]) begin
+        if (presenting[side] || idle_noise) begin
           b_first  = head.first;
           b_data   = head.data;
           b_parity = head.parity;
@@ -276,6 +285,12 @@ module weald_iov_tb;
     if (cycle < 3) return;
 
     if (core_edge_2 && !entering_core) model.tick(cycle);
+
+    // with every queue nearly empty, no side may be held back
+    if (expect_no_hold && !core_in_reset() && !freeze_seen) begin
+      if (a_valid === 1'b1 && a_ready !== 1'b1) fail("side A held back with room in its queue");
+      if (b_valid === 1'b1 && b_ready !== 1'b1) fail("side B held back with room in its queue");
+    end
 
     sample_side(SIDE_A, a_valid, a_ready, entering_core);
     sample_side(SIDE_B, b_valid, b_ready, entering_core);
@@ -852,6 +867,8 @@ module weald_iov_tb;
     int lead;
     int later;
     latency_enable = 1;
+    idle_noise = 1;
+    expect_no_hold = 1;
     for (int i = 0; i < 48; i++) begin
       txn = random_txn($urandom_range(num_queues - 1));
       lead = $urandom_range(12);
@@ -861,8 +878,24 @@ module weald_iov_tb;
       wait_drained(200);
       wait_cycles(12);
     end
+
+    // every queue, each side later, lengths 2 to 4
+    for (int queue = 0; queue < num_queues; queue++) begin
+      for (int side = 0; side < 2; side++) begin
+        for (int length = 2; length <= 4; length++) begin
+          txn = new_txn(queue, length, 0);
+          lead = $urandom_range(3);
+          send(1 - side, txn, cycle + 2);
+          send(side, txn, cycle + 2 + lead);
+          wait_drained(200);
+          wait_cycles(12);
+        end
+      end
+    end
     latency_enable = 0;
-    if (latency_samples < 48) fail($sformatf("only %0d latency samples", latency_samples));
+    idle_noise = 0;
+    expect_no_hold = 0;
+    if (latency_samples < 48 + 6 * num_queues) fail($sformatf("only %0d latency samples", latency_samples));
     if (freeze_seen) fail("latency run froze the block");
     $display("FIGURE latency_cycles %0d", latency_max);
   endtask
@@ -1232,6 +1265,41 @@ module weald_iov_tb;
     wait_freeze(40, seen);
     check_frozen_outcome(CAUSE_SKEW, SIDE_B, num_queues - 1);
     flush_senders();
+
+    // Every queue at limit 100, so that each age bit up to bit 6 is seen
+    // both clear and set below the limit: lags 63, 64 and 99 pass, 100 freezes.
+    for (int queue = 0; queue < num_queues; queue++) begin
+      int leading = queue % 2;
+      int lags[3] = '{63, 64, 99};
+      start_clean();
+      set_limit(100);
+      foreach (lags[i]) begin
+        skew_pair(queue, leading, lags[i], (queue + i) % 5, txn);
+        wait_drained(300);
+        check_lag(txn, lags[i]);
+        if (freeze_seen) fail($sformatf("queue %0d: lag of %0d froze at limit 100", queue, lags[i]));
+      end
+      skew_pair(queue, leading, 100, queue % 5, txn);
+      wait_freeze(300, seen);
+      check_frozen_outcome(CAUSE_SKEW, leading, queue);
+      flush_senders();
+    end
+
+    // Four unpaired transactions on one side of every queue: the oldest
+    // still ages to the limit once all four are queued.
+    for (int queue = 0; queue < num_queues; queue++) begin
+      for (int leading = 0; leading < 2; leading++) begin
+        longint start;
+        start_clean();
+        set_limit(60);
+        start = cycle + 3;
+        for (int k = 0; k < 4; k++) send(leading, new_txn(queue, k, k == 0 ? 1 : 0), start);
+        wait_freeze(200, seen);
+        if (seen && freeze_rise < start + 60) fail($sformatf("queue %0d: four unpaired transactions froze %0d cycles after the first, before the limit", queue, freeze_rise - start));
+        check_frozen_outcome(CAUSE_SKEW, leading, queue);
+        flush_senders();
+      end
+    end
   endtask
 
   // Traffic whose payload reads as headers, with rst_n asserted while the
@@ -1402,6 +1470,52 @@ module weald_iov_tb;
     reset_and_wait(0, 1, 9);
     read_expect(REG_STATUS, 32'h8000_0003, OKAY);
     if (freeze !== 1'b1) fail("axil_rst_n cleared freeze");
+
+    // A readout refused while not frozen, abandoned by axil_rst_n at each
+    // offset, must leave no trace in the next readout once frozen.
+    for (int offset = 0; offset < 12; offset++) begin
+      weald_txn bad;
+      start_clean();
+      txn = new_txn(2, 2, 0);
+      send_both(txn);
+      wait_drained(200);
+      fork
+        axil_read(BANK_B_BASE + 16'(2 * ring_depth * 16 + 4), data, response, done);
+        begin
+          wait_cycles(offset);
+          pulse_reset(0, 1, 4);
+        end
+      join
+      @(posedge clk);
+      @(posedge clk);
+      if (done && (response != SLVERR || data != 0)) fail($sformatf("readout while not frozen answered %b %h", response, data));
+      bad = new_txn(5, 0, 1);
+      send(SIDE_A, bad);
+      push_beat(SIDE_B, 1'b1, bad.beats[0], parity_of(bad.beats[0]) ^ 16'h0040, 0);
+      wait_freeze(40, seen);
+      if (!seen) fail("parity error did not freeze");
+      read_expect(BANK_B_BASE + 16'(2 * ring_depth * 16 + 4), txn.beats[0][63:32], OKAY, 11);
+    end
+
+    // frozen readouts abandoned by axil_rst_n at each offset, then repeated
+    for (int offset = 0; offset < 20; offset++) begin
+      int word = offset % 4;
+      int side = (offset / 4) % 2;
+      bit [15:0] address = (side == SIDE_A ? BANK_A_BASE : BANK_B_BASE) + 16'(2 * ring_depth * 16 + word * 4);
+      fork
+        axil_read(address, data, response, done);
+        begin
+          wait_cycles(offset);
+          pulse_reset(0, 1, 4);
+        end
+      join
+      @(posedge clk);
+      @(posedge clk);
+      if (done && (response != OKAY || data != txn.beats[0][32*word +: 32])) fail($sformatf("readout at reset offset %0d answered %b %h", offset, response, data));
+      read_expect(address, txn.beats[0][32*word +: 32], OKAY, 11);
+      read_expect(address ^ 16'h0004, txn.beats[0][32*(word ^ 1) +: 32], OKAY, 11);
+    end
+    expect_status(CAUSE_PARITY, SIDE_B, 0);
   endtask
 
   // resets at their minimum length, from random states
@@ -1642,6 +1756,43 @@ module weald_iov_tb;
       if (!model.pairs[0][0].released) fail("the transaction at the head of the link did not complete after the readout");
       if (rel_pending) fail("a transaction was cut after the readout");
       find_and_check(SIDE_B, held[2]);
+    end
+
+    // Frozen with four transactions waiting in every queue, then rel_ready
+    // high at once: the readout wait must not grow with the waiting work.
+    start_clean();
+    rel_ready_pct = 0;
+    begin
+      weald_txn first_txn[16];
+      weald_txn bad;
+      for (int k = 0; k < 4; k++) begin
+        for (int q = 0; q < num_queues; q++) begin
+          weald_txn txn = new_txn(q, 4, 0);
+          if (k == 0) first_txn[q] = txn;
+          send_both(txn);
+        end
+      end
+      wait_senders(400);
+      wait_cycles(10);
+      bad = new_txn(0, 0, 1);
+      send(SIDE_B, bad);
+      push_beat(SIDE_A, 1'b1, bad.beats[0], parity_of(bad.beats[0]) ^ 16'h0001, 0);
+      wait_freeze(40, seen);
+      if (!seen) fail("parity error did not freeze with transactions waiting");
+      rel_ready_pct = 100;
+      for (int q = 0; q < num_queues; q++) begin
+        for (int side = 0; side < 2; side++) begin
+          for (int word = 0; word < 4; word += 3) begin
+            axil_read((side == SIDE_A ? BANK_A_BASE : BANK_B_BASE) + 16'(q * ring_depth * 16 + word * 4), data, response, done);
+            if (!done || response != OKAY) fail($sformatf("readout of queue %0d's first slot answered %b", q, response));
+            else if (data != first_txn[q].beats[0][32*word +: 32]) fail($sformatf("readout of queue %0d's first slot word %0d reads %h", q, word, data));
+            if (axil_edges_taken > 11) fail($sformatf("readout took %0d axil_clk cycles after a freeze with transactions waiting", axil_edges_taken));
+          end
+        end
+      end
+      expect_status(CAUSE_PARITY, SIDE_A, 0);
+      wait_cycles(40);
+      if (rel_pending) fail("a transaction was cut after the readouts");
     end
   endtask
 
