@@ -10,6 +10,7 @@ export THREADS
 include $(wildcard tb/tb.mk)
 include $(wildcard models/model.mk)
 include $(wildcard flow/flow.mk)
+include $(wildcard scripts/scan.mk)
 
 .PHONY: help ci signoff-ci early
 
