@@ -83,7 +83,9 @@ set_output_delay {*}$axil_outside -max 10.0 $axil_outputs
 set_output_delay {*}$axil_outside -min 0.0 $axil_outputs
 
 # Resets
-set_input_delay {*}$outside 0.0 [get_ports {rst_n axil_rst_n}]
+# Counted from the clock edge itself, not from the registers' mean arrival,
+# because the bound below ignores clock latency.
+set_input_delay -clock clk 0.0 [get_ports {rst_n axil_rst_n}]
 # rst_n and axil_rst_n are asynchronous, and each feeds only the first stage
 # of a two-flop synchronizer on clk. The bound keeps that flop near its pin,
 # and the input delay above only opens the path for it.

@@ -48,11 +48,6 @@ set root_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
 insert_buffer -net clk -buffer_cell sky130_fd_sc_hd__clkbuf_16 -location [list $root_x $root_y] \
   -buffer_name clk_root -net_name clk_root
 
-# Clock wires over 500 um get a buffer, since some H-tree branches to
-# distant leaves had 0.85 ns of slew at the slow corner.
-estimate_parasitics -placement
-repair_clock_nets -max_wire_length 500
-
 # SRAM clock pins on the leaves
 # Each pin joins the leaf net of the free-running clk flops whose buffer is
 # nearest, which at clk1 are the capture flops beside dout1 and at clk0 the
@@ -84,7 +79,7 @@ proc leaf_root {net} {
     if {$driver eq ""} { return $net }
     set master [[$driver getMaster] getName]
     if {[string match *sdlclkp* $master]} { return "" }
-    if {![string match sky130_fd_sc_hd__clkbuf_* $master]} { return $net }
+    if {![regexp {^sky130_fd_sc_hd__(clk)?buf_} $master]} { return $net }
     set net [[$driver findITerm A] getNet]
   }
 }
@@ -127,11 +122,17 @@ report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
 
+# Slew and load
+# scan_en is let go here, or the tool takes its net for a constant and
+# leaves its 1 ns slew at the clock gates' SCE pins.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
+
 # Setup
 # Setup is repaired with the ECO revision's 0.5 ns in hand, so the 12.5 ns
 # database already meets 12.0 ns.
 set setup_margin 0.5
-repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 
 # Hold

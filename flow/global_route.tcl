@@ -13,7 +13,7 @@ set_dont_use $dont_use
 # Set here only, since the placer reads the same adjustments and would spread
 # the cells for them. The lower layers carry the cells' pins and the short
 # local nets, so they keep the least of their tracks.
-set route_adjustments {met1 0.45 met2 0.3 met3 0.2 met4 0.15}
+set route_adjustments {met1 0.35 met2 0.2 met3 0.1 met4 0.05}
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }

@@ -1,14 +1,19 @@
-# Placed timing at the slow corner, for the period in CLK_PERIOD
+# Timing of a stage's database (STAGE, default place) at one corner (CORNER,
+# default the slow one), for the period in CLK_PERIOD
 source flow/config.tcl
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "place"}]
+if {[info exists ::env(CORNER)]} { set corner $::env(CORNER) }
 source flow/load.tcl
-read_db $build/9_place.odb
+read_db $build/[dict get {place 9_place.odb cts 10_cts.odb} $stage]
 source flow/rc.tcl
+if {$stage ne "place"} { set ::clock_tree_built 1 }
 read_sdc $func_sdc
 estimate_parasitics -placement
 
 set period $::env(CLK_PERIOD)
-set report $build/reports/place_${period}ns.rpt
-set summary $build/reports/place_${period}ns.summary
+set name ${stage}_${period}ns[expr {$corner eq "ss_100C_1v60" ? "" : "_$corner"}]
+set report $build/reports/$name.rpt
+set summary $build/reports/$name.summary
 
 report_worst_slack -max > $report
 report_tns >> $report

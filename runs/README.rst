@@ -27,6 +27,8 @@ core, SRAMs included. A run that decided something has a record:
      - the floorplan check run on the placed database and on two bad copies
    * - ``scan_chain_ends.rst``
      - each chain starts and ends on the flops nearest its scan pins
+   * - ``clock_tree.rst``
+     - one tree from ``clk`` with the SRAM pins on its leaves, the first global route
 
 The layout picture ``placed.png`` is written by ``make layout-image``
 (``flow/layout_image.tcl``) from the last placed database.

@@ -8,3 +8,6 @@ place_probe_buffers,NUM_QUEUES 8,placement,-0.018,-0.018,-0.518,-2.817,0.269,0.0
 place_delay_port_buffers,NUM_QUEUES 8,placement,-0.197,-0.261,-0.697,-4.351,0.435,<0.10,,453009,47.5,40602,floorplan_check.rst,every violating endpoint is a scan port path; buffer_ports chose clkdlybuf4s15_1; floorplan check 47 passed 0 failed; early sign-off PARTIAL with lock sdc constrained exceptions placement passed
 place_q8,NUM_QUEUES 8,placement,0.100,0.000,-0.400,-2.275,0.291,<0.10,,448142,47.4,40602,floorplan_check.rst,port buffers buf_4 and delay cells kept out; 12.0 ns misses are all chain-end paths to scan_out; floorplan check 47 passed 0 failed
 place_chain_ends,NUM_QUEUES 8,placement,0.410,0.000,-0.090,-0.214,0.291,<0.10,,448071,47.4,40602,scan_chain_ends.rst,chain heads and tails on the clk flops nearest the scan pins; three scan_out tails miss 12.0 ns; global placement rerun with unchanged settings
+cts_stock_tree,NUM_QUEUES 8,clock tree (trial),-6.120,-32149.820,,,-7.880,,,,,,clock_tree.rst,place_q8 database; stock tree with SRAM pins on the leaves; figures from the two-corner repair session with scan_en and scan_mode free; AXI4-Lite branch 10.5 ns late behind 25 delay buffers
+cts_axil_root,NUM_QUEUES 8,clock tree,-0.840,-11.364,-1.340,-65.979,0.032,,,519727,48.6,,clock_tree.rst,clean build; axil_clk left out while the tree is built and a root buffer at the clk pin; func setup at ss and hold at ff from single-corner reports with the reset input delay taken from the clock edge; 5644 hold buffers; 12.0 ns misses in u_compare after hold buffers and legalization
+grt_run3,NUM_QUEUES 8,global route,-3.280,-183.510,,,-2.160,,,,,,clock_tree.rst,global route overflow 0 on every layer; on the tree run before cts_axil_root; adjustments met1 0.35 met2 0.2 met3 0.1 met4 0.05; 4197 diodes and 1020 jumpers; one antenna net left; figures from the two-corner session

@@ -27,7 +27,7 @@ model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
 
 [[timing.macro_pin]]
 name = ["*u_sram/addr0*", "*u_sram/addr1*", "*u_sram/wmask0*"]
-reason = "The SRAM's Liberty limits these inputs to 0.04 ns, which no sky130hd cell reaches into the pin's own 6.9 fF at the slow corner (buf_4 gives about 0.06 ns). Each pin has its own buffer placed beside it, and the SDC holds the pin to 0.10 ns."
+reason = "The SRAM's Liberty limits these inputs to 0.04 ns, which no sky130hd cell reaches into the pin at the slow corner (buf_4 gives about 0.06 ns). Each pin has its own buffer placed beside it, and the pins are held to the SDC's design-wide max_transition of 0.75 ns, since OpenSTA takes no limit on a pin. Placed slews are about 0.10 ns."
 
 # Scan
 

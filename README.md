@@ -14,7 +14,7 @@ The picture is the placed database of the run named in the table below (`runs/pl
 
 The design is **not signed off**.
 The RTL, the testbench and the flow through detailed placement are complete at full size, with `NUM_QUEUES` = 8.
-The clock tree, routing, GDS and the full `signoff` run are not done yet, and neither is the 83.3 MHz ECO revision, so most sign-off targets are still open.
+A first clock tree and global route exist (`runs/clock_tree.rst`), but the tree's skew (1.54 ns at ss) and its hold repair leave setup at -0.84 ns at 12.5 ns, so detailed routing, GDS and the full `signoff` run are not done yet, and neither is the 83.3 MHz ECO revision, so most sign-off targets are still open.
 RTL freeze has not been declared.
 Open items are listed in `signoff/pending` where the sign-off command judges them, and in the table below.
 Every figure that rests on SRAM timing uses the kit's typical-only Liberty with the plan's derate, and is an estimate.
