@@ -97,13 +97,8 @@ One lowers the admission room of queue 6 on side B by up to nine slots, but a ri
 The other alters the readout error flag only while no readout is acknowledged, and the flag is used only together with the acknowledge.
 Coverage has not yet been run against this bench.
 
-Points of the specification open to more than one reading
-----------------------------------------------------------
+Points settled in the specification
+-----------------------------------
 
-- At ``SKEW_LIMIT`` = 0, the port rule (freeze when s >= the limit) says a pair that arrives in the same cycle on both sides freezes, while the age rule says no side ever leads, so it does not. The bench tests limit 0 only with a one-cycle lead.
-- The port rule for skew holds only while the leading side has fewer than four unpaired transactions in the queue. Beyond that, ingress holds the leading side and its push times move with the other side, so a fast drift never reaches the limit. The drift run spaces its doorbells 40 cycles apart for this reason, and the specification could say so.
-- "The header compare includes the CRCs, so a data beat can differ only if a bank changed after ingress" is not so. Two payloads that differ by a multiple of the CRC-32 generator pass the header compare from the ports, which is how the data-mismatch case is built.
-- Which transactions of other queues may still be released around an ingress or skew fault is not visible at the ports. The bench forbids any transaction completed after the faulty beat (or after the skew limit was reached) and accepts either outcome for earlier ones.
-- When a data-mismatch freeze rises ("once the transaction is complete") is not pinned to the release link or the reads, so the bench checks only that it follows.
-- Where a ring's pointer restarts after ``rst_n`` is not stated. The bench takes stored transactions from the FAIL start slots, or searches the ring, and assumes a transaction's beats sit in consecutive slots of its ring with wraparound.
-- CONFIG bits outside the three listed fields are not specified. The bench expects them to read 0.
+Writing the bench raised seven points that the specification now settles: a limit of 0 and same-cycle arrivals, the port rule for skew holding only below four unpaired transactions, data mismatches with equal CRCs, transactions of other queues around a fault, when a data-mismatch freeze is recorded, where each ring restarts after ``rst_n``, and unlisted CONFIG bits.
+The bench's checks agree with each of these readings, so none changed.
