@@ -19,6 +19,8 @@ core, SRAMs included. A run that decided something has a record:
 
    * - record
      - decision
+   * - ``first_synthesis.rst``
+     - ``NUM_QUEUES`` = 8 from cell counts at 6, 8 and 12 queues
    * - ``gpl_scan_enable.rst``
      - scan enable connected after global placement, not before
    * - ``place_drivers_ties.rst``
@@ -29,6 +31,8 @@ core, SRAMs included. A run that decided something has a record:
      - each chain starts and ends on the flops nearest its scan pins
    * - ``clock_tree.rst``
      - one tree from ``clk`` with the SRAM pins on its leaves, the first global route
+   * - ``scan_shift_sim.rst``
+     - the scan shift simulation on the placed netlist and on two bad copies
 
 The layout picture ``placed.png`` is written by ``make layout-image``
 (``flow/layout_image.tcl``) from the last placed database.

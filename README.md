@@ -8,7 +8,7 @@ It is one flat level, `weald_iov`, in sky130hd, at 80 MHz for the first stepping
 
 ![placed layout](runs/placed.png)
 
-The picture is the placed database of the run named in the table below (`runs/placed.png`, drawn by `flow/layout_image.tcl`).
+The picture is the placed database of run `place_chain_ends`, rebuilt from a clean checkout at commit 41fa326 with the same figures (`runs/placed.png`, drawn by `make layout-image` with `flow/layout_image.tcl`). SRAM rows A and B stand over the south band, where the ingress, scheduler and release logic sit.
 
 ## Status
 
@@ -71,3 +71,8 @@ Tools: the `signoff` command (the project's sign-off, installed on the machine),
 - `doc/model.rst`, the Murphi models and what they found
 - `doc/verification.rst`, the testbench's runs
 - `runs/`, the run table and the records of runs that decided something
+
+## Continuous integration
+
+`bash .ci/run` runs `make ci`. On a clean clone at commit 41fa326 it took 21 minutes and ended `ci: 7 passed, 0 failed`: function checks (design, bench and mutants pass; two mutant survivors are argued unobservable in `doc/verification.rst`), the four-state reset check, the flow through detailed placement, the placed-database and floorplan checks, and the early sign-off checks (constrained, exceptions, sdc and placement pass).
+Coverage, gate-level simulation and everything after placement are not in CI yet.
