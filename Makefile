@@ -11,11 +11,12 @@ include $(wildcard tb/tb.mk)
 include $(wildcard models/model.mk)
 include $(wildcard flow/flow.mk)
 include $(wildcard scripts/scan.mk)
+include $(wildcard scripts/signoff.mk)
 
-.PHONY: help ci signoff-ci early
+.PHONY: help ci
 
 help:
-	@echo "make sim | sim4 | model | synth | place | ci | signoff"
+	@echo "make sim | sim4 | model | synth | place | cts | hold | global-route | route | gds | ci | signoff"
 
 # CI: function checks, the flow through global placement and the early checks
 ci:

@@ -37,6 +37,7 @@ set srams {}
 set cells {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} continue
   set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
   if {[$master isBlock]} {
     lappend srams $inst
@@ -45,7 +46,7 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {100.0 * $area / ([um [$core dx]] * [um [$core dy]])}]
-result utilization [expr {$utilization >= 40.0 && $utilization <= 52.0}] "[format %.1f $utilization]% of the core, planned 46% at RTL freeze"
+result utilization [expr {$utilization >= 40.0 && $utilization <= 52.0}] "[format %.1f $utilization]% of the core (cells, taps and SRAMs, fill left out), planned 46% at RTL freeze"
 
 # SRAM rows and columns
 result sram_count [expr {[llength $srams] == 8}] "[llength $srams] SRAMs"

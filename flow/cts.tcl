@@ -1,11 +1,10 @@
-# Clock tree from clk, then setup and hold repair at the slow and fast corners
+# Clock tree from clk, then setup and hold repair at the slow corner
 source flow/config.tcl
-source flow/corners.tcl
+source flow/load.tcl
 read_db $build/9_place.odb
 source flow/rc.tcl
 set clk_period $base_period
 source flow/flow_sdc.tcl
-sram_derate_envelope
 set_dont_use $dont_use
 
 set block [ord::get_db_block]
@@ -32,10 +31,15 @@ puts "cts: [llength $sram_clock_pins] SRAM clock pins held off the tree"
 delete_generated_clock [get_clocks axil_clk]
 
 # Tree
+# The 129 clock gates form a tree of their own. Left to itself the builder
+# grouped them four at a time over up to 1,366 um, which spread the gated
+# branches over 1.4 ns at ss, so their groups are held to 150 um. Levels are
+# balanced so that a gated branch gets no more buffers than a free one.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 \
   -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
-  -sink_clustering_enable -apply_ndr none -repair_clock_nets
+  -sink_clustering_enable -macro_clustering_max_diameter 150 -macro_clustering_size 8 \
+  -balance_levels -apply_ndr none -repair_clock_nets
 
 # Root buffer at the clock pin
 # The port is driven by a buf_4 outside, which cannot drive the wire to the
@@ -107,6 +111,99 @@ foreach iterm $sram_clock_pins {
 }
 close $report
 
+# Gated branch balance
+# The tree builder clocked the descriptor entry gates, 60 flops behind each,
+# up to 0.9 ns before the free-running flops at ss, while it balanced the
+# small gates. The port budgets count from the mean arrival at all registers,
+# which those early branches pulled 0.5 ns ahead of the port registers. Each
+# early gate, the divider's included, therefore gets clock buffers chained in
+# front of its clock pin until its flops lie within half a buffer delay of
+# the free-running flops' mean. The first round puts one buffer on each to
+# measure the buffer's delay there.
+proc late_latency {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set found {}
+  set paths [$vertex path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[regexp {^\S+ \S+ \S+ \S+ \^ \(clock prop} [$path tag]]} { lappend found [sta::time_sta_ui [$path arrival]] }
+  }
+  $paths finish
+  if {![llength $found]} { error "no propagated clock at [get_full_name $pin]" }
+  return [tcl::mathfunc::max {*}$found]
+}
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+proc clock_gate_of {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} { set driver [$candidate getInst] }
+    }
+    if {$driver eq ""} { return "" }
+    set master [[$driver getMaster] getName]
+    if {[string match *sdlclkp* $master]} { return [$driver getName] }
+    if {![regexp {__(clkbuf|buf|clkinv|inv)_} $master]} { return "" }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc $func_sdc
+sta::worst_slack_cmd max
+set gated [dict create]
+set free_pins {}
+foreach inst [$block getInsts] {
+  if {![string match sky130_fd_sc_hd__sdf* [[$inst getMaster] getName]]} continue
+  set gate [clock_gate_of [$inst findITerm CLK]]
+  if {$gate eq ""} {
+    lappend free_pins [get_pins [$inst getName]/CLK]
+  } else {
+    dict lappend gated $gate [get_pins [$inst getName]/CLK]
+  }
+}
+set balance_buffer sky130_fd_sc_hd__clkbuf_2
+set buffer_delay 0.2
+set inserted 0
+for {set round 1} {$round <= 3} {incr round} {
+  set target [mean [lmap pin $free_pins {late_latency $pin}]]
+  set shifts {}
+  set changed 0
+  dict for {gate pins} $gated {
+    set early [expr {$target - [mean [lmap pin $pins {late_latency $pin}]]}]
+    dict set before $gate $early
+    set count [expr {int(floor($early / $buffer_delay + 0.5))}]
+    if {$round == 1 && $count > 1} { set count 1 }
+    for {set k 0} {$k < $count} {incr k} {
+      set clock_pin [get_pins $gate/CLK]
+      set box [[$block findInst $gate] getBBox]
+      set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+      insert_buffer -buffer_cell $balance_buffer -net [get_nets -of_objects $clock_pin] -load_pins $clock_pin \
+        -location $location -buffer_name clock_balance_$inserted -net_name clock_balance_$inserted
+      incr inserted
+      set changed 1
+      dict lappend added $gate $round
+    }
+  }
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  if {$round == 1} {
+    # Buffer delay from the shift that one buffer gave each gate
+    foreach {gate rounds} $added {
+      set early [expr {$target - [mean [lmap pin [dict get $gated $gate] {late_latency $pin}]]}]
+      lappend shifts [expr {[dict get $before $gate] - $early}]
+    }
+    if {[llength $shifts]} { set buffer_delay [mean $shifts] }
+    puts "clock balance: buffer delay [format %.3f $buffer_delay] ns from [llength $shifts] gates"
+  }
+  puts "clock balance: round $round, target [format %.3f $target] ns, $inserted buffers in all"
+  if {!$changed} break
+}
+
 # Timing with the tree
 # The port budgets count from the registers' mean clock arrival, which
 # exists only now, so the constraints are read again. Setup is repaired in
@@ -116,7 +213,6 @@ close $report
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $func_sdc
-sram_derate_envelope
 estimate_parasitics -placement
 report_clock_skew
 report_worst_slack -max
@@ -135,13 +231,15 @@ set_case_analysis 0 [get_ports scan_en]
 set setup_margin 0.5
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 
-# Hold
-# scan_en is let go, so the shift paths through SCD are held too. The
-# margin covers the step from estimated to extracted parasitics.
+# Hold at ss
+# Hold is repaired here at the slow corner, where setup is seen and kept,
+# and again in the next stage at the fast corner alone. scan_en is let go,
+# so the shift paths through SCD are held as well.
 set hold_margin 0.05
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports scan_en]
+
 global_connect
 
 # Legalize

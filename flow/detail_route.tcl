@@ -1,13 +1,21 @@
-# Detailed route, fill, final database and DEF
+# Detailed route, antenna repair, fill, final database and DEF
 source flow/config.tcl
 source flow/load.tcl
-read_db $build/11_grt.odb
+read_db $build/12_grt.odb
 source flow/rc.tcl
 
-detailed_route -output_drc $build/reports/route_drc.rpt \
-  -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-  -top_routing_layer [lindex [split $signal_layers -] 1] \
-  -drc_report_iter_step 5 -verbose 1
+set route_args [list -output_drc $build/reports/route_drc.rpt -drc_report_iter_step 5 -verbose 1]
+detailed_route {*}$route_args
+
+# Antennas
+# Repair at global route leaves some nets whose routed wires differ from
+# their guides. Each round reroutes only the nets that changed.
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10
+  detailed_route {*}$route_args
+  incr rounds
+}
 check_antennas -report_file $build/reports/route_antennas.rpt
 
 # Fill

@@ -23,8 +23,8 @@ define stamp
 	@rm -f $(FLOW_BUILD)/stamps/$(1).new
 endef
 
-.PHONY: synth floorplan global-place place place-report flow-clean check-floorplan layout-image
-.PHONY: ci-place cts clock-report global-route route gds
+.PHONY: synth floorplan global-place place place-report flow-clean check-floorplan layout-image layout-image-routed
+.PHONY: ci-place cts hold clock-report global-route route gds
 .PHONY: FORCE
 FORCE:
 
@@ -56,12 +56,14 @@ $(FLOW_BUILD)/stamps/place.hash: $(FLOW_BUILD)/8_scan_stitch.odb FORCE
 $(FLOW_BUILD)/stamps/place_report.hash: $(FLOW_BUILD)/9_place.odb FORCE
 	$(call stamp,place_report,flow/place_report.tcl $(FLOW_SDC) $(FLOW_COMMON) $<)
 $(FLOW_BUILD)/stamps/cts.hash: $(FLOW_BUILD)/9_place.odb FORCE
-	$(call stamp,cts,flow/cts.tcl flow/corners.tcl $(FLOW_SDC) $(FLOW_COMMON) $<)
+	$(call stamp,cts,flow/cts.tcl $(FLOW_SDC) $(FLOW_COMMON) $<)
 $(FLOW_BUILD)/stamps/clock_report.hash: $(FLOW_BUILD)/10_cts.odb FORCE
 	$(call stamp,clock_report,flow/clock_report.tcl $(FLOW_SDC) $(FLOW_COMMON) $<)
-$(FLOW_BUILD)/stamps/global_route.hash: $(FLOW_BUILD)/10_cts.odb FORCE
-	$(call stamp,global_route,flow/global_route.tcl flow/corners.tcl $(FLOW_SDC) $(FLOW_COMMON) $<)
-$(FLOW_BUILD)/stamps/route.hash: $(FLOW_BUILD)/11_grt.odb FORCE
+$(FLOW_BUILD)/stamps/hold.hash: $(FLOW_BUILD)/10_cts.odb FORCE
+	$(call stamp,hold,flow/hold.tcl $(FLOW_SDC) $(FLOW_COMMON) $<)
+$(FLOW_BUILD)/stamps/global_route.hash: $(FLOW_BUILD)/11_hold.odb FORCE
+	$(call stamp,global_route,flow/global_route.tcl $(FLOW_SDC) $(FLOW_COMMON) $<)
+$(FLOW_BUILD)/stamps/route.hash: $(FLOW_BUILD)/12_grt.odb FORCE
 	$(call stamp,route,flow/detail_route.tcl $(FLOW_COMMON) $<)
 $(FLOW_BUILD)/stamps/gds.hash: $(FLOW_BUILD)/final.def FORCE
 	$(call stamp,gds,flow/stream_gds.py $< $(GDS_LEFS) $(GDS_FILES))
@@ -106,11 +108,14 @@ $(FLOW_BUILD)/10_cts.odb: $(FLOW_BUILD)/stamps/cts.hash
 $(FLOW_BUILD)/reports/clock_ss_100C_1v60.txt $(FLOW_BUILD)/reports/clock_ff_n40C_1v95.txt: $(FLOW_BUILD)/reports/clock_%.txt: $(FLOW_BUILD)/stamps/clock_report.hash
 	$(FLOW_ENV) CORNER=$* $(OPENROAD) -exit -no_init -log $(FLOW_BUILD)/logs/10_clock_$*.log flow/clock_report.tcl > /dev/null
 
-$(FLOW_BUILD)/11_grt.odb: $(FLOW_BUILD)/stamps/global_route.hash
-	$(FLOW_ENV) $(OPENROAD) -exit -no_init -log $(FLOW_BUILD)/logs/11_grt.log flow/global_route.tcl > /dev/null
+$(FLOW_BUILD)/11_hold.odb: $(FLOW_BUILD)/stamps/hold.hash
+	$(FLOW_ENV) $(OPENROAD) -exit -no_init -log $(FLOW_BUILD)/logs/11_hold.log flow/hold.tcl > /dev/null
+
+$(FLOW_BUILD)/12_grt.odb: $(FLOW_BUILD)/stamps/global_route.hash
+	$(FLOW_ENV) $(OPENROAD) -exit -no_init -log $(FLOW_BUILD)/logs/12_grt.log flow/global_route.tcl > /dev/null
 
 $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def &: $(FLOW_BUILD)/stamps/route.hash
-	$(FLOW_ENV) $(OPENROAD) -exit -no_init -log $(FLOW_BUILD)/logs/12_route.log flow/detail_route.tcl > /dev/null
+	$(FLOW_ENV) $(OPENROAD) -exit -no_init -log $(FLOW_BUILD)/logs/13_route.log flow/detail_route.tcl > /dev/null
 
 # GDS
 # The LEFs go to KLayout by absolute path, the cell layouts from the kit.
@@ -123,7 +128,7 @@ GDS_FILES = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
 $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/stamps/gds.hash
 	klayout -zz -r flow/stream_gds.py -rd lyt=$(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt \
 	  -rd def_file=$(FLOW_BUILD)/final.def -rd lefs="$(GDS_LEFS)" -rd gds_files="$(GDS_FILES)" \
-	  -rd top=weald_iov -rd out=$@ > $(FLOW_BUILD)/logs/13_gds.log 2>&1 || { cat $(FLOW_BUILD)/logs/13_gds.log; exit 1; }
+	  -rd top=weald_iov -rd out=$@ > $(FLOW_BUILD)/logs/14_gds.log 2>&1 || { cat $(FLOW_BUILD)/logs/14_gds.log; exit 1; }
 
 synth: $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/5_pdn.odb
@@ -133,7 +138,8 @@ ci-place: $(FLOW_BUILD)/9_place.odb
 cts: $(FLOW_BUILD)/10_cts.odb
 clock-report: $(FLOW_BUILD)/reports/clock_ss_100C_1v60.txt $(FLOW_BUILD)/reports/clock_ff_n40C_1v95.txt
 	@cat $^
-global-route: $(FLOW_BUILD)/11_grt.odb
+hold: $(FLOW_BUILD)/11_hold.odb
+global-route: $(FLOW_BUILD)/12_grt.odb
 route: $(FLOW_BUILD)/final.odb
 gds: $(FLOW_BUILD)/final.gds
 place-report: $(FLOW_BUILD)/reports/place_12.5ns.summary $(FLOW_BUILD)/reports/place_12.0ns.summary
@@ -144,6 +150,9 @@ check-floorplan: $(FLOW_BUILD)/9_place.odb
 
 layout-image: $(FLOW_BUILD)/9_place.odb
 	$(FLOW_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init flow/layout_image.tcl
+
+layout-image-routed: $(FLOW_BUILD)/final.odb
+	$(FLOW_ENV) IMAGE_ODB=$< IMAGE=runs/routed.png QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init flow/layout_image.tcl
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)

@@ -1,12 +1,11 @@
 # Global route, antenna repair
 source flow/config.tcl
-source flow/corners.tcl
-read_db $build/10_cts.odb
+source flow/load.tcl
+read_db $build/11_hold.odb
 source flow/rc.tcl
 set clk_period $base_period
 set ::clock_tree_built 1
 read_sdc $func_sdc
-sram_derate_envelope
 set_dont_use $dont_use
 
 # Layer capacity
@@ -33,4 +32,4 @@ report_tns
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-write_db $build/11_grt.odb
+write_db $build/12_grt.odb

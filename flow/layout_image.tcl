@@ -1,8 +1,8 @@
-# Picture of the placed layout (runs/placed.png)
+# Picture of a layout (default: the placed database, runs/placed.png)
 source flow/config.tcl
-read_db $build/9_place.odb
+read_db [expr {[info exists ::env(IMAGE_ODB)] ? $::env(IMAGE_ODB) : "$build/9_place.odb"}]
 set image [expr {[info exists ::env(IMAGE)] ? $::env(IMAGE) : "runs/placed.png"}]
-set raw $build/reports/placed_raw.png
+set raw $build/reports/[file rootname [file tail $image]]_raw.png
 
 # Cells, SRAMs and pins; no supply or signal wiring, no taps
 set options {}

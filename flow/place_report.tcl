@@ -4,7 +4,7 @@ source flow/config.tcl
 set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "place"}]
 if {[info exists ::env(CORNER)]} { set corner $::env(CORNER) }
 source flow/load.tcl
-read_db $build/[dict get {place 9_place.odb cts 10_cts.odb} $stage]
+read_db $build/[dict get {place 9_place.odb cts 10_cts.odb hold 11_hold.odb grt 12_grt.odb route final.odb} $stage]
 source flow/rc.tcl
 if {$stage ne "place"} { set ::clock_tree_built 1 }
 read_sdc $func_sdc

@@ -1,0 +1,37 @@
+# Hold repair at the fast corner alone
+# With the slow and fast corners in one session, axil_clk takes the slow
+# corner's latency up to its gate at the fast corner too, and the repair then
+# chased hold misses of up to 1.9 ns into the AXI4-Lite registers that a
+# session at one corner, as sign-off times it, does not have.
+source flow/config.tcl
+set corner ff_n40C_1v95
+source flow/load.tcl
+read_db $build/10_cts.odb
+source flow/rc.tcl
+set clk_period $base_period
+set ::clock_tree_built 1
+read_sdc $func_sdc
+set_dont_use $dont_use
+estimate_parasitics -placement
+report_worst_slack -min
+
+# Repair
+# scan_en is let go, so the shift paths through SCD are held as well. The
+# margin covers the step from estimated to extracted parasitics.
+set hold_margin 0.05
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_margin
+set_case_analysis 0 [get_ports scan_en]
+global_connect
+
+# Legalize
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+check_placement -verbose
+optimize_mirroring
+
+estimate_parasitics -placement
+report_worst_slack -min
+report_worst_slack -max
+
+write_db $build/11_hold.odb

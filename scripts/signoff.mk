@@ -1,0 +1,33 @@
+# Sign-off of the routed layout: the signoff command, then our own checks of
+# the targets that it does not measure. Every step runs, and the target fails
+# if any of them failed.
+
+SIGNOFF_CONFIG ?= signoff/weald_iov.toml
+SIGNOFF_OUT ?= build/signoff/full
+SIGNOFF_ODB ?= $(FLOW_BUILD)/final.odb
+SIGNOFF_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+
+.PHONY: signoff signoff-own
+
+signoff: $(FLOW_BUILD)/final.gds
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory signoff-own || status=1; \
+	exit $$status
+
+# Floorplan and scan targets, clock insertion delay and skew with the
+# extracted parasitics, scan shift through every chain, four-state reset
+signoff-own: $(SIGNOFF_ODB)
+	status=0; \
+	CHECK_ODB=$(SIGNOFF_ODB) $(FLOW_ENV) $(OPENROAD) -exit -no_init flow/check_floorplan.tcl \
+	  > $(FLOW_BUILD)/reports/final_floorplan.txt 2>&1 || status=1; \
+	tail -n 1 $(FLOW_BUILD)/reports/final_floorplan.txt; \
+	for corner in $(SIGNOFF_CORNERS); do \
+	  spef=$(SIGNOFF_OUT)/parasitics/$$corner.spef; \
+	  test -s $$spef || { echo "no parasitics for $$corner: $$spef"; status=1; continue; }; \
+	  CORNER=$$corner CLOCK_ODB=$(SIGNOFF_ODB) CLOCK_SPEF=$$spef CLOCK_REPORT=$(FLOW_BUILD)/reports/final_clock_$$corner.txt \
+	    $(FLOW_ENV) $(OPENROAD) -exit -no_init flow/clock_report.tcl > $(FLOW_BUILD)/logs/final_clock_$$corner.log 2>&1 || status=1; \
+	done; \
+	$(MAKE) --no-print-directory scan-sim SCAN_SIM_DB=$(SIGNOFF_ODB) SCAN_SIM_BUILD=build/scan_sim_final || status=1; \
+	$(MAKE) --no-print-directory sim4 || status=1; \
+	exit $$status
