@@ -15,6 +15,7 @@ It also applies the skew rule as seen at the ports and predicts the first freeze
 The bench checks every transaction on the release link against the next pair its queue may release: whole transactions only, ``rel_first`` on the header alone, side A's data, even parity (inverted from the first differing beat after a data mismatch) and per-queue order.
 A released transaction that no pair explains fails the run, which is how a payload beat taken for a header is caught.
 Every cycle it also checks the reset rules (readies, ``rel_valid`` and ``freeze`` low while the core is in reset, AXI4-Lite readies and valids and ``axil_phase`` low while that domain is in reset), ``rel_*`` held while ``rel_ready`` is low, readies low while frozen, ``freeze`` sticky until ``rst_n``, ``axil_phase`` alternating with its first edge within two cycles of the AXI4-Lite reset, and AXI4-Lite responses that change only at ``axil_clk`` edges and hold until taken.
+While ``scan_mode`` is high the synchronizers are bypassed, so the bench then takes a domain to be in reset exactly while its reset input is low.
 A watchdog ends a run after 400,000 cycles.
 
 Runs
@@ -56,11 +57,13 @@ Each ends with ``BENCH PASS``, or prints ``BENCH FAIL`` with the cycle and the c
      - R1
    * - ``+test=reset_core``
      - ``rst_n`` alone while side A, side B and both are inside a transaction whose payload reads as valid doorbell headers. The senders then finish their transaction and restart at a common boundary, and nothing but the model's transactions may be released. Registers during a long core reset (ID and CONFIG OKAY, the rest SLVERR with no effect), a STATUS read and a transaction in the first cycle after ``rst_n`` ends, and ``rst_n`` in mid-traffic with AXI4-Lite reads running.
+       Last, with ``scan_mode`` high, ``rst_n`` must take ``rel_valid`` (a beat held by ``rel_ready``) and both readies low, and later a standing ``freeze``, before the next ``clk`` edge, and traffic and registers must then run normally.
      - R4
    * - ``+test=reset_axil``
      - ``axil_rst_n`` alone in mid-traffic with accesses running (no transaction lost or added), a read in the first cycle after it, and ``axil_rst_n`` alone after a parity freeze, reading STATUS and ``SKEW_LIMIT`` in the first cycle after, with ``freeze`` still high.
        A refused bank readout (not frozen) abandoned by ``axil_rst_n`` at each of 12 offsets, each followed by a freeze and a readout that must answer OKAY with the stored word.
        A frozen bank readout abandoned at each of 20 offsets, each followed by two readouts that must answer OKAY with the stored words within 11 ``axil_clk`` cycles.
+       Last, with ``scan_mode`` high and traffic running, ``axil_rst_n`` must take ``axil_phase`` and a read response held by ``rready`` low before the next ``clk`` edge, the abandoned read gets no answer, and a read from the first cycle after keeps ``SKEW_LIMIT``.
      - R6
    * - ``+test=reset_min``
      - Resets at their minimum of four cycles from random traffic states (some frozen): ``rst_n`` alone, ``axil_rst_n`` alone, both together, and both with a random offset, each followed by traffic and register checks. Then each reset and both together at each of 20 cycle offsets into a ``SKEW_LIMIT`` write (the value afterwards is the old or the new one, never a mix), and ``rst_n`` at each of 16 offsets into a bank readout (OKAY with the right word or SLVERR with 0).
@@ -92,10 +95,75 @@ Results on the RTL
      - 8 (at most 10)
 
 Every run passes at 12.5 ns and 12.0 ns with ``NUM_QUEUES`` = 8.
-The sign-off mutant check passes with two survivors, and neither changes anything seen at the ports.
+The sign-off mutant check passes with 29 of 30 mutants and 19 of 20 control mutants caught.
+Neither survivor changes anything seen at the ports.
 One lowers the admission room of queue 6 on side B by up to nine slots, but a ring of 64 slots never holds more than four descriptors' worth of beats (20) and the transaction being read, so no admission changes.
 The other alters the readout error flag only while no readout is acknowledged, and the flag is used only together with the acknowledge.
-Coverage has not yet been run against this bench.
+
+Coverage
+--------
+
+The sign-off command measures line and branch coverage of the RTL over all twelve runs, counting each module once however many instances it has, and CI runs it with the function checks.
+The figures below come from ``signoff run signoff/weald_iov.toml --only coverage --out build/cov/run2 -j 4``.
+The earlier column is the same command on the bench before its ``scan_mode`` reset phases (``build/cov/run1``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - earlier bench
+     - now
+     - required
+   * - lines
+     - 98.1% (575 of 586)
+     - 98.5% (575 of 584)
+     - 90%
+   * - branches
+     - 97.0% (225 of 232)
+     - 97.8% (226 of 231)
+     - 90%
+
+The earlier bench never raised ``scan_mode``, so the synchronizer bypass in ``weald_reset_sync`` was the one branch that a specified input could reach and no run did.
+The ``scan_mode`` phases of ``reset_core`` and ``reset_axil`` now cover it, and both fail on a copy of the RTL whose synchronizers ignore ``scan_mode``.
+
+One point is excluded in ``signoff/weald_iov.toml``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - point
+     - reason
+   * - ``weald_axil_regs``
+     - ``default`` arm of the access state case
+     - The state register holds seven named codes in three bits. Reset sets ``STATE_IDLE`` and every assignment names one of the seven, so no input reaches the eighth code.
+
+Five branches stay uncovered and are not excluded, because the ports can reach them, though only with inputs that the specification or AXI4-Lite rules out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - module, line
+     - branch
+     - reached only by
+   * - ``weald_axil_regs``, 185
+     - write accept with ``awvalid`` or ``wvalid`` gone
+     - a master that drops ``awvalid`` or ``wvalid`` before its handshake, which AXI4-Lite forbids
+   * - ``weald_axil_regs``, 213
+     - read accept with ``arvalid`` gone
+     - a master that drops ``arvalid`` before its handshake
+   * - ``weald_axil_regs``, 239 and 240
+     - readout answered with the compare's error flag
+     - an ``rst_n`` glitch between two ``clk`` edges with ``scan_mode`` high, during a frozen bank readout
+   * - ``weald_compare``, 335
+     - readout request seen while not frozen
+     - an ``rst_n`` pulse shorter than two cycles during a frozen bank readout
+
+Both need the readout request to be still high when the core leaves reset.
+The AXI4-Lite side withdraws it at the first ``axil_clk`` edge that sees STATUS bit 31 low, and a reset of the specification's minimum of four cycles keeps that bit low for at least five ``clk`` edges, which always include such an edge.
+After a pulse of one cycle the compare can still see the request, but the AXI4-Lite side has then already answered SLVERR with data 0.
+Only a glitch that the bypass passes between two ``clk`` edges lets the compare answer first, and the read is again answered SLVERR with data 0, as the specification asks of a readout waiting when the core is reset.
+No run applies a reset shorter than the minimum.
 
 Points settled in the specification
 -----------------------------------

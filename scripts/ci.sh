@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Landing checks: function, four-state reset, flow to global placement, early sign-off
+# Landing checks: function and coverage, four-state reset, flow to global placement, early sign-off
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -31,7 +31,7 @@ tools_present() {
 }
 
 step tools tools_present
-step function signoff run signoff/weald_iov.toml --only lock,design,bench,mutants --out build/signoff/ci_function -j "$THREADS"
+step function signoff run signoff/weald_iov.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_function -j "$THREADS"
 step reset_xcheck make sim4
 step flow_to_placement make ci-place FLOW_THREADS="$THREADS"
 step placed_integrity make check-placed

@@ -48,3 +48,8 @@ reason = "Both resets are outside pins, asynchronous to clk, and each enters a t
 # Bench, power workload, coverage and mutants
 # Kept by the testbench's owner: [power], [[extra_bench]], [coverage],
 # [[mutants.keep]], [[fault]] and [[allow]] entries go below this line.
+
+[[coverage.exclude]]
+module = "weald_axil_regs"
+text = ["default: begin"]
+reason = "The access state has seven named codes in three bits. The reset sets STATE_IDLE and every assignment names one of the seven, so no input sequence reaches the eighth code that this default arm catches."

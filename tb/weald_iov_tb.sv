@@ -186,12 +186,14 @@ module weald_iov_tb;
   bit        prev_bready;
   bit        prev_rready;
 
+  // With scan_mode high the reset inputs bypass the synchronizers, so a
+  // domain is in reset exactly while its input is low.
   function automatic bit core_in_reset();
-    return !core_edge_2;
+    return scan_mode === 1'b1 ? !rst_n : !core_edge_2;
   endfunction
 
   function automatic bit axil_in_reset();
-    return !axil_edge_2;
+    return scan_mode === 1'b1 ? !axil_rst_n : !axil_edge_2;
   endfunction
 
   function automatic void fail(string message);
@@ -1407,6 +1409,66 @@ module weald_iov_tb;
       wait_drained(20000);
       if (freeze_seen) fail("rst_n in mid-traffic left a freeze");
     end
+
+    reset_core_bypass();
+  endtask
+
+  // With scan_mode high, rst_n reaches the core flops directly. It must act
+  // before the next clk edge, where the synchronizer would take two edges.
+  task automatic reset_core_bypass();
+    weald_txn txn;
+    bit seen;
+    int waited;
+
+    start_clean();
+    @(negedge clk);
+    scan_mode = 1'b1;
+    set_limit(32'h0155);
+    for (int k = 0; k < 30; k++) send_both(random_txn($urandom_range(num_queues - 1), 1));
+    wait_drained(4000);
+
+    // a beat held on the release link, both sides idle and ready
+    rel_ready_pct = 0;
+    send_both(new_txn(3, 2, 0));
+    waited = 0;
+    while (rel_valid !== 1'b1 && waited < 40) begin
+      @(posedge clk);
+      waited++;
+    end
+    wait_cycles(2);
+    @(negedge clk);
+    if (rel_valid !== 1'b1 || a_ready !== 1'b1 || b_ready !== 1'b1) fail("scan_mode reset: no beat held on the release link, or a side not ready");
+    rst_n = 1'b0;
+    #(period_ns / 8.0);
+    if (rel_valid !== 1'b0 || a_ready !== 1'b0 || b_ready !== 1'b0) fail("rst_n with scan_mode high left rel_valid or a ready high until a clk edge");
+    repeat (4) @(negedge clk);
+    rst_n = 1'b1;
+    rel_ready_pct = 100;
+    read_expect(REG_STATUS, 32'h8000_0000, OKAY);
+    read_expect(REG_SKEW_LIMIT, 32'h400, OKAY);
+
+    // a freeze cleared before the next clk edge
+    txn = new_txn(2, 1, 0);
+    send(SIDE_B, txn);
+    foreach (txn.beats[i]) push_beat(SIDE_A, i == 0, txn.beats[i], parity_of(txn.beats[i]) ^ (i == 1 ? 16'h0020 : 16'h0), 0);
+    wait_freeze(40, seen);
+    if (!seen) fail("parity error did not freeze with scan_mode high");
+    expect_status(CAUSE_PARITY, SIDE_A, 0);
+    flush_senders();
+    rst_n = 1'b0;
+    #(period_ns / 8.0);
+    if (freeze !== 1'b0) fail("rst_n with scan_mode high left freeze high until a clk edge");
+    repeat (4) @(negedge clk);
+    rst_n = 1'b1;
+
+    // normal traffic afterwards, still in scan_mode
+    for (int k = 0; k < 30; k++) send_both(random_txn($urandom_range(num_queues - 1), 1));
+    wait_drained(4000);
+    expect_status(CAUSE_NONE, 0, 0);
+    if (freeze_seen) fail("traffic after an rst_n with scan_mode high froze the block");
+    @(negedge clk);
+    scan_mode = 1'b0;
+    wait_cycles(2);
   endtask
 
   function automatic bit [31:0] config_value();
@@ -1516,6 +1578,55 @@ module weald_iov_tb;
       read_expect(address ^ 16'h0004, txn.beats[0][32*(word ^ 1) +: 32], OKAY, 11);
     end
     expect_status(CAUSE_PARITY, SIDE_B, 0);
+
+    reset_axil_bypass();
+  endtask
+
+  // With scan_mode high, axil_rst_n reaches the AXI4-Lite flops directly. It
+  // must stop axil_clk and drop a waiting response before the next clk edge,
+  // while the core runs on.
+  task automatic reset_axil_bypass();
+    bit [31:0] data;
+    bit [1:0]  response;
+    bit        done;
+    int        waited;
+
+    start_clean();
+    set_limit(32'h0177);
+    @(negedge clk);
+    scan_mode = 1'b1;
+    valid_pct[0] = 90;
+    valid_pct[1] = 80;
+    rel_ready_pct = 70;
+    for (int k = 0; k < 60; k++) send_both(random_txn($urandom_range(num_queues - 1)));
+
+    // a read response held back by rready, then the reset in a high phase of axil_phase
+    fork
+      axil_read(REG_STATUS, data, response, done, 1000);
+    join_none
+    waited = 0;
+    while (axil_rvalid !== 1'b1 && waited < 40) begin
+      @(posedge clk);
+      waited++;
+    end
+    @(negedge clk);
+    while (axil_phase !== 1'b1) @(negedge clk);
+    if (axil_rvalid !== 1'b1) fail("scan_mode reset: no read response waiting");
+    axil_rst_n = 1'b0;
+    #(period_ns / 8.0);
+    if (axil_phase !== 1'b0 || axil_rvalid !== 1'b0) fail("axil_rst_n with scan_mode high left axil_phase or rvalid high until a clk edge");
+    repeat (4) @(negedge clk);
+    axil_rst_n = 1'b1;
+    if (done) fail("a read abandoned by axil_rst_n was answered");
+
+    // served from the first cycle after, limit kept, core undisturbed
+    read_expect(REG_SKEW_LIMIT, 32'h0177, OKAY);
+    read_expect(REG_STATUS, 32'h8000_0000, OKAY);
+    wait_drained(20000);
+    if (freeze_seen) fail("axil_rst_n with scan_mode high froze the block");
+    @(negedge clk);
+    scan_mode = 1'b0;
+    wait_cycles(2);
   endtask
 
   // resets at their minimum length, from random states
