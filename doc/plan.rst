@@ -191,7 +191,13 @@ Hold is met at ff_n40C_1v95.
 Floorplan
 ---------
 
-The die starts at about 3,460 x 1,730 um (2:1), and the final outline is set at RTL freeze from the measured utilization of 46%, counting the SRAMs.
+The first outline was 3,460 x 1,730 um (2:1), with a core of 3,437.6 x 1,708.2 um inside a margin of 24 sites and 4 rows.
+The outline for the frozen RTL (see RTL freeze below) is derived from the routed pass, run ``route_first_pass``.
+Its final database holds 506,272 um2 of standard cells (54,187 cells, with clock tree, repair and antenna cells), 59,080 um2 of taps and 2,276,308 um2 of SRAMs, 2,841,660 um2 in all, which is 48.4% of the first core.
+At 46% the core needs 6.18 mm2.
+With the same margins and a 2:1 die, that is a die of 3,550 x 1,775 um and a core of 3,527.6 x 1,753.2 um (6.18 mm2), where the same cells and a proportional number of taps come to 46.0%.
+The routed pass still uses the first outline, so its layout stands at 48.4%.
+The derived outline goes into the flow with the next full build.
 The SRAMs are 2.28 mm2 of roughly 2.6 to 2.75 mm2 of placed area, so logic density is low except along the south edge.
 
 .. list-table::
@@ -222,3 +228,11 @@ Gaps of at least 60 um between columns carry bank B's write data up and the read
 The south edge sets the congestion, so the release pins are spread over the east end and the release logic is kept out of the ingress fan-in.
 Signals route on met1 to met4.
 Power uses met1 rails, met4 and met5 straps, and met5 crosses the SRAMs to reach their met4 supply pins.
+
+RTL freeze
+----------
+
+The RTL is frozen from the routed pass ``route_first_pass`` on (the RTL as last changed in commit 931566e).
+The function, coverage and mutant checks pass on it, and the routed layout's sign-off misses are physical, so none calls for an RTL change.
+A later RTL change needs a reason from a report, a review or a failing test, and each one is recorded with that reason in the run table.
+The 83.3 MHz revision changes no RTL, since it is a timing ECO on the routed 80 MHz database.

@@ -33,6 +33,12 @@ core, SRAMs included. A run that decided something has a record:
      - one tree from ``clk`` with the SRAM pins on its leaves, the first global route
    * - ``scan_shift_sim.rst``
      - the scan shift simulation on the placed netlist and on two bad copies
+   * - ``clock_balance.rst``
+     - early clock gates buffered to the free-running mean, hold repaired one corner at a time
+   * - ``route_first_pass.rst``
+     - the first routed layout and the whole sign-off run, with its misses
 
-The layout picture ``placed.png`` is written by ``make layout-image``
-(``flow/layout_image.tcl``) from the last placed database.
+The layout pictures are written by ``flow/layout_image.tcl``:
+``placed.png`` by ``make layout-image`` from the placed database and
+``routed.png`` by ``make layout-image-routed`` from the final one (cells
+and SRAMs, wiring left out).

@@ -74,6 +74,11 @@ foreach inst [\$block getInsts] {
   if {[string match sky130_fd_sc_hd__sdf* [[\$inst getMaster] getName]]} { incr scan_flops }
 }
 puts "scan flops: \$scan_flops"
+
+# Fill cells have no model and no pins, so the routed database drops them here
+foreach inst [\$block getInsts] {
+  if {[[\$inst getMaster] getType] eq "CORE_SPACER"} { odb::dbInst_destroy \$inst }
+}
 write_verilog $out/netlist.v
 TCL
 timeout "$limit" openroad -exit -no_init "$out/netlist.tcl" > "$out/netlist.log" 2>&1

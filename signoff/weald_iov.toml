@@ -53,3 +53,13 @@ reason = "Both resets are outside pins, asynchronous to clk, and each enters a t
 module = "weald_axil_regs"
 text = ["default: begin"]
 reason = "The access state has seven named codes in three bits. The reset sets STATE_IDLE and every assignment names one of the seven, so no input sequence reaches the eighth code that this default arm catches."
+
+[[allow]]
+what = "unread_input"
+names = ["axil_awaddr[0]", "axil_awaddr[1]", "axil_araddr[0]", "axil_araddr[1]", "axil_wdata[16]", "axil_wdata[17]", "axil_wdata[18]", "axil_wdata[19]", "axil_wdata[20]", "axil_wdata[21]", "axil_wdata[22]", "axil_wdata[23]", "axil_wdata[24]", "axil_wdata[25]", "axil_wdata[26]", "axil_wdata[27]", "axil_wdata[28]", "axil_wdata[29]", "axil_wdata[30]", "axil_wdata[31]", "axil_wstrb[2]", "axil_wstrb[3]"]
+reason = "Registers are 32-bit words, so the two low address bits select nothing. SKEW_LIMIT, the only writable register, is 16 bits wide, so bytes 2 and 3 of a write and their strobes are ignored, as the register map in the interface specification states."
+
+[[allow]]
+what = "constant_output"
+names = ["axil_bresp[0]", "axil_rresp[0]"]
+reason = "The block answers only OKAY (0b00) and SLVERR (0b10), so the low bit of each AXI4-Lite response is always 0."

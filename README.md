@@ -6,41 +6,43 @@ The block stores each side's copy in its own bank of four 512 x 32 SRAMs, pairs 
 A mismatch, a skew timeout or a corrupted beat freezes the block with both banks intact for readout over AXI4-Lite.
 It is one flat level, `weald_iov`, in sky130hd, at 80 MHz for the first stepping and 83.3 MHz by timing ECO for the second.
 
-![placed layout](runs/placed.png)
+![routed layout](runs/routed.png)
 
-The picture is the placed database of run `place_chain_ends`, rebuilt from a clean checkout at commit 41fa326 with the same figures (`runs/placed.png`, drawn by `make layout-image` with `flow/layout_image.tcl`). SRAM rows A and B stand over the south band, where the ingress, scheduler and release logic sit.
+The picture is the final database of run `route_first_pass` (`runs/routed.png`, drawn by `make layout-image-routed` with `flow/layout_image.tcl`, cells and SRAMs without wiring). SRAM rows A and B stand over the south band, where the ingress, scheduler and release logic sit.
 
 ## Status
 
 The design is **not signed off**.
-The RTL, the testbench and the flow through detailed placement are complete at full size, with `NUM_QUEUES` = 8.
-A first clock tree and global route exist (`runs/clock_tree.rst`), but the tree's skew (1.54 ns at ss) and its hold repair leave setup at -0.84 ns at 12.5 ns, so detailed routing, GDS and the full `signoff` run are not done yet, and neither is the 83.3 MHz ECO revision, so most sign-off targets are still open.
-RTL freeze has not been declared.
-Open items are listed in `signoff/pending` where the sign-off command judges them, and in the table below.
-Every figure that rests on SRAM timing uses the kit's typical-only Liberty with the plan's derate, and is an estimate.
+The RTL is frozen (see the plan's RTL freeze section).
+The first complete layout, run `route_first_pass`, is routed with no router, DRC or antenna violation and passes LVS, but the whole `signoff` run on it ended `SIGNOFF FAIL`.
+Its misses are slew and load on long routed nets, hold on the scan inputs and on some port registers at tt and ff, the `scan_out` output budget in func mode, the clock slew at four AXI4-Lite readout registers, and the port registers' clock skew at ss.
+Each one is listed with its figure in `signoff/pending`, and `runs/route_first_pass.rst` gives the causes.
+The 83.3 MHz ECO revision is not started.
+Every figure that rests on SRAM timing or power uses the kit's typical-only Liberty with the plan's derate, and is an estimate.
 
 ## Targets and results
 
 Figures come from the runs named beside them, recorded in `runs/` (`runs/runs.csv` and one record a decisive run), at the commit given.
-Placed timing uses estimated wire parasitics and ideal clocks.
+Sign-off figures are from `signoff run signoff/weald_iov.toml` on the routed and streamed database.
 
 | target | specification | measured | run, commit | state |
 |---|---|---|---|---|
-| core clock, first stepping | 12.5 ns at ss_100C_1v60 with 5% OCV, setup uncertainty 0.375 ns | placed WNS +0.410 ns, TNS 0 | `place_chain_ends`, 0a4b4c9 | open until routed and signed off |
-| core clock, ECO revision | 12.0 ns, same uncertainties | placed WNS -0.090 ns, three scan-out paths | `place_chain_ends`, 0a4b4c9 | open, ECO not started |
-| hold | 50 ps uncertainty, at ss and ff | not measured before the clock tree | | open |
-| release rate | one beat per cycle, back to back across queues | 100% (5,264 beats in 5,264 cycles) | bench `test=workload`, fd377c5 | met in RTL simulation |
-| latency | at most 10 cycles | 8 cycles, every sample | bench `test=latency`, fd377c5 | met in RTL simulation |
-| AXI4-Lite clock | half the core clock, divided and synchronous | clock gate on `clk`, generated clock `axil_clk` | RTL and SDC | built |
-| scan | shift at 25 MHz on eight chains | eight chains of 986 flops, shift-mode SDC at 40 ns | `place_chain_ends`, 0a4b4c9 | scan shift simulation not written yet |
-| clock gating | queue and descriptor state | 129 clock gates | first synthesis, 931566e | built |
-| port budgets | 5.4 ns in, 6.0 ns out on the links, 10 ns on AXI4-Lite and scan | in the SDC; early sign-off PARTIAL with `sdc`, `constrained` and `exceptions` passing | early check on a placed database, 24e0bc7 | open until the whole run |
-| outline | about 2:1 at 46% utilization, fixed at RTL freeze | 3,460 x 1,730 um, 47.4% placed before the clock tree | `place_chain_ends`, 0a4b4c9 | open until RTL freeze |
-| pins | links and sideband on the south edge in the port block's order, the rest on the west | held by `make check-floorplan`, 47 of 47 checks pass | `place_chain_ends`, 0a4b4c9 | met at placement |
-| layers | signals on met1 to met4, met4 and met5 power straps | flow routing layers met1 to met4, straps on met4 and met5 | flow settings | open until routed |
-| static IR drop | 3% per rail with 6 mW per SRAM | not run | | open |
-| size | about 36,000 cells | 40,602 cells, 38,852 without buffers and ties | first synthesis, 931566e | near plan |
-| SRAMs | eight 512 x 32 | eight `sky130_sram_2kbyte_1rw1r_32x512_8`, 2,276,263 um2 | floorplan | built |
+| core clock, first stepping | 12.5 ns at ss_100C_1v60 with 5% OCV, setup uncertainty 0.375 ns | register-to-register setup met in both modes at every corner; WNS -0.083 ns on `scan_out[6]` (10 ns output budget, func mode) | `route_first_pass`, 18f0c1b | open |
+| core clock, ECO revision | 12.0 ns, same uncertainties | not run on the routed database; -0.286 ns at ss at the hold stage | `cts_gate_balance`, 18f0c1b | open, ECO not started |
+| hold | 50 ps uncertainty, at ss and ff | -0.343 ns at ss, -0.287 ns at tt, -0.193 ns at ff (`scan_in` to the chain heads; 246 endpoints at ff) | `route_first_pass`, 18f0c1b | open |
+| release rate | one beat per cycle, back to back across queues | 100% | bench `test=workload` in the sign-off run, 18f0c1b | met in RTL and gate-level simulation |
+| latency | at most 10 cycles | 8 cycles, every sample | bench `test=latency` in the sign-off run, 18f0c1b | met in RTL and gate-level simulation |
+| AXI4-Lite clock | half the core clock, divided and synchronous | clock gate on `clk`, generated clock `axil_clk`; crossings pass | `route_first_pass`, 18f0c1b | built |
+| scan | shift at 25 MHz on eight chains | eight chains of 986 flops; shift simulation 8 of 8 chains on the routed netlist; shift-mode setup +16.98 ns at ss | `route_first_pass`, 18f0c1b | hold open in shift mode |
+| clock gating | queue and descriptor state | 129 clock gates, balanced to 0.39 ns at ss behind their gates | `cts_gate_balance`, 18f0c1b | built |
+| port budgets | 5.4 ns in, 6.0 ns out on the links, 10 ns on AXI4-Lite and scan | `sdc`, `constrained` and `exceptions` pass; port registers spread 0.78 ns from the mean at ss, against 0.5 | `route_first_pass`, 18f0c1b | open |
+| outline | about 2:1 at 46% utilization, fixed at RTL freeze | 3,460 x 1,730 um at 48.4%; the plan derives 3,550 x 1,775 um for 46% | `route_first_pass`, 18f0c1b | open until the next full build |
+| pins | links and sideband on the south edge in the port block's order, the rest on the west | `make check-floorplan` on the final database, 47 of 47 | `route_first_pass`, 18f0c1b | met |
+| layers | signals on met1 to met4, met4 and met5 power straps | no signal above met4, `routing` passes | `route_first_pass`, 18f0c1b | met |
+| static IR drop | 3% per rail with 6 mW per SRAM | 0.05% (0.9 mV), fed at the block's met5 pins; 151.7 mW from the workload run | `route_first_pass`, 18f0c1b | met, estimate |
+| DRC, LVS, antennas | clean | 0 DRC (density not checked), LVS clean, 0 antenna | `route_first_pass`, 18f0c1b | met |
+| size | about 36,000 cells | 40,594 cells synthesized, 38,844 logic cells; 54,187 placed after the tree, repair and diodes | `route_first_pass`, 18f0c1b | near plan |
+| SRAMs | eight 512 x 32 | eight `sky130_sram_2kbyte_1rw1r_32x512_8`, 2,276,308 um2 | `route_first_pass` | built |
 
 ## Using it
 
@@ -48,7 +50,7 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the sign-off command's function checks (lock, design, bench and mutants), the four-state reset simulation, the flow through global placement with its own checks, the floorplan and scan target check, and the sign-off command's early checks on the placed database.
+It runs the sign-off command's function checks (lock, design, bench, mutants and coverage), the four-state reset simulation, the flow through global placement with its own checks, the floorplan and scan target check, and the sign-off command's early checks on the placed database.
 
 | target | what it does |
 |---|---|
@@ -57,11 +59,17 @@ It runs the sign-off command's function checks (lock, design, bench and mutants)
 | `make model` | the Murphi models of pairing and scheduling (rumur, outside CI) |
 | `make synth`, `make place` | the flow through synthesis and placement |
 | `make check-floorplan` | the placed design held to the floorplan and scan targets |
-| `make ci` | everything above that CI runs |
+| `make cts`, `make route`, `make gds` | the flow through the clock tree, detailed routing and the GDS |
+| `make signoff` | rebuilds to GDS, runs `signoff` whole and then our own checks, and fails where any fails |
+| `make ci` | what CI runs |
 
 Tools: the `signoff` command (the project's sign-off, installed on the machine), Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog, KLayout, and the sky130A kit with `sky130_sram_macros` under `$PDK_ROOT`.
 `make model` needs Debian's `rumur`.
 `build/` holds every generated file and can be a link to a cache folder.
+
+`make signoff` takes about three hours from a clean checkout and runs outside CI.
+After the sign-off command, it runs our own checks of the targets that the command does not measure: the floorplan and scan check on the final database (outline, utilization of cells, taps and SRAMs over the core, pin sides and the south edge's order, SRAM rows, chains, routing layers), clock insertion delay and skew by group at each corner with the command's extracted parasitics (`flow/clock_report.tcl`), the scan shift simulation through all eight chains of the routed netlist, and the four-state reset simulation.
+The SDC sets no transition limit on clock paths alone, so there is no clock-path slew script of our own, and the command's own clock-pin slew check applies.
 
 ## Documents
 
@@ -75,4 +83,4 @@ Tools: the `signoff` command (the project's sign-off, installed on the machine),
 ## Continuous integration
 
 `bash .ci/run` runs `make ci`. On a clean clone at commit 41fa326 it took 21 minutes and ended `ci: 7 passed, 0 failed`: function checks (design, bench and mutants pass; two mutant survivors are argued unobservable in `doc/verification.rst`), the four-state reset check, the flow through detailed placement, the placed-database and floorplan checks, and the early sign-off checks (constrained, exceptions, sdc and placement pass).
-Coverage, gate-level simulation and everything after placement are not in CI yet.
+Coverage was added to CI afterwards (about three minutes more); gate-level simulation and everything after placement stay outside CI.
