@@ -12,3 +12,4 @@ cts_stock_tree,NUM_QUEUES 8,clock tree (trial),-6.120,-32149.820,,,-7.880,,,,,,c
 cts_axil_root,NUM_QUEUES 8,clock tree,-0.840,-11.364,-1.340,-65.979,0.032,,,519727,48.6,,clock_tree.rst,clean build; axil_clk left out while the tree is built and a root buffer at the clk pin; func setup at ss and hold at ff from single-corner reports with the reset input delay taken from the clock edge; 5644 hold buffers; 12.0 ns misses in u_compare after hold buffers and legalization
 grt_run3,NUM_QUEUES 8,global route,-3.280,-183.510,,,-2.160,,,,,,clock_tree.rst,global route overflow 0 on every layer; on the tree run before cts_axil_root; adjustments met1 0.35 met2 0.2 met3 0.1 met4 0.05; 4197 diodes and 1020 jumpers; one antenna net left; figures from the two-corner session
 cts_gate_balance,NUM_QUEUES 8,global route,0.214,0.000,-0.286,-1.522,0.05,,,495749,48.2,,clock_balance.rst,place_chain_ends database (clean build); gate groups held to 150 um and levels balanced; 228 balance buffers on early clock gates; hold at ss in the tree stage (595 buffers) and at ff alone (388); setup and hold at ss from the hold stage's database with placement parasitics; hold 0.05 ns at ff after repair; global route overflow 0 and setup +0.16 ns at ss with route estimates
+route_first_pass,NUM_QUEUES 8,sign-off,-0.083,-0.251,,,-0.345,,0,506272,48.4,54187,route_first_pass.rst,whole signoff run in func and shift at ss tt ff; setup misses only scan_out in func; hold -0.343 ss -0.287 tt -0.193 ff; 1720 slew pins at ss; port skew 0.784 ns; LVS DRC antenna clean; SIGNOFF FAIL
