@@ -109,6 +109,39 @@ chain tail against the mean.
 SRAM ``dout1[22]`` of A0 carries 108 fF against the macro's 27.56 fF limit,
 so its capture flop is too far from the pin.
 
+Clock tree with extracted parasitics
+------------------------------------
+
+``flow/clock_report.tcl`` on the final database with the sign-off run's
+parasitics (late latency of the rising edge, with the 5% late derate):
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - ss min / mean / max (ns)
+     - skew ss / tt / ff (ns)
+   * - SRAM clock pins
+     - 5.083 / 5.315 / 6.164
+     - 1.082 / 0.631 / 0.390
+   * - gated descriptor and pointer branches
+     - 5.008 / 5.220 / 5.452
+     - 0.444 / 0.230 / 0.144
+   * - AXI4-Lite registers
+     - 4.963 / 4.995 / 5.241
+     - 0.278 / 0.187 / 0.131
+   * - port registers
+     - 4.943 / 5.329 / 6.070
+     - 1.127 / 0.686 / 0.430
+   * - other free-running flops
+     - 5.019 / 5.268 / 6.158
+     - 1.139 / 0.658 / 0.409
+
+The gated branches stayed as balanced as the estimate said. The late tails
+of the free-running flops, the SRAM pins and the port registers (up to
+6.16 ns against 5.20 ns estimated) are the leaves behind the slow trunk
+nets described above.
+
 Not run or not judged
 ---------------------
 
