@@ -1,10 +1,13 @@
-# Detailed route, antenna repair, fill, final database and DEF
+# Detailed route and antenna repair
 source flow/config.tcl
 source flow/load.tcl
-read_db $build/12_grt.odb
+# The second routing, after the repair on the routed database, reads and
+# writes the databases named in ROUTE_INPUT and ROUTE_OUTPUT.
+set output [expr {[info exists ::env(ROUTE_OUTPUT)] ? $::env(ROUTE_OUTPUT) : "13_route.odb"}]
+read_db $build/[expr {[info exists ::env(ROUTE_INPUT)] ? $::env(ROUTE_INPUT) : "12_grt.odb"}]
 source flow/rc.tcl
 
-set route_args [list -output_drc $build/reports/route_drc.rpt -drc_report_iter_step 5 -verbose 1]
+set route_args [list -output_drc $build/reports/[file rootname $output]_drc.rpt -drc_report_iter_step 5 -verbose 1]
 detailed_route {*}$route_args
 
 # Antennas
@@ -16,12 +19,6 @@ while {[check_antennas] && $rounds < 3} {
   detailed_route {*}$route_args
   incr rounds
 }
-check_antennas -report_file $build/reports/route_antennas.rpt
+check_antennas -report_file $build/reports/[file rootname $output]_antennas.rpt
 
-# Fill
-filler_placement {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
-check_placement -verbose
-global_connect
-
-write_db $build/final.odb
-write_def $build/final.def
+write_db $build/$output

@@ -24,7 +24,7 @@ define stamp
 endef
 
 .PHONY: synth floorplan global-place place place-report flow-clean check-floorplan layout-image layout-image-routed
-.PHONY: ci-place cts hold clock-report global-route route gds
+.PHONY: ci-place cts hold clock-report global-route route route-repair final gds
 .PHONY: FORCE
 FORCE:
 
@@ -65,6 +65,16 @@ $(FLOW_BUILD)/stamps/global_route.hash: $(FLOW_BUILD)/11_hold.odb FORCE
 	$(call stamp,global_route,flow/global_route.tcl $(FLOW_SDC) $(FLOW_COMMON) $<)
 $(FLOW_BUILD)/stamps/route.hash: $(FLOW_BUILD)/12_grt.odb FORCE
 	$(call stamp,route,flow/detail_route.tcl $(FLOW_COMMON) $<)
+$(FLOW_BUILD)/stamps/repair_slow.hash: $(FLOW_BUILD)/13_route.odb FORCE
+	$(call stamp,repair_slow,flow/route_repair.tcl $(FLOW_SDC) $(FLOW_COMMON) $<)
+$(FLOW_BUILD)/stamps/repair_fast.hash: $(FLOW_BUILD)/14_repair_slow.odb FORCE
+	$(call stamp,repair_fast,flow/route_repair.tcl $(FLOW_SDC) $(FLOW_COMMON) $<)
+$(FLOW_BUILD)/stamps/global_route_2.hash: $(FLOW_BUILD)/15_repair_fast.odb FORCE
+	$(call stamp,global_route_2,flow/global_route.tcl $(FLOW_SDC) $(FLOW_COMMON) $<)
+$(FLOW_BUILD)/stamps/route_2.hash: $(FLOW_BUILD)/16_grt.odb FORCE
+	$(call stamp,route_2,flow/detail_route.tcl $(FLOW_COMMON) $<)
+$(FLOW_BUILD)/stamps/fill.hash: $(FLOW_BUILD)/17_route.odb FORCE
+	$(call stamp,fill,flow/fill.tcl $(FLOW_COMMON) $<)
 $(FLOW_BUILD)/stamps/gds.hash: $(FLOW_BUILD)/final.def FORCE
 	$(call stamp,gds,flow/stream_gds.py $< $(GDS_LEFS) $(GDS_FILES))
 
@@ -114,8 +124,24 @@ $(FLOW_BUILD)/11_hold.odb: $(FLOW_BUILD)/stamps/hold.hash
 $(FLOW_BUILD)/12_grt.odb: $(FLOW_BUILD)/stamps/global_route.hash
 	$(FLOW_ENV) $(OPENROAD) -exit -no_init -log $(FLOW_BUILD)/logs/12_grt.log flow/global_route.tcl > /dev/null
 
-$(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def &: $(FLOW_BUILD)/stamps/route.hash
+$(FLOW_BUILD)/13_route.odb: $(FLOW_BUILD)/stamps/route.hash
 	$(FLOW_ENV) $(OPENROAD) -exit -no_init -log $(FLOW_BUILD)/logs/13_route.log flow/detail_route.tcl > /dev/null
+
+$(FLOW_BUILD)/14_repair_slow.odb: $(FLOW_BUILD)/stamps/repair_slow.hash
+	$(FLOW_ENV) REPAIR_CORNER=slow $(OPENROAD) -exit -no_init -log $(FLOW_BUILD)/logs/14_repair_slow.log flow/route_repair.tcl > /dev/null
+
+$(FLOW_BUILD)/15_repair_fast.odb: $(FLOW_BUILD)/stamps/repair_fast.hash
+	$(FLOW_ENV) REPAIR_CORNER=fast $(OPENROAD) -exit -no_init -log $(FLOW_BUILD)/logs/15_repair_fast.log flow/route_repair.tcl > /dev/null
+
+# Second routing of the repaired database, by the same two stages
+$(FLOW_BUILD)/16_grt.odb: $(FLOW_BUILD)/stamps/global_route_2.hash
+	$(FLOW_ENV) ROUTE_INPUT=15_repair_fast.odb ROUTE_OUTPUT=16_grt.odb $(OPENROAD) -exit -no_init -log $(FLOW_BUILD)/logs/16_grt.log flow/global_route.tcl > /dev/null
+
+$(FLOW_BUILD)/17_route.odb: $(FLOW_BUILD)/stamps/route_2.hash
+	$(FLOW_ENV) ROUTE_INPUT=16_grt.odb ROUTE_OUTPUT=17_route.odb $(OPENROAD) -exit -no_init -log $(FLOW_BUILD)/logs/17_route.log flow/detail_route.tcl > /dev/null
+
+$(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def &: $(FLOW_BUILD)/stamps/fill.hash
+	$(FLOW_ENV) $(OPENROAD) -exit -no_init -log $(FLOW_BUILD)/logs/18_fill.log flow/fill.tcl > /dev/null
 
 # GDS
 # The LEFs go to KLayout by absolute path, the cell layouts from the kit.
@@ -128,7 +154,7 @@ GDS_FILES = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
 $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/stamps/gds.hash
 	klayout -zz -r flow/stream_gds.py -rd lyt=$(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt \
 	  -rd def_file=$(FLOW_BUILD)/final.def -rd lefs="$(GDS_LEFS)" -rd gds_files="$(GDS_FILES)" \
-	  -rd top=weald_iov -rd out=$@ > $(FLOW_BUILD)/logs/14_gds.log 2>&1 || { cat $(FLOW_BUILD)/logs/14_gds.log; exit 1; }
+	  -rd top=weald_iov -rd out=$@ > $(FLOW_BUILD)/logs/19_gds.log 2>&1 || { cat $(FLOW_BUILD)/logs/19_gds.log; exit 1; }
 
 synth: $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/5_pdn.odb
@@ -140,7 +166,9 @@ clock-report: $(FLOW_BUILD)/reports/clock_ss_100C_1v60.txt $(FLOW_BUILD)/reports
 	@cat $^
 hold: $(FLOW_BUILD)/11_hold.odb
 global-route: $(FLOW_BUILD)/12_grt.odb
-route: $(FLOW_BUILD)/final.odb
+route: $(FLOW_BUILD)/13_route.odb
+route-repair: $(FLOW_BUILD)/15_repair_fast.odb
+final: $(FLOW_BUILD)/final.odb
 gds: $(FLOW_BUILD)/final.gds
 place-report: $(FLOW_BUILD)/reports/place_12.5ns.summary $(FLOW_BUILD)/reports/place_12.0ns.summary
 	@cat $^

@@ -1,7 +1,10 @@
 # Global route, antenna repair
 source flow/config.tcl
 source flow/load.tcl
-read_db $build/11_hold.odb
+# The second routing, after the repair on the routed database, reads and
+# writes the databases named in ROUTE_INPUT and ROUTE_OUTPUT.
+set output [expr {[info exists ::env(ROUTE_OUTPUT)] ? $::env(ROUTE_OUTPUT) : "12_grt.odb"}]
+read_db $build/[expr {[info exists ::env(ROUTE_INPUT)] ? $::env(ROUTE_INPUT) : "11_hold.odb"}]
 source flow/rc.tcl
 set clk_period $base_period
 set ::clock_tree_built 1
@@ -19,12 +22,12 @@ foreach {layer adjustment} $route_adjustments {
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 pin_access
-global_route -congestion_report_file $build/reports/congestion.rpt -verbose
+global_route -congestion_report_file $build/reports/[file rootname $output]_congestion.rpt -verbose
 
 # Antennas
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
 check_placement -verbose
-check_antennas -report_file $build/reports/grt_antennas.rpt
+check_antennas -report_file $build/reports/[file rootname $output]_antennas.rpt
 
 estimate_parasitics -global_routing
 report_worst_slack -max
@@ -32,4 +35,4 @@ report_tns
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-write_db $build/12_grt.odb
+write_db $build/$output
