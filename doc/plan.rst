@@ -192,11 +192,11 @@ Floorplan
 ---------
 
 The first outline was 3,460 x 1,730 um (2:1), with a core of 3,437.6 x 1,708.2 um inside a margin of 24 sites and 4 rows.
-The outline for the frozen RTL (see RTL freeze below) is derived from the routed pass, run ``route_first_pass``.
-Its final database holds 506,272 um2 of standard cells (54,187 cells, with clock tree, repair and antenna cells), 59,080 um2 of taps and 2,276,308 um2 of SRAMs, 2,841,660 um2 in all, which is 48.4% of the first core.
-At 46% the core needs 6.18 mm2.
-With the same margins and a 2:1 die, that is a die of 3,550 x 1,775 um and a core of 3,527.6 x 1,753.2 um (6.18 mm2), where the same cells and a proportional number of taps come to 46.0%.
-The routed pass still uses the first outline, so its layout stands at 48.4%.
+The outline for the frozen RTL (see RTL freeze below) is derived from the current routed layout, run ``route_repair``.
+Its final database holds 514,076 um2 of standard cells (56,404 cells, with clock tree, repair and antenna cells), 59,080 um2 of taps and 2,276,308 um2 of SRAMs, 2,849,464 um2 in all, which is 48.5% of the first core.
+At 46% the core needs 6.19 mm2.
+With the same margins and a 2:1 die, that is a die of 3,555 x 1,778 um and a core of 3,532.6 x 1,756.2 um (6.20 mm2), where the same cells and a proportional number of taps come to 46.0%.
+The routed layout still uses the first outline, so it stands at 48.5%.
 The derived outline goes into the flow with the next full build.
 The SRAMs are 2.28 mm2 of roughly 2.6 to 2.75 mm2 of placed area, so logic density is low except along the south edge.
 
@@ -232,7 +232,7 @@ Power uses met1 rails, met4 and met5 straps, and met5 crosses the SRAMs to reach
 RTL freeze
 ----------
 
-The RTL is frozen from the routed pass ``route_first_pass`` on (the RTL as last changed in commit 931566e).
-The function, coverage and mutant checks pass on it, and the routed layout's sign-off misses are physical, so none calls for an RTL change.
+The RTL is frozen from the first routed pass ``route_first_pass`` on (the RTL as last changed in commit 931566e).
+The function, coverage, mutant, equivalence and gate-level checks pass on it, and the sign-off misses of both routed runs are in the layout and the clock tree, so none calls for an RTL change.
 A later RTL change needs a reason from a report, a review or a failing test, and each one is recorded with that reason in the run table.
 The 83.3 MHz revision changes no RTL, since it is a timing ECO on the routed 80 MHz database.

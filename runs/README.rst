@@ -37,6 +37,8 @@ core, SRAMs included. A run that decided something has a record:
      - early clock gates buffered to the free-running mean, hold repaired one corner at a time
    * - ``route_first_pass.rst``
      - the first routed layout and the whole sign-off run, with its misses
+   * - ``route_repair.rst``
+     - repair on the routed database with extracted parasitics, then a second routing
 
 The layout pictures are written by ``flow/layout_image.tcl``:
 ``placed.png`` by ``make layout-image`` from the placed database and

@@ -8,41 +8,43 @@ It is one flat level, `weald_iov`, in sky130hd, at 80 MHz for the first stepping
 
 ![routed layout](runs/routed.png)
 
-The picture is the final database of run `route_first_pass` (`runs/routed.png`, drawn by `make layout-image-routed` with `flow/layout_image.tcl`, cells and SRAMs without wiring). SRAM rows A and B stand over the south band, where the ingress, scheduler and release logic sit.
+The picture is the final database of run `route_repair` (`runs/routed.png`, drawn by `make layout-image-routed` with `flow/layout_image.tcl`, cells and SRAMs without wiring). SRAM rows A and B stand over the south band, where the ingress, scheduler and release logic sit.
 
 ## Status
 
 The design is **not signed off**.
 The RTL is frozen (see the plan's RTL freeze section).
-The first complete layout, run `route_first_pass`, is routed with no router, DRC or antenna violation and passes LVS, but the whole `signoff` run on it ended `SIGNOFF FAIL`.
-Its misses are slew and load on long routed nets, hold on the scan inputs and on some port registers at tt and ff, the `scan_out` output budget in func mode, the clock slew at four AXI4-Lite readout registers, and the port registers' clock skew at ss.
-Each one is listed with its figure in `signoff/pending`, and `runs/route_first_pass.rst` gives the causes.
+The current layout, run `route_repair`, is routed with no router, DRC or antenna violation, passes LVS and meets setup at 12.5 ns in both modes at every corner, but the whole `signoff` run on it ends `SIGNOFF OPEN`, with every miss on the pending list.
+The misses are slew and load on long routed nets and at the SRAM read outputs, hold at tt and ff on the link input registers (at most 44 ps), the port registers' clock skew at ss (0.57 ns against 0.5 ns), and the clock slew at four AXI4-Lite readout registers.
+Each one is listed with its figure in `signoff/pending`, and `runs/route_first_pass.rst` and `runs/route_repair.rst` give the causes.
 The 83.3 MHz ECO revision is not started.
 Every figure that rests on SRAM timing or power uses the kit's typical-only Liberty with the plan's derate, and is an estimate.
 
 ## Targets and results
 
 Figures come from the runs named beside them, recorded in `runs/` (`runs/runs.csv` and one record a decisive run), at the commit given.
-Sign-off figures are from `signoff run signoff/weald_iov.toml` on the routed and streamed database.
+Sign-off figures are from `signoff run signoff/weald_iov.toml` on the routed and streamed database, and `runs/signoff.csv` holds the main ones.
 
 | target | specification | measured | run, commit | state |
 |---|---|---|---|---|
-| core clock, first stepping | 12.5 ns at ss_100C_1v60 with 5% OCV, setup uncertainty 0.375 ns | register-to-register setup met in both modes at every corner; WNS -0.083 ns on `scan_out[6]` (10 ns output budget, func mode) | `route_first_pass`, 18f0c1b | open |
+| core clock, first stepping | 12.5 ns at ss_100C_1v60 with 5% OCV, setup uncertainty 0.375 ns | setup met in func and shift at ss, tt and ff; WNS +0.102 ns at ss | `route_repair`, ec75d11 | met; sign-off open on other checks |
 | core clock, ECO revision | 12.0 ns, same uncertainties | not run on the routed database; -0.286 ns at ss at the hold stage | `cts_gate_balance`, 18f0c1b | open, ECO not started |
-| hold | 50 ps uncertainty, at ss and ff | -0.343 ns at ss, -0.287 ns at tt, -0.193 ns at ff (`scan_in` to the chain heads; 246 endpoints at ff) | `route_first_pass`, 18f0c1b | open |
-| release rate | one beat per cycle, back to back across queues | 100% | bench `test=workload` in the sign-off run, 18f0c1b | met in RTL and gate-level simulation |
-| latency | at most 10 cycles | 8 cycles, every sample | bench `test=latency` in the sign-off run, 18f0c1b | met in RTL and gate-level simulation |
-| AXI4-Lite clock | half the core clock, divided and synchronous | clock gate on `clk`, generated clock `axil_clk`; crossings pass | `route_first_pass`, 18f0c1b | built |
-| scan | shift at 25 MHz on eight chains | eight chains of 986 flops; shift simulation 8 of 8 chains on the routed netlist; shift-mode setup +16.98 ns at ss | `route_first_pass`, 18f0c1b | hold open in shift mode |
-| clock gating | queue and descriptor state | 129 clock gates, balanced to 0.39 ns at ss behind their gates | `cts_gate_balance`, 18f0c1b | built |
-| port budgets | 5.4 ns in, 6.0 ns out on the links, 10 ns on AXI4-Lite and scan | `sdc`, `constrained` and `exceptions` pass; port registers spread 0.78 ns from the mean at ss, against 0.5 | `route_first_pass`, 18f0c1b | open |
-| outline | about 2:1 at 46% utilization, fixed at RTL freeze | 3,460 x 1,730 um at 48.4%; the plan derives 3,550 x 1,775 um for 46% | `route_first_pass`, 18f0c1b | open until the next full build |
-| pins | links and sideband on the south edge in the port block's order, the rest on the west | `make check-floorplan` on the final database, 47 of 47 | `route_first_pass`, 18f0c1b | met |
-| layers | signals on met1 to met4, met4 and met5 power straps | no signal above met4, `routing` passes | `route_first_pass`, 18f0c1b | met |
-| static IR drop | 3% per rail with 6 mW per SRAM | 0.05% (0.9 mV), fed at the block's met5 pins; 151.7 mW from the workload run | `route_first_pass`, 18f0c1b | met, estimate |
-| DRC, LVS, antennas | clean | 0 DRC (density not checked), LVS clean, 0 antenna | `route_first_pass`, 18f0c1b | met |
-| size | about 36,000 cells | 40,594 cells synthesized, 38,844 logic cells; 54,187 placed after the tree, repair and diodes | `route_first_pass`, 18f0c1b | near plan |
-| SRAMs | eight 512 x 32 | eight `sky130_sram_2kbyte_1rw1r_32x512_8`, 2,276,308 um2 | `route_first_pass` | built |
+| hold | 50 ps uncertainty, at ss and ff | met at ss; -0.027 ns at tt and -0.044 ns at ff (link input registers) | `route_repair`, ec75d11 | open |
+| release rate | one beat per cycle, back to back across queues | 100% | bench `test=workload` in the sign-off run, ec75d11 | met in RTL and gate-level simulation |
+| latency | at most 10 cycles | 8 cycles, every sample | bench `test=latency` in the sign-off run, ec75d11 | met in RTL and gate-level simulation |
+| AXI4-Lite clock | half the core clock, divided and synchronous | clock gate on `clk`, generated clock `axil_clk`; crossings pass | `route_repair`, ec75d11 | built |
+| scan | shift at 25 MHz on eight chains | eight chains of 986 flops; shift simulation 8 of 8 chains on the routed netlist; shift-mode setup met | `route_repair`, ec75d11 | hold open in shift mode at tt and ff |
+| clock gating | queue and descriptor state | 129 clock gates, their branches within 0.44 ns at ss | `route_repair`, ec75d11 | built |
+| port budgets | 5.4 ns in, 6.0 ns out on the links, 10 ns on AXI4-Lite and scan | met; port registers 0.57 ns from the mean at ss, against 0.5 | `route_repair`, ec75d11 | open |
+| outline | about 2:1 at 46% utilization, fixed at RTL freeze | 3,460 x 1,730 um at 48.5%; the plan derives 3,555 x 1,778 um for 46% | `route_repair`, ec75d11 | open until the next full build |
+| pins | links and sideband on the south edge in the port block's order, the rest on the west | `flow/check_floorplan.tcl` on the final database, 47 of 47 | `route_repair`, ec75d11 | met |
+| layers | signals on met1 to met4, met4 and met5 power straps | no signal above met4, `routing` passes | `route_repair`, ec75d11 | met |
+| static IR drop | 3% per rail with 6 mW per SRAM | 0.05% (0.9 mV), fed at the block's met5 pins; 152.3 mW from the workload run | `route_repair`, ec75d11 | met, estimate |
+| DRC, LVS, antennas | clean | 0 DRC (density not checked), LVS clean, 0 antenna | `route_repair`, ec75d11 | met |
+| size | about 36,000 cells | 40,594 cells synthesized, 38,844 logic cells; 56,404 placed with the tree, repair and diodes | `route_repair`, ec75d11 | near plan |
+| SRAMs | eight 512 x 32 | eight `sky130_sram_2kbyte_1rw1r_32x512_8`, 2,276,308 um2 | `route_repair` | built |
+
+The first routed pass, `route_first_pass` (18f0c1b), missed setup on `scan_out` by 0.083 ns and hold by up to 0.343 ns, with 1,720 slew misses at ss and 0.78 ns of port-register skew.
 
 ## Using it
 
