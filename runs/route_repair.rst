@@ -88,7 +88,16 @@ DRC (0), LVS, antennas, routing, gate-level simulation, equivalence, power
 ``SIGNOFF FAIL`` only because two rows of the pending list, for the
 ``scan_out`` budget and for the missing record, had nothing left under
 them. They were removed, and ``runs/signoff.csv`` was written by this run
-(``--record``).
+(``--record``). A run of ``--only slack,record,clocks,electrical`` with the
+new list then gave ``OPEN`` for slack, clocks and electrical and a pass for
+record, so every remaining miss stands on the pending list:
+
+.. code-block:: text
+
+   OPEN  clocks       10 of 13 items passed
+   PASS  record       4 of 4 items passed
+   figures: period_ns=12.5 setup_slack_ns=0.10196 hold_slack_ns=-0.04472
+   SIGNOFF PARTIAL weald_iov (not signed off): 1 passed; open: slack, clocks, electrical
 
 Not run or not judged
 ---------------------

@@ -14,7 +14,7 @@ The picture is the final database of run `route_repair` (`runs/routed.png`, draw
 
 The design is **not signed off**.
 The RTL is frozen (see the plan's RTL freeze section).
-The current layout, run `route_repair`, is routed with no router, DRC or antenna violation, passes LVS and meets setup at 12.5 ns in both modes at every corner, but the whole `signoff` run on it ends `SIGNOFF OPEN`, with every miss on the pending list.
+The current layout, run `route_repair`, is routed with no router, DRC or antenna violation, passes LVS and meets setup at 12.5 ns in both modes at every corner. Its whole `signoff` run ended `SIGNOFF FAIL` only on two stale pending rows, which are removed, and a rerun of the failing checks with the corrected list leaves every miss open on that list.
 The misses are slew and load on long routed nets and at the SRAM read outputs, hold at tt and ff on the link input registers (at most 44 ps), the port registers' clock skew at ss (0.57 ns against 0.5 ns), and the clock slew at four AXI4-Lite readout registers.
 Each one is listed with its figure in `signoff/pending`, and `runs/route_first_pass.rst` and `runs/route_repair.rst` give the causes.
 The 83.3 MHz ECO revision is not started.
@@ -69,7 +69,7 @@ Tools: the `signoff` command (the project's sign-off, installed on the machine),
 `make model` needs Debian's `rumur`.
 `build/` holds every generated file and can be a link to a cache folder.
 
-`make signoff` takes about three hours from a clean checkout and runs outside CI.
+`make signoff` runs outside CI. It has not yet been run in one piece from a clean checkout: for run `route_repair` its stages, the sign-off command and the own checks were run one by one, and the flow stages took about two hours at 8 threads with the sign-off run another 45 minutes.
 After the sign-off command, it runs our own checks of the targets that the command does not measure: the floorplan and scan check on the final database (outline, utilization of cells, taps and SRAMs over the core, pin sides and the south edge's order, SRAM rows, chains, routing layers), clock insertion delay and skew by group at each corner with the command's extracted parasitics (`flow/clock_report.tcl`), the scan shift simulation through all eight chains of the routed netlist, and the four-state reset simulation.
 The SDC sets no transition limit on clock paths alone, so there is no clock-path slew script of our own, and the command's own clock-pin slew check applies.
 
