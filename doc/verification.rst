@@ -100,6 +100,13 @@ Neither survivor changes anything seen at the ports.
 One lowers the admission room of queue 6 on side B by up to nine slots, but a ring of 64 slots never holds more than four descriptors' worth of beats (20) and the transaction being read, so no admission changes.
 The other alters the readout error flag only while no readout is acknowledged, and the flag is used only together with the acknowledge.
 
+Results on the netlists
+-----------------------
+
+In the whole sign-off run of ``route_repair``, every run passed on the synthesized netlist and on the routed one, from three random starts and from all ones (``gatesim``, 24 of 24), and the equivalence check passed with ``scan_en`` and ``scan_mode`` low.
+The scan shift simulation (``scripts/scan_shift_sim.sh``) passed all eight chains on the routed netlist, and the four-state reset simulation (``make sim4``) passes in CI.
+None of these runs has cell or wire delays, so timing rests on the sign-off command's static checks.
+
 Coverage
 --------
 
