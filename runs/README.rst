@@ -44,3 +44,7 @@ The layout pictures are written by ``flow/layout_image.tcl``:
 ``placed.png`` by ``make layout-image`` from the placed database and
 ``routed.png`` by ``make layout-image-routed`` from the final one (cells
 and SRAMs, wiring left out).
+
+``signoff.csv`` is written by ``signoff run signoff/weald_iov.toml --record``
+and holds the main figures of the last whole run (``route_repair``), which
+the sign-off command's ``record`` check compares each later run against.
