@@ -84,5 +84,5 @@ The SDC sets no transition limit on clock paths alone, so there is no clock-path
 
 ## Continuous integration
 
-`bash .ci/run` runs `make ci`. On a clean clone at commit 7fe15de, with an empty HOME, it took 29 minutes beside a detailed route on the same machine and ended `ci: 7 passed, 0 failed`: function checks (design, bench, mutants and coverage pass; two mutant survivors are argued unobservable in `doc/verification.rst`), the four-state reset check, the flow through detailed placement, the placed-database and floorplan checks, and the early sign-off checks.
+`bash .ci/run` runs `make ci`. On a clean clone at commit 8ffa7b0, with an empty HOME, it took 26 minutes beside a sign-off run on the same machine and ended `ci: 7 passed, 0 failed`: function checks (design, bench, mutants and coverage pass; two mutant survivors are argued unobservable in `doc/verification.rst`), the four-state reset check, the flow through detailed placement, the placed-database and floorplan checks, and the early sign-off checks.
 Gate-level simulation and everything after placement stay outside CI, in `make signoff`.
