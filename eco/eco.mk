@@ -12,9 +12,9 @@ ECO_ROUNDS ?= 1 2 3
 ECO_CONFIG ?= signoff/weald_iov_eco.toml
 ECO_LAST = $(ECO_BUILD)/round_$(lastword $(ECO_ROUNDS))
 ECO_ENV = FLOW_BUILD=$(ECO_BASE) THREADS=$(FLOW_THREADS)
-ECO_SCRIPTS = eco/eco_round.tcl flow/config.tcl flow/load.tcl flow/rc.tcl constraints/weald_iov_func.sdc
+ECO_SCRIPTS = eco/eco_round.tcl flow/config.tcl flow/load.tcl flow/rc.tcl constraints/weald_iov_func.sdc constraints/weald_iov_eco_func.sdc
 ECO_VARS = -D eco=$(ECO_BUILD) -D base=$(ECO_BASE)
-ECO_SDC = constraints/weald_iov_func.sdc constraints/weald_iov_shift.sdc
+ECO_SDC = constraints/weald_iov_func.sdc constraints/weald_iov_eco_func.sdc constraints/weald_iov_shift.sdc
 
 # eco_stamp(name, inputs): as the flow's stamp, under $(ECO_BUILD)
 define eco_stamp

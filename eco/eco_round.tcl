@@ -148,6 +148,7 @@ read_spef $::env(ECO_SPEF)
 set clk_period 12.0
 set ::clock_tree_built 1
 read_sdc $func_sdc
+read_sdc constraints/weald_iov_eco_func.sdc
 read_spef $::env(ECO_SPEF)
 
 proc figures {file when} {

@@ -14,22 +14,7 @@ if {[info exists ::env(CLOCK_SPEF)]} {
 }
 sta::worst_slack_cmd max
 
-# Latency of the rising clock edge at a clock pin, early and late
-proc latency {pin} {
-  set vertex [lindex [$pin vertices] 0]
-  set found {}
-  foreach side {min max} {
-    set paths [$vertex path_iterator rise $side]
-    while {[$paths has_next]} {
-      set path [$paths next]
-      if {![regexp {^\S+ \S+ \S+ (\S+) \^ \(clock prop} [$path tag] -> clock]} continue
-      lappend found [sta::time_sta_ui [$path arrival]]
-    }
-    $paths finish
-  }
-  if {![llength $found]} { return {} }
-  return [list [tcl::mathfunc::min {*}$found] [tcl::mathfunc::max {*}$found]]
-}
+source flow/clock_lib.tcl
 
 # Groups
 set block [ord::get_db_block]
@@ -40,52 +25,8 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Registers on port paths: those within four cells of a port
-set skip_inputs {clk scan_en scan_mode rst_n axil_rst_n}
-proc is_register {inst} {
-  return [string match sky130_fd_sc_hd__sdf* [[$inst getMaster] getName]]
-}
-proc registers_from {net depth} {
-  set found {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    if {[is_register $inst]} {
-      lappend found [$inst getName]
-    } elseif {$depth > 1 && ![[$inst getMaster] isBlock]} {
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend found {*}[registers_from [$output getNet] [expr {$depth - 1}]] }
-      }
-    }
-  }
-  return $found
-}
-proc registers_to {net depth} {
-  set found {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} continue
-    set inst [$iterm getInst]
-    if {[is_register $inst]} {
-      lappend found [$inst getName]
-    } elseif {$depth > 1 && ![[$inst getMaster] isBlock]} {
-      foreach input [$inst getITerms] {
-        if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend found {*}[registers_to [$input getNet] [expr {$depth - 1}]] }
-      }
-    }
-  }
-  return $found
-}
-set port_registers {}
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$bterm getName] in $skip_inputs || [$bterm getSigType] in {POWER GROUND}} continue
-  if {[$bterm getIoType] eq "INPUT"} {
-    set names [registers_from $net 4]
-  } else {
-    set names [registers_to $net 4]
-  }
-  foreach name $names { dict set port_registers $name 1 }
-}
+# Registers on port paths
+set port_registers [port_registers $block]
 
 # A clock pin fed through a clock gate, past any tree buffers
 proc behind_gate {iterm} {

@@ -5,12 +5,19 @@
 # compares stamps, not dates.
 
 FLOW_BUILD ?= build/flow
-FLOW_THREADS ?= 8
+# A run repeats exactly only at the same thread count, so the counts are
+# pinned: placement through global routing at FLOW_PLACE_THREADS, detailed
+# routing, the ECO stages and fill at FLOW_ROUTE_THREADS (run route_closure
+# and its closing round ran so).
+FLOW_PLACE_THREADS ?= 4
+FLOW_ROUTE_THREADS ?= 8
+FLOW_THREADS ?= $(FLOW_ROUTE_THREADS)
 OPENROAD ?= openroad
 YOSYS ?= yosys
 
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-FLOW_ENV = FLOW_BUILD=$(FLOW_BUILD) THREADS=$(FLOW_THREADS) RTL_FILES="$(RTL_FILES)"
+FLOW_ENV = FLOW_BUILD=$(FLOW_BUILD) THREADS=$(FLOW_PLACE_THREADS) RTL_FILES="$(RTL_FILES)"
+ROUTE_ENV = FLOW_BUILD=$(FLOW_BUILD) THREADS=$(FLOW_ROUTE_THREADS) RTL_FILES="$(RTL_FILES)"
 FLOW_COMMON = flow/config.tcl flow/load.tcl
 
 # stamp(name, inputs): rewrite the stamp only when the hashed content of the
@@ -25,7 +32,7 @@ define stamp
 endef
 
 .PHONY: synth floorplan global-place place place-report flow-clean check-floorplan layout-image layout-image-routed
-.PHONY: ci-place cts hold clock-report global-route route route-eco final gds
+.PHONY: ci-place cts hold clock-report global-route route route-eco route-close final gds
 .PHONY: FORCE
 FORCE:
 
@@ -74,7 +81,13 @@ $(FLOW_BUILD)/stamps/eco_fast.hash: $(FLOW_BUILD)/14_eco_slow.odb FORCE
 	$(call stamp,eco_fast,flow/route_eco.tcl $(FLOW_SDC) $(FLOW_COMMON) $<)
 $(FLOW_BUILD)/stamps/eco_typical.hash: $(FLOW_BUILD)/15_eco_fast.odb FORCE
 	$(call stamp,eco_typical,flow/route_eco.tcl $(FLOW_SDC) $(FLOW_COMMON) $<)
-$(FLOW_BUILD)/stamps/fill.hash: $(FLOW_BUILD)/16_eco_typical.odb FORCE
+$(FLOW_BUILD)/stamps/close_slow.hash: $(FLOW_BUILD)/16_eco_typical.odb FORCE
+	$(call stamp,close_slow,flow/route_eco.tcl flow/close_edits.tcl flow/clock_lib.tcl $(FLOW_SDC) $(FLOW_COMMON) $<)
+$(FLOW_BUILD)/stamps/close_fast.hash: $(FLOW_BUILD)/17_close_slow.odb FORCE
+	$(call stamp,close_fast,flow/route_eco.tcl $(FLOW_SDC) $(FLOW_COMMON) $<)
+$(FLOW_BUILD)/stamps/close_typical.hash: $(FLOW_BUILD)/18_close_fast.odb FORCE
+	$(call stamp,close_typical,flow/route_eco.tcl $(FLOW_SDC) $(FLOW_COMMON) $<)
+$(FLOW_BUILD)/stamps/fill.hash: $(FLOW_BUILD)/19_close_typical.odb FORCE
 	$(call stamp,fill,flow/fill.tcl $(FLOW_COMMON) $<)
 $(FLOW_BUILD)/stamps/gds.hash: $(FLOW_BUILD)/final.def FORCE
 	$(call stamp,gds,flow/stream_gds.py $< $(GDS_LEFS) $(GDS_FILES))
@@ -129,19 +142,33 @@ $(FLOW_BUILD)/12_grt.odb: $(FLOW_BUILD)/stamps/global_route.hash
 	$(FLOW_ENV) $(OPENROAD) -exit -no_init -log $(FLOW_BUILD)/logs/12_grt.log flow/global_route.tcl > /dev/null
 
 $(FLOW_BUILD)/13_route.odb: $(FLOW_BUILD)/stamps/route.hash
-	$(FLOW_ENV) $(OPENROAD) -exit -no_init -log $(FLOW_BUILD)/logs/13_route.log flow/detail_route.tcl > /dev/null
+	$(ROUTE_ENV) $(OPENROAD) -exit -no_init -log $(FLOW_BUILD)/logs/13_route.log flow/detail_route.tcl > /dev/null
 
 $(FLOW_BUILD)/14_eco_slow.odb: $(FLOW_BUILD)/stamps/eco_slow.hash
-	$(FLOW_ENV) ECO_CORNER=slow $(OPENROAD) -exit -no_init -log $(FLOW_BUILD)/logs/14_eco_slow.log flow/route_eco.tcl > /dev/null
+	$(ROUTE_ENV) ECO_CORNER=slow $(OPENROAD) -exit -no_init -log $(FLOW_BUILD)/logs/14_eco_slow.log flow/route_eco.tcl > /dev/null
 
 $(FLOW_BUILD)/15_eco_fast.odb: $(FLOW_BUILD)/stamps/eco_fast.hash
-	$(FLOW_ENV) ECO_CORNER=fast $(OPENROAD) -exit -no_init -log $(FLOW_BUILD)/logs/15_eco_fast.log flow/route_eco.tcl > /dev/null
+	$(ROUTE_ENV) ECO_CORNER=fast $(OPENROAD) -exit -no_init -log $(FLOW_BUILD)/logs/15_eco_fast.log flow/route_eco.tcl > /dev/null
 
 $(FLOW_BUILD)/16_eco_typical.odb: $(FLOW_BUILD)/stamps/eco_typical.hash
-	$(FLOW_ENV) ECO_CORNER=typical $(OPENROAD) -exit -no_init -log $(FLOW_BUILD)/logs/16_eco_typical.log flow/route_eco.tcl > /dev/null
+	$(ROUTE_ENV) ECO_CORNER=typical $(OPENROAD) -exit -no_init -log $(FLOW_BUILD)/logs/16_eco_typical.log flow/route_eco.tcl > /dev/null
+
+# The closing round: the edits of flow/close_edits.tcl and a repair at ss,
+# then hold at ff and tt, on the routed database
+$(FLOW_BUILD)/17_close_slow.odb: $(FLOW_BUILD)/stamps/close_slow.hash
+	$(ROUTE_ENV) ECO_CORNER=slow ECO_INPUT=16_eco_typical.odb ECO_OUTPUT=17_close_slow.odb ECO_TAG=close_slow ECO_EDITS=flow/close_edits.tcl \
+	  $(OPENROAD) -exit -no_init -log $(FLOW_BUILD)/logs/17_close_slow.log flow/route_eco.tcl > /dev/null
+
+$(FLOW_BUILD)/18_close_fast.odb: $(FLOW_BUILD)/stamps/close_fast.hash
+	$(ROUTE_ENV) ECO_CORNER=fast ECO_INPUT=17_close_slow.odb ECO_OUTPUT=18_close_fast.odb ECO_TAG=close_fast \
+	  $(OPENROAD) -exit -no_init -log $(FLOW_BUILD)/logs/18_close_fast.log flow/route_eco.tcl > /dev/null
+
+$(FLOW_BUILD)/19_close_typical.odb: $(FLOW_BUILD)/stamps/close_typical.hash
+	$(ROUTE_ENV) ECO_CORNER=typical ECO_INPUT=18_close_fast.odb ECO_OUTPUT=19_close_typical.odb ECO_TAG=close_typical \
+	  $(OPENROAD) -exit -no_init -log $(FLOW_BUILD)/logs/19_close_typical.log flow/route_eco.tcl > /dev/null
 
 $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def &: $(FLOW_BUILD)/stamps/fill.hash
-	$(FLOW_ENV) $(OPENROAD) -exit -no_init -log $(FLOW_BUILD)/logs/18_fill.log flow/fill.tcl > /dev/null
+	$(ROUTE_ENV) $(OPENROAD) -exit -no_init -log $(FLOW_BUILD)/logs/20_fill.log flow/fill.tcl > /dev/null
 
 # GDS
 # The LEFs go to KLayout by absolute path, the cell layouts from the kit.
@@ -154,7 +181,7 @@ GDS_FILES = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
 $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/stamps/gds.hash
 	klayout -zz -r flow/stream_gds.py -rd lyt=$(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt \
 	  -rd def_file=$(FLOW_BUILD)/final.def -rd lefs="$(GDS_LEFS)" -rd gds_files="$(GDS_FILES)" \
-	  -rd top=weald_iov -rd out=$@ > $(FLOW_BUILD)/logs/19_gds.log 2>&1 || { cat $(FLOW_BUILD)/logs/19_gds.log; exit 1; }
+	  -rd top=weald_iov -rd out=$@ > $(FLOW_BUILD)/logs/21_gds.log 2>&1 || { cat $(FLOW_BUILD)/logs/21_gds.log; exit 1; }
 
 synth: $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/5_pdn.odb
@@ -168,6 +195,7 @@ hold: $(FLOW_BUILD)/11_hold.odb
 global-route: $(FLOW_BUILD)/12_grt.odb
 route: $(FLOW_BUILD)/13_route.odb
 route-eco: $(FLOW_BUILD)/16_eco_typical.odb
+route-close: $(FLOW_BUILD)/19_close_typical.odb
 final: $(FLOW_BUILD)/final.odb
 gds: $(FLOW_BUILD)/final.gds
 place-report: $(FLOW_BUILD)/reports/place_12.5ns.summary $(FLOW_BUILD)/reports/place_12.0ns.summary

@@ -11,6 +11,11 @@ set role $::env(ECO_CORNER)
 set corner [dict get {slow ss_100C_1v60 fast ff_n40C_1v95 typical tt_025C_1v80} $role]
 set input [dict get {slow 13_route.odb fast 14_eco_slow.odb typical 15_eco_fast.odb} $role]
 set output [dict get {slow 14_eco_slow.odb fast 15_eco_fast.odb typical 16_eco_typical.odb} $role]
+# A later round names its own databases (ECO_INPUT, ECO_OUTPUT), its reports
+# (ECO_TAG) and a script of edits made ahead of the repair (ECO_EDITS)
+if {[info exists ::env(ECO_INPUT)]} { set input $::env(ECO_INPUT) }
+if {[info exists ::env(ECO_OUTPUT)]} { set output $::env(ECO_OUTPUT) }
+set tag [expr {[info exists ::env(ECO_TAG)] ? $::env(ECO_TAG) : $role}]
 source flow/load.tcl
 read_db $build/$input
 source flow/rc.tcl
@@ -27,8 +32,8 @@ set dbu [$block getDbUnitsPerMicron]
 # the database it reads, and the router then stopped on non-orthogonal
 # wires, so the parasitics come from a session of their own.
 set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.[dict get {slow max fast min typical nom} $role].calibre
-set spef $build/reports/eco_$role.spef
-set extract_script $build/reports/eco_${role}_extract.tcl
+set spef $build/reports/eco_$tag.spef
+set extract_script $build/reports/eco_${tag}_extract.tcl
 set file [open $extract_script w]
 puts $file "read_db $build/$input"
 foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
@@ -38,12 +43,12 @@ puts $file "define_process_corner -ext_model_index 0 X"
 puts $file "extract_parasitics -ext_model_file $rules"
 puts $file "write_spef $spef"
 close $file
-exec openroad -exit -no_init -threads $threads $extract_script > $build/logs/eco_${role}_extract.log 2>@1
+exec openroad -exit -no_init -threads $threads $extract_script > $build/logs/eco_${tag}_extract.log 2>@1
 read_spef $spef
 report_worst_slack -max
 report_tns
 report_worst_slack -min
-report_check_types -max_slew -max_capacitance -violators > $build/reports/eco_${role}_before.rpt
+report_check_types -max_slew -max_capacitance -violators > $build/reports/eco_${tag}_before.rpt
 
 # Cells as routed
 set before [dict create]
@@ -56,6 +61,11 @@ foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
+
+# Edits of a later round, on the routed database with its parasitics
+if {[info exists ::env(ECO_EDITS)]} {
+  source $::env(ECO_EDITS)
+}
 
 # Repair
 # Slew, load and setup at the slow corner, hold at each. Delay cells are
@@ -144,7 +154,7 @@ dict for {name net} $touched {
   }
 }
 puts "route eco: [llength $changed] cells new, resized or moved; wires of $cleared nets removed"
-global_route -end_incremental -congestion_report_file $build/reports/eco_${role}_congestion.rpt
+global_route -end_incremental -congestion_report_file $build/reports/eco_${tag}_congestion.rpt
 if {![llength $changed]} {
   puts "route eco: nothing changed at $corner, routing kept"
   write_db $build/$output
@@ -154,7 +164,7 @@ if {![llength $changed]} {
 # Routing of the changed nets
 # Should the router still stop on a pin without access, every signal net
 # loses its wires and is routed again within its kept guides.
-set route_args [list -output_drc $build/reports/eco_${role}_drc.rpt -drc_report_iter_step 5 -verbose 1]
+set route_args [list -output_drc $build/reports/eco_${tag}_drc.rpt -drc_report_iter_step 5 -verbose 1]
 if {[catch {detailed_route {*}$route_args} message]} {
   puts "route eco: detailed_route stopped ($message), routing every signal net again"
   foreach net [$block getNets] {
@@ -170,6 +180,6 @@ while {[check_antennas] && $rounds < 3} {
   detailed_route {*}$route_args
   incr rounds
 }
-check_antennas -report_file $build/reports/eco_${role}_antennas.rpt
+check_antennas -report_file $build/reports/eco_${tag}_antennas.rpt
 
 write_db $build/$output

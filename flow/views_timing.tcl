@@ -54,7 +54,13 @@ if {$view eq "liberty"} {
     ::sdc_set_driving_cell {*}[lrange $args 0 end-1] $ports
   }
 }
-read_sdc [dict get [list liberty $func_sdc func $func_sdc shift constraints/weald_iov_shift.sdc] $view]
+# The functional view reads the revision's functional SDCs in order
+# (VIEWS_FUNC_SDCS), the shift view the shift SDC.
+if {$view eq "shift"} {
+  read_sdc constraints/weald_iov_shift.sdc
+} else {
+  foreach sdc $::env(VIEWS_FUNC_SDCS) { read_sdc $sdc }
+}
 
 # The SDC's port loads reach the delay calculation only once the parasitics
 # are read again after them.

@@ -4,6 +4,7 @@ VIEWS_SOURCE ?= build/flow
 ECO_FINAL ?= build/eco/final
 VIEWS_REVISION ?= weald_iov
 VIEWS_PERIOD ?= 12.5
+VIEWS_FUNC_SDCS ?= constraints/weald_iov_func.sdc
 VIEWS_DIR ?= build/views
 VIEWS_THREADS ?= 3
 OPENROAD ?= openroad
@@ -18,7 +19,7 @@ VIEWS_TCL = flow/config.tcl flow/load.tcl
 # Sessions run one after the other unless make is given -j, each on
 # VIEWS_THREADS threads. FLOW_BUILD points the flow's settings at the views'
 # own copy of the SRAM views.
-VIEWS_SESSION = FLOW_BUILD=$(VIEWS_WORK) THREADS=$(VIEWS_THREADS) CLK_PERIOD=$(VIEWS_PERIOD) \
+VIEWS_SESSION = FLOW_BUILD=$(VIEWS_WORK) THREADS=$(VIEWS_THREADS) CLK_PERIOD=$(VIEWS_PERIOD) VIEWS_FUNC_SDCS="$(VIEWS_FUNC_SDCS)" \
   VIEWS_ODB=$(VIEWS_SOURCE)/final.odb VIEWS_OUT=$(VIEWS_OUT) VIEWS_LIBRARY=$(VIEWS_REVISION) \
   $(OPENROAD) -exit -no_init -threads $(VIEWS_THREADS)
 
@@ -37,10 +38,11 @@ views: $(VIEWS)
 	@echo "views: $(words $(VIEWS)) files in $(VIEWS_OUT) from $(VIEWS_SOURCE)"
 
 # The ECO revision: the last round's database, with the func SDC read at
-# 12.0 ns
+# 12.0 ns and the revision's own functional SDC after it
 views-eco:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) views \
-	  VIEWS_SOURCE=$(ECO_FINAL) VIEWS_REVISION=weald_iov_eco VIEWS_PERIOD=12.0
+	  VIEWS_SOURCE=$(ECO_FINAL) VIEWS_REVISION=weald_iov_eco VIEWS_PERIOD=12.0 \
+	  VIEWS_FUNC_SDCS="constraints/weald_iov_func.sdc constraints/weald_iov_eco_func.sdc"
 
 # views_stamp(name, inputs): the flow's stamp, except that a missing or empty
 # input stops the build
@@ -72,9 +74,9 @@ $(VIEWS_WORK)/stamps/abstract.hash: $(VIEWS_WORK)/stamps/database.hash $(VIEWS_K
 $(VIEWS_CORNERS:%=$(VIEWS_WORK)/stamps/spef_%.hash): $(VIEWS_WORK)/stamps/spef_%.hash: $(VIEWS_WORK)/stamps/database.hash FORCE
 	$(call views_stamp,spef_$*,flow/views_extract.tcl $<)
 $(VIEWS_CORNERS:%=$(VIEWS_WORK)/stamps/lib_%.hash): $(VIEWS_WORK)/stamps/lib_%.hash: $(VIEWS_OUT)/weald_iov_%.spef $(VIEWS_KIT) FORCE
-	$(call views_stamp,lib_$*,flow/views_timing.tcl $(VIEWS_TCL) constraints/weald_iov_func.sdc $(VIEWS_WORK)/stamps/database.hash $< $(VIEWS_KIT))
+	$(call views_stamp,lib_$*,flow/views_timing.tcl $(VIEWS_TCL) $(VIEWS_FUNC_SDCS) $(VIEWS_WORK)/stamps/database.hash $< $(VIEWS_KIT))
 $(VIEWS_CORNERS:%=$(VIEWS_WORK)/stamps/func_%.hash): $(VIEWS_WORK)/stamps/func_%.hash: $(VIEWS_OUT)/weald_iov_%.spef $(VIEWS_KIT) FORCE
-	$(call views_stamp,func_$*,flow/views_timing.tcl $(VIEWS_TCL) constraints/weald_iov_func.sdc $(VIEWS_WORK)/stamps/database.hash $< $(VIEWS_KIT))
+	$(call views_stamp,func_$*,flow/views_timing.tcl $(VIEWS_TCL) $(VIEWS_FUNC_SDCS) $(VIEWS_WORK)/stamps/database.hash $< $(VIEWS_KIT))
 $(VIEWS_CORNERS:%=$(VIEWS_WORK)/stamps/shift_%.hash): $(VIEWS_WORK)/stamps/shift_%.hash: $(VIEWS_OUT)/weald_iov_%.spef $(VIEWS_KIT) FORCE
 	$(call views_stamp,shift_$*,flow/views_timing.tcl $(VIEWS_TCL) constraints/weald_iov_shift.sdc $(VIEWS_WORK)/stamps/database.hash $< $(VIEWS_KIT))
 

@@ -16,11 +16,13 @@ gds = "$eco/$round/final.gds"
 
 # Modes
 # The functional SDC takes the revision's period as clk_period. The I/O
-# delays and the uncertainties stay those of the base revision in ns.
+# delays and the uncertainties stay those of the base revision in ns. The
+# revision's own SDC adds the one exception that 12.0 ns needs (setup from
+# scan_in in functional mode, with its reason and proof).
 
 [[mode]]
 name = "func"
-sdc = ["constraints/weald_iov_func.sdc"]
+sdc = ["constraints/weald_iov_func.sdc", "constraints/weald_iov_eco_func.sdc"]
 vars = { clk_period = "12.0" }
 
 [[mode]]
