@@ -17,3 +17,13 @@
 # (clkdlybuf4s15_1) leaves setup at ss at about -0.12 ns, and a clkbuf_2
 # that meets setup misses hold at ff by 0.05 ns.
 set_false_path -setup -from [get_ports {scan_in[*]}] -to [get_pins -hierarchical */SCD]
+
+# Scan outputs in functional mode
+# scan_out[k] shows the last flop of chain k, whose value means nothing in
+# this mode: the RTL ties scan_out low, and the sign-off equivalence with
+# scan_en and scan_mode held low leaves scan_out uncompared for that reason.
+# The outside reads scan_out in shift mode alone, where it is timed against
+# its 10 ns budget at 40 ns. Its setup check in this mode is not timed; its
+# hold check and the 10 ns budget stay. On the routed database of run
+# route_closure these paths were -0.27 ns at 12.0 ns.
+set_false_path -setup -from [get_clocks clk] -to [get_ports {scan_out[*]}]

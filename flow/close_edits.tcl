@@ -21,15 +21,87 @@ proc lib_cell {name} {
 # margin. Port registers stay within 0.5 ns of the mean arrival at every
 # corner; the edit aims at 0.35 ns at ss, the corner with the widest spread.
 set clock_slew_limit 0.2
+set legs 0
+set evens 0
 set far_load_um 300.0
 set port_skew_aim 0.35
 set setup_aim 0.2
 
+# Clock tree buffers whose input is slower than the SDC's 0.75 ns limit at
+# ss, read before any edit changes the parasitics (see 4.)
+set tree_slew_limit 0.75
+set slow_tree_pins {}
+foreach inst [$block getInsts] {
+  if {![string match sky130_fd_sc_hd__clkbuf_* [[$inst getMaster] getName]]} continue
+  set pin [get_pins [$inst getName]/A]
+  if {![llength [get_property $pin clocks]]} continue
+  set slew [get_property $pin slew_max]
+  if {$slew ne "" && $slew > $tree_slew_limit} { lappend slow_tree_pins [list [$inst getName] $slew] }
+}
+
+# Registers on port paths, and the room that each clock leaves them: sign-off
+# holds them within 0.5 ns of clk's mean arrival and 0.75 ns of axil_clk's
+set port_insts [port_registers $block]
+sta::worst_slack_cmd max
+set port_limits [dict create clk 0.5 axil_clk 0.75]
+set clock_means [dict create]
+foreach clock [dict keys $port_limits] { dict set clock_means $clock [mean_clock_arrival $clock] }
+
 # 1. Clock nets that carry a far load
 # The tree's far-sink buffers (clock_reach_*) hang 470 to 650 um of wire on
 # a leaf net, which slowed the clock edge at the leaf's own registers (199.7 ps
-# at tt on readout_slot[8]). The far load gets a buffer of its own beside the
-# leaf's driver; a slow net without a far load gets a larger driver.
+# at tt on readout_slot[8]). The loads split into near and far ones, and one
+# side goes behind a new clkbuf_8, which makes it about 0.25 ns later: far
+# loads behind a buffer beside the driver, near loads behind a buffer at
+# their centre. The side taken is the one whose port registers have the
+# more room before their limit from the mean (a side with none has all the
+# room), the earlier side on a tie. A first try that always moved the far
+# loads took readout_bank to 0.93 ns past the mean of axil_clk, and one that
+# moved the earlier side would have taken the late capture_b registers past
+# clk's. A slow net without a far load gets a larger driver.
+proc nominal {pin} {
+  lassign [latency $pin] low high
+  return [expr {($low + $high) / 2.0}]
+}
+# Clock pins of the registers and SRAMs at or below a load, through clock
+# buffers, inverters and gates
+proc clock_sinks {iterm depth} {
+  set inst [$iterm getInst]
+  if {[is_sequential $inst] && ![string match *dlclkp* [[$inst getMaster] getName]]} {
+    return [list [get_pins [$inst getName]/[[$iterm getMTerm] getName]]]
+  }
+  if {$depth == 0 || ![regexp {__(clkbuf|clkinv|buf|inv|sdlclkp|dlclkp)_} [[$inst getMaster] getName]]} { return {} }
+  set found {}
+  foreach output [$inst getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+    foreach load [[$output getNet] getITerms] {
+      if {[$load isInputSignal]} { lappend found {*}[clock_sinks $load [expr {$depth - 1}]] }
+    }
+  }
+  return $found
+}
+# The mean arrival of the clock pins below a set of loads, and the least
+# room that their port registers have before their clock's limit
+proc side_figures {iterms} {
+  sta::worst_slack_cmd max
+  set times {}
+  set room 1e9
+  foreach iterm $iterms {
+    foreach pin [clock_sinks $iterm 4] {
+      set time [nominal $pin]
+      lappend times $time
+      set name [[sta::sta_to_db_inst [$pin instance]] getName]
+      if {![dict exists $::port_insts $name]} continue
+      foreach clock [lmap clock [get_property $pin clocks] {get_name $clock}] {
+        if {![dict exists $::port_limits $clock]} continue
+        set left [expr {[dict get $::clock_means $clock] + [dict get $::port_limits $clock] - $time}]
+        set room [expr {min($room, $left)}]
+      }
+    }
+  }
+  if {![llength $times]} { return [list "" $room] }
+  return [list [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] $room]
+}
 set clock_pins [concat [get_pins -hierarchical */CLK] [get_pins -hierarchical */clk0] [get_pins -hierarchical */clk1]]
 set slow_nets [dict create]
 foreach pin $clock_pins {
@@ -49,20 +121,47 @@ dict for {name net} $slow_nets {
   if {$driver eq ""} { error "close edits: clock net $name has no driving cell" }
   set driver_inst [$driver getInst]
   lassign [$driver_inst getLocation] dx dy
+  set near {}
   set far {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
+    if {[string match *diode* [[[$iterm getInst] getMaster] getName]]} continue
     lassign [[$iterm getInst] getLocation] x y
     if {(abs($x - $dx) + abs($y - $dy)) / double($dbu) > $far_load_um} {
-      lappend far [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      lappend far $iterm
+    } else {
+      lappend near $iterm
     }
   }
-  if {[llength $far]} {
-    set buffer clock_far_[incr isolated]
-    set on_net [expr {[llength $far] > 1 ? [list -net [get_nets $name]] : {}}]
-    insert_buffer -buffer_cell [lib_cell clkbuf_8] {*}$on_net -load_pins $far \
-      -location [list [expr {$dx / double($dbu)}] [expr {$dy / double($dbu)}]] -buffer_name $buffer -net_name ${buffer}_net
-    edit_note "clock slew: $name, [llength $far] load(s) over $far_load_um um from [$driver_inst getName] moved behind $buffer (clkbuf_8)"
+  if {[llength $far] && [llength $near]} {
+    lassign [side_figures $near] near_time near_room
+    lassign [side_figures $far] far_time far_room
+    if {$far_room > $near_room || ($far_room == $near_room && ($far_time eq "" || ($near_time ne "" && $far_time <= $near_time)))} {
+      set moved $far
+      set side far
+      set bx [expr {$dx / double($dbu)}]
+      set by [expr {$dy / double($dbu)}]
+    } else {
+      set moved $near
+      set side near
+      set sx 0
+      set sy 0
+      foreach iterm $near {
+        lassign [[$iterm getInst] getLocation] x y
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+      }
+      set bx [expr {$sx / double([llength $near]) / $dbu}]
+      set by [expr {$sy / double([llength $near]) / $dbu}]
+    }
+    set pins [lmap iterm $moved {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+    set buffer clock_split_[incr isolated]
+    set on_net [expr {[llength $pins] > 1 ? [list -net [get_nets $name]] : {}}]
+    insert_buffer -buffer_cell [lib_cell clkbuf_8] {*}$on_net -load_pins $pins \
+      -location [list $bx $by] -buffer_name $buffer -net_name ${buffer}_net
+    set show [lmap value [list $near_time $far_time $near_room $far_room] {expr {$value eq "" || $value >= 1e9 ? "-" : [format %.3f $value]}}]
+    edit_note [format "clock slew: %s, %d near and %d far load(s) of %s, registers at %s and %s ns, port room %s and %s ns; the %s side behind %s (clkbuf_8)" \
+      $name [llength $near] [llength $far] [$driver_inst getName] {*}$show $side $buffer]
   } else {
     set master [[$driver_inst getMaster] getName]
     set sizes {sky130_fd_sc_hd__clkbuf_1 clkbuf_4 sky130_fd_sc_hd__clkbuf_2 clkbuf_4 sky130_fd_sc_hd__clkbuf_4 clkbuf_8 sky130_fd_sc_hd__clkbuf_8 clkbuf_16}
@@ -85,7 +184,6 @@ edit_note "clock slew: [dict size $slow_nets] net(s) over $clock_slew_limit ns a
 # stays within the aim.
 sta::worst_slack_cmd max
 set mean [mean_clock_arrival clk]
-set port_insts [port_registers $block]
 set leaves [dict create]
 dict for {name inst} $port_insts {
   set clock_iterm [$inst findITerm CLK]
@@ -162,4 +260,79 @@ foreach port [get_ports -filter "direction == input"] {
   }
 }
 edit_note "port path: $swapped hold delay cell(s) resized"
+
+# 4. Long legs of the tree's upper nets
+# The root buffer at the clk pin drives two legs: about 700 um to the gated
+# branches' first buffer (delaybuf_23_clk) and 1.7 mm to the free-running
+# registers' first buffer (clkbuf_regs_0_clk), whose input had 1.11 ns of
+# slew at ss in run route_closure. A clkbuf_16 halfway along such a leg cuts
+# its slew (about 0.31 ns). It makes that leg about 0.14 ns later and, with
+# the net lighter, the other legs about 0.24 ns earlier, so each other clock
+# buffer on the net gets three clkbuf_2 ahead of it, which bring its leg to
+# +0.15 ns. The tree then keeps its balance and moves about 0.14 ns later as
+# a whole. These figures were measured at ss with placement estimates on
+# the final database of run route_closure, for one to three buffers; the
+# edits of 1. to 3. stand below this net and do not change them.
+set balance_buffers 3
+set handled [dict create]
+foreach entry [lsort -real -decreasing -index 1 $slow_tree_pins] {
+  lassign $entry name slew
+  if {[dict exists $handled $name]} {
+    edit_note [format "tree slew: %s/A at %.3f ns at ss, driven now by its own clkbuf_2" $name $slew]
+    continue
+  }
+  set inst [$block findInst $name]
+  set net [[$inst findITerm A] getNet]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  if {$driver eq ""} { error "close edits: clock net [$net getName] has no driving cell" }
+  lassign [$driver getLocation] x0 y0
+  lassign [$inst getLocation] x1 y1
+  set others {}
+  foreach iterm [$net getITerms] {
+    set other [$iterm getInst]
+    if {[$iterm isOutputSignal] || $other eq $inst} continue
+    if {[string match sky130_fd_sc_hd__clkbuf_* [[$other getMaster] getName]]} {
+      lappend others $other
+      dict set handled [$other getName] 1
+    }
+  }
+  set buffer clock_leg_[incr legs]
+  insert_buffer -buffer_cell [lib_cell clkbuf_16] -load_pins [get_pins $name/A] \
+    -location [list [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]] -buffer_name $buffer -net_name ${buffer}_net
+  edit_note [format "tree slew: %s/A at %.3f ns at ss, a clkbuf_16 halfway from %s" $name $slew [$driver getName]]
+  foreach other $others {
+    set load [$other findITerm A]
+    lassign [$other getLocation] x y
+    for {set k 1} {$k <= $balance_buffers} {incr k} {
+      set buffer clock_even_[incr evens]
+      insert_buffer -buffer_cell [lib_cell clkbuf_2] -load_pins [get_pins [[$load getInst] getName]/A] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name $buffer -net_name ${buffer}_net
+      set load [[pin_driver $load] findITerm A]
+    }
+    edit_note "tree slew: [$other getName] on the same net, $balance_buffers clkbuf_2 ahead of it"
+  }
+}
+edit_note "tree slew: [llength $slow_tree_pins] clock buffer input(s) over $tree_slew_limit ns at ss"
+
+# 5. Slew and load on the routed wires
+# The routed-database repair timed the nets that it created with no wire at
+# all (EST-0027), so its repeaters were sized for their pins alone: in run
+# route_closure wire20607 drove 214 fF, and the first closing round's own
+# repeater wire20789 drove 188 fF against 181 fF. Placement estimates are
+# made the source for every changed net, the extracted wires are read again
+# over the nets that they still describe, and slew and load are repaired
+# with margins of 20% against the detours that the estimates leave out
+# (1.61 ns extracted against 1.15 ns estimated on place17849's net). At 30%
+# a trial resized 791 cells and added 168 buffers.
+estimate_parasitics -placement
+read_spef $spef
+set_dont_use [get_lib_cells sky130_fd_sc_hd__dlygate*]
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports scan_en]
+unset_dont_use [get_lib_cells sky130_fd_sc_hd__dlygate*]
+edit_note "repair: slew and load repaired with 20% margins on extracted wires and placement estimates"
 close $edit_log
