@@ -139,11 +139,14 @@ foreach object $held { $object setDoNotTouch 1 }
 puts "eco $step: [llength $held] clock nets and cells held, $critical of them setup-critical nets"
 
 # Parasitics and constraints
-# Global routes first, so that the repair times the nets it changes by
-# their new global routes, then the extracted SPEF over every routed net.
-# The SDC takes its port reference from the mean clock arrival, which needs
-# the parasitics, and its loads need the SPEF read once more.
-estimate_parasitics -global_routing
+# Placement estimates first, so that the repair times the nets it changes by
+# their Steiner trees, then the extracted SPEF over every routed net. Global
+# routes served on an earlier base, but on one with a closing round the
+# guides of rerouted nets no longer reach every pin, and the repair stopped
+# (RSZ-0074, a route to 7 of 8 pins). The SDC takes its port reference from
+# the mean clock arrival, which needs the parasitics, and its loads need the
+# SPEF read once more.
+estimate_parasitics -placement
 read_spef $::env(ECO_SPEF)
 set clk_period 12.0
 set ::clock_tree_built 1
@@ -188,7 +191,7 @@ global_route -start_incremental
 set buffer_percent 1
 unset_case_analysis [get_ports scan_en]
 if {$step eq "setup"} {
-  repair_design -slew_margin 10 -cap_margin 10
+  repair_design -slew_margin 20 -cap_margin 20
   set_case_analysis 0 [get_ports scan_en]
   repair_timing -setup -setup_margin 0.05 -skip_buffering -skip_pin_swap -skip_gate_cloning \
     -skip_buffer_removal -max_buffer_percent $buffer_percent

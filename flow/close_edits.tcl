@@ -1,18 +1,26 @@
-# Edits of the closing round, made at the slow corner on the routed
-# database's extracted parasitics ahead of its repair (sourced by
-# flow/route_eco.tcl through ECO_EDITS). Each edit answers one class that the
-# sign-off of run route_closure left open; the fast and typical sessions that
-# follow repair the hold that the edits move.
+# Edits of the closing round on the routed database, ahead of a session's
+# repair (sourced by flow/route_eco.tcl through ECO_EDITS), on that session's
+# extracted parasitics. Each edit answers one class that the sign-off of run
+# route_closure left open. The slow session makes them, the fast and typical
+# sessions repair the hold that they move, and a last slow session repairs
+# slew and load on the rerouted wires.
 source flow/clock_lib.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set edit_log [open $build/reports/close_edits.txt w]
+set edit_log [open $build/reports/close_edits_$tag.txt w]
 proc edit_note {text} {
   puts $::edit_log $text
   puts "close edits: $text"
 }
 proc lib_cell {name} {
   return [get_lib_cells */sky130_fd_sc_hd__$name]
+}
+
+# Parts (CLOSE_PARTS): clock, skew, paths, tree and repair at ss, guard in
+# the ff and tt sessions
+set close_parts [expr {[info exists ::env(CLOSE_PARTS)] ? $::env(CLOSE_PARTS) : "clock skew paths tree repair"}]
+proc part {name} {
+  return [expr {$name in $::close_parts}]
 }
 
 # Limits and guards
@@ -29,23 +37,27 @@ set setup_aim 0.2
 
 # Clock tree buffers whose input is slower than the SDC's 0.75 ns limit at
 # ss, read before any edit changes the parasitics (see 4.)
-set tree_slew_limit 0.75
-set slow_tree_pins {}
-foreach inst [$block getInsts] {
-  if {![string match sky130_fd_sc_hd__clkbuf_* [[$inst getMaster] getName]]} continue
-  set pin [get_pins [$inst getName]/A]
-  if {![llength [get_property $pin clocks]]} continue
-  set slew [get_property $pin slew_max]
-  if {$slew ne "" && $slew > $tree_slew_limit} { lappend slow_tree_pins [list [$inst getName] $slew] }
+if {[part tree]} {
+  set tree_slew_limit 0.75
+  set slow_tree_pins {}
+  foreach inst [$block getInsts] {
+    if {![string match sky130_fd_sc_hd__clkbuf_* [[$inst getMaster] getName]]} continue
+    set pin [get_pins [$inst getName]/A]
+    if {![llength [get_property $pin clocks]]} continue
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $tree_slew_limit} { lappend slow_tree_pins [list [$inst getName] $slew] }
+  }
 }
 
 # Registers on port paths, and the room that each clock leaves them: sign-off
 # holds them within 0.5 ns of clk's mean arrival and 0.75 ns of axil_clk's
-set port_insts [port_registers $block]
-sta::worst_slack_cmd max
-set port_limits [dict create clk 0.5 axil_clk 0.75]
-set clock_means [dict create]
-foreach clock [dict keys $port_limits] { dict set clock_means $clock [mean_clock_arrival $clock] }
+if {[part clock] || [part skew] || [part paths]} {
+  set port_insts [port_registers $block]
+  sta::worst_slack_cmd max
+  set port_limits [dict create clk 0.5 axil_clk 0.75]
+  set clock_means [dict create]
+  foreach clock [dict keys $port_limits] { dict set clock_means $clock [mean_clock_arrival $clock] }
+}
 
 # 1. Clock nets that carry a far load
 # The tree's far-sink buffers (clock_reach_*) hang 470 to 650 um of wire on
@@ -59,122 +71,124 @@ foreach clock [dict keys $port_limits] { dict set clock_means $clock [mean_clock
 # loads took readout_bank to 0.93 ns past the mean of axil_clk, and one that
 # moved the earlier side would have taken the late capture_b registers past
 # clk's. A slow net without a far load gets a larger driver.
-proc nominal {pin} {
-  lassign [latency $pin] low high
-  return [expr {($low + $high) / 2.0}]
-}
-# Clock pins of the registers and SRAMs at or below a load, through clock
-# buffers, inverters and gates
-proc clock_sinks {iterm depth} {
-  set inst [$iterm getInst]
-  if {[is_sequential $inst] && ![string match *dlclkp* [[$inst getMaster] getName]]} {
-    return [list [get_pins [$inst getName]/[[$iterm getMTerm] getName]]]
+if {[part clock]} {
+  proc nominal {pin} {
+    lassign [latency $pin] low high
+    return [expr {($low + $high) / 2.0}]
   }
-  if {$depth == 0 || ![regexp {__(clkbuf|clkinv|buf|inv|sdlclkp|dlclkp)_} [[$inst getMaster] getName]]} { return {} }
-  set found {}
-  foreach output [$inst getITerms] {
-    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
-    foreach load [[$output getNet] getITerms] {
-      if {[$load isInputSignal]} { lappend found {*}[clock_sinks $load [expr {$depth - 1}]] }
+  # Clock pins of the registers and SRAMs at or below a load, through clock
+  # buffers, inverters and gates
+  proc clock_sinks {iterm depth} {
+    set inst [$iterm getInst]
+    if {[is_sequential $inst] && ![string match *dlclkp* [[$inst getMaster] getName]]} {
+      return [list [get_pins [$inst getName]/[[$iterm getMTerm] getName]]]
     }
+    if {$depth == 0 || ![regexp {__(clkbuf|clkinv|buf|inv|sdlclkp|dlclkp)_} [[$inst getMaster] getName]]} { return {} }
+    set found {}
+    foreach output [$inst getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+      foreach load [[$output getNet] getITerms] {
+        if {[$load isInputSignal]} { lappend found {*}[clock_sinks $load [expr {$depth - 1}]] }
+      }
+    }
+    return $found
   }
-  return $found
-}
-# The mean arrival of the clock pins below a set of loads, and the least
-# room that their port registers have before their clock's limit
-proc side_figures {iterms} {
-  sta::worst_slack_cmd max
-  set times {}
-  set room 1e9
-  foreach iterm $iterms {
-    foreach pin [clock_sinks $iterm 4] {
-      set time [nominal $pin]
-      lappend times $time
-      set name [[sta::sta_to_db_inst [$pin instance]] getName]
-      if {![dict exists $::port_insts $name]} continue
-      foreach clock [lmap clock [get_property $pin clocks] {get_name $clock}] {
-        if {![dict exists $::port_limits $clock]} continue
-        set left [expr {[dict get $::clock_means $clock] + [dict get $::port_limits $clock] - $time}]
-        set room [expr {min($room, $left)}]
+  # The mean arrival of the clock pins below a set of loads, and the least
+  # room that their port registers have before their clock's limit
+  proc side_figures {iterms} {
+    sta::worst_slack_cmd max
+    set times {}
+    set room 1e9
+    foreach iterm $iterms {
+      foreach pin [clock_sinks $iterm 4] {
+        set time [nominal $pin]
+        lappend times $time
+        set name [[sta::sta_to_db_inst [$pin instance]] getName]
+        if {![dict exists $::port_insts $name]} continue
+        foreach clock [lmap clock [get_property $pin clocks] {get_name $clock}] {
+          if {![dict exists $::port_limits $clock]} continue
+          set left [expr {[dict get $::clock_means $clock] + [dict get $::port_limits $clock] - $time}]
+          set room [expr {min($room, $left)}]
+        }
+      }
+    }
+    if {![llength $times]} { return [list "" $room] }
+    return [list [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] $room]
+  }
+  set clock_pins [concat [get_pins -hierarchical */CLK] [get_pins -hierarchical */clk0] [get_pins -hierarchical */clk1]]
+  set slow_nets [dict create]
+  foreach pin $clock_pins {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $clock_slew_limit} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    dict set slow_nets [$net getName] $net
+  }
+  set isolated 0
+  dict for {name net} $slow_nets {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} { error "close edits: clock net $name has no driving cell" }
+    set driver_inst [$driver getInst]
+    lassign [$driver_inst getLocation] dx dy
+    set near {}
+    set far {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      if {[string match *diode* [[[$iterm getInst] getMaster] getName]]} continue
+      lassign [[$iterm getInst] getLocation] x y
+      if {(abs($x - $dx) + abs($y - $dy)) / double($dbu) > $far_load_um} {
+        lappend far $iterm
+      } else {
+        lappend near $iterm
+      }
+    }
+    if {[llength $far] && [llength $near]} {
+      lassign [side_figures $near] near_time near_room
+      lassign [side_figures $far] far_time far_room
+      if {$far_room > $near_room || ($far_room == $near_room && ($far_time eq "" || ($near_time ne "" && $far_time <= $near_time)))} {
+        set moved $far
+        set side far
+        set bx [expr {$dx / double($dbu)}]
+        set by [expr {$dy / double($dbu)}]
+      } else {
+        set moved $near
+        set side near
+        set sx 0
+        set sy 0
+        foreach iterm $near {
+          lassign [[$iterm getInst] getLocation] x y
+          set sx [expr {$sx + $x}]
+          set sy [expr {$sy + $y}]
+        }
+        set bx [expr {$sx / double([llength $near]) / $dbu}]
+        set by [expr {$sy / double([llength $near]) / $dbu}]
+      }
+      set pins [lmap iterm $moved {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+      set buffer clock_split_[incr isolated]
+      set on_net [expr {[llength $pins] > 1 ? [list -net [get_nets $name]] : {}}]
+      insert_buffer -buffer_cell [lib_cell clkbuf_8] {*}$on_net -load_pins $pins \
+        -location [list $bx $by] -buffer_name $buffer -net_name ${buffer}_net
+      set show [lmap value [list $near_time $far_time $near_room $far_room] {expr {$value eq "" || $value >= 1e9 ? "-" : [format %.3f $value]}}]
+      edit_note [format "clock slew: %s, %d near and %d far load(s) of %s, registers at %s and %s ns, port room %s and %s ns; the %s side behind %s (clkbuf_8)" \
+        $name [llength $near] [llength $far] [$driver_inst getName] {*}$show $side $buffer]
+    } else {
+      set master [[$driver_inst getMaster] getName]
+      set sizes {sky130_fd_sc_hd__clkbuf_1 clkbuf_4 sky130_fd_sc_hd__clkbuf_2 clkbuf_4 sky130_fd_sc_hd__clkbuf_4 clkbuf_8 sky130_fd_sc_hd__clkbuf_8 clkbuf_16}
+      if {[dict exists $sizes $master]} {
+        set larger [dict get $sizes $master]
+        replace_cell [get_cells [$driver_inst getName]] [lib_cell $larger]
+        edit_note "clock slew: $name, driver [$driver_inst getName] $master resized to $larger"
+      } else {
+        edit_note "clock slew: $name, driver [$driver_inst getName] $master has no larger size and no far load; left as it is"
       }
     }
   }
-  if {![llength $times]} { return [list "" $room] }
-  return [list [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] $room]
+  edit_note "clock slew: [dict size $slow_nets] net(s) over $clock_slew_limit ns at the slow corner"
 }
-set clock_pins [concat [get_pins -hierarchical */CLK] [get_pins -hierarchical */clk0] [get_pins -hierarchical */clk1]]
-set slow_nets [dict create]
-foreach pin $clock_pins {
-  set slew [get_property $pin slew_max]
-  if {$slew eq "" || $slew <= $clock_slew_limit} continue
-  set iterm [sta::sta_to_db_pin $pin]
-  set net [$iterm getNet]
-  if {$net eq "NULL"} continue
-  dict set slow_nets [$net getName] $net
-}
-set isolated 0
-dict for {name net} $slow_nets {
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { set driver $iterm }
-  }
-  if {$driver eq ""} { error "close edits: clock net $name has no driving cell" }
-  set driver_inst [$driver getInst]
-  lassign [$driver_inst getLocation] dx dy
-  set near {}
-  set far {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    if {[string match *diode* [[[$iterm getInst] getMaster] getName]]} continue
-    lassign [[$iterm getInst] getLocation] x y
-    if {(abs($x - $dx) + abs($y - $dy)) / double($dbu) > $far_load_um} {
-      lappend far $iterm
-    } else {
-      lappend near $iterm
-    }
-  }
-  if {[llength $far] && [llength $near]} {
-    lassign [side_figures $near] near_time near_room
-    lassign [side_figures $far] far_time far_room
-    if {$far_room > $near_room || ($far_room == $near_room && ($far_time eq "" || ($near_time ne "" && $far_time <= $near_time)))} {
-      set moved $far
-      set side far
-      set bx [expr {$dx / double($dbu)}]
-      set by [expr {$dy / double($dbu)}]
-    } else {
-      set moved $near
-      set side near
-      set sx 0
-      set sy 0
-      foreach iterm $near {
-        lassign [[$iterm getInst] getLocation] x y
-        set sx [expr {$sx + $x}]
-        set sy [expr {$sy + $y}]
-      }
-      set bx [expr {$sx / double([llength $near]) / $dbu}]
-      set by [expr {$sy / double([llength $near]) / $dbu}]
-    }
-    set pins [lmap iterm $moved {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
-    set buffer clock_split_[incr isolated]
-    set on_net [expr {[llength $pins] > 1 ? [list -net [get_nets $name]] : {}}]
-    insert_buffer -buffer_cell [lib_cell clkbuf_8] {*}$on_net -load_pins $pins \
-      -location [list $bx $by] -buffer_name $buffer -net_name ${buffer}_net
-    set show [lmap value [list $near_time $far_time $near_room $far_room] {expr {$value eq "" || $value >= 1e9 ? "-" : [format %.3f $value]}}]
-    edit_note [format "clock slew: %s, %d near and %d far load(s) of %s, registers at %s and %s ns, port room %s and %s ns; the %s side behind %s (clkbuf_8)" \
-      $name [llength $near] [llength $far] [$driver_inst getName] {*}$show $side $buffer]
-  } else {
-    set master [[$driver_inst getMaster] getName]
-    set sizes {sky130_fd_sc_hd__clkbuf_1 clkbuf_4 sky130_fd_sc_hd__clkbuf_2 clkbuf_4 sky130_fd_sc_hd__clkbuf_4 clkbuf_8 sky130_fd_sc_hd__clkbuf_8 clkbuf_16}
-    if {[dict exists $sizes $master]} {
-      set larger [dict get $sizes $master]
-      replace_cell [get_cells [$driver_inst getName]] [lib_cell $larger]
-      edit_note "clock slew: $name, driver [$driver_inst getName] $master resized to $larger"
-    } else {
-      edit_note "clock slew: $name, driver [$driver_inst getName] $master has no larger size and no far load; left as it is"
-    }
-  }
-}
-edit_note "clock slew: [dict size $slow_nets] net(s) over $clock_slew_limit ns at the slow corner"
 
 # 2. Port registers clocked early
 # The release unit's registers sat on leaves 0.55 ns before the mean arrival
@@ -182,53 +196,55 @@ edit_note "clock slew: [dict size $slow_nets] net(s) over $clock_slew_limit ns a
 # late). Each leaf buffer that clocks an early port register gets a clkbuf_2
 # ahead of it, as often as its earliest port register needs, while its latest
 # stays within the aim.
-sta::worst_slack_cmd max
-set mean [mean_clock_arrival clk]
-set leaves [dict create]
-dict for {name inst} $port_insts {
-  set clock_iterm [$inst findITerm CLK]
-  if {$clock_iterm eq "NULL"} continue
-  set pin [get_pins $name/CLK]
-  if {"clk" ni [lmap clock [get_property $pin clocks] {get_name $clock}]} continue
-  set leaf [pin_driver $clock_iterm]
-  if {$leaf eq ""} continue
-  dict lappend leaves [$leaf getName] $pin
-}
-# Sign-off compares arrivals without derates, and the SDC's early and late
-# derates are both 5%, so the arrival is the middle of the early and late
-# latencies.
-proc leaf_spread {pins} {
+if {[part skew]} {
   sta::worst_slack_cmd max
-  set arrivals {}
-  foreach pin $pins {
-    lassign [latency $pin] low high
-    lappend arrivals [expr {($low + $high) / 2.0}]
+  set mean [mean_clock_arrival clk]
+  set leaves [dict create]
+  dict for {name inst} $port_insts {
+    set clock_iterm [$inst findITerm CLK]
+    if {$clock_iterm eq "NULL"} continue
+    set pin [get_pins $name/CLK]
+    if {"clk" ni [lmap clock [get_property $pin clocks] {get_name $clock}]} continue
+    set leaf [pin_driver $clock_iterm]
+    if {$leaf eq ""} continue
+    dict lappend leaves [$leaf getName] $pin
   }
-  return [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
-}
-set delayed 0
-dict for {leaf pins} $leaves {
-  lassign [leaf_spread $pins] earliest latest
-  if {$earliest >= $mean - $port_skew_aim} continue
-  set start $earliest
-  set added 0
-  while {$earliest < $mean - $port_skew_aim && $added < 3} {
-    set leaf_inst [$block findInst $leaf]
-    lassign [$leaf_inst getLocation] x y
-    set buffer clock_delay_[incr delayed]
-    insert_buffer -buffer_cell [lib_cell clkbuf_2] -load_pins [get_pins $leaf/A] \
-      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name $buffer -net_name ${buffer}_net
-    incr added
-    lassign [leaf_spread $pins] earliest latest
-    if {$latest > $mean + $port_skew_aim} {
-      edit_note "port skew: $leaf would clock a port register at [format %.3f $latest] ns, past the aim; its last delay buffer stays"
-      break
+  # Sign-off compares arrivals without derates, and the SDC's early and late
+  # derates are both 5%, so the arrival is the middle of the early and late
+  # latencies.
+  proc leaf_spread {pins} {
+    sta::worst_slack_cmd max
+    set arrivals {}
+    foreach pin $pins {
+      lassign [latency $pin] low high
+      lappend arrivals [expr {($low + $high) / 2.0}]
     }
+    return [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
   }
-  edit_note [format "port skew: %s, %d port register(s), earliest %.3f -> %.3f ns, latest %.3f ns, %d clkbuf_2 ahead (mean %.3f ns)" \
-    $leaf [llength $pins] $start $earliest $latest $added $mean]
+  set delayed 0
+  dict for {leaf pins} $leaves {
+    lassign [leaf_spread $pins] earliest latest
+    if {$earliest >= $mean - $port_skew_aim} continue
+    set start $earliest
+    set added 0
+    while {$earliest < $mean - $port_skew_aim && $added < 3} {
+      set leaf_inst [$block findInst $leaf]
+      lassign [$leaf_inst getLocation] x y
+      set buffer clock_delay_[incr delayed]
+      insert_buffer -buffer_cell [lib_cell clkbuf_2] -load_pins [get_pins $leaf/A] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name $buffer -net_name ${buffer}_net
+      incr added
+      lassign [leaf_spread $pins] earliest latest
+      if {$latest > $mean + $port_skew_aim} {
+        edit_note "port skew: $leaf would clock a port register at [format %.3f $latest] ns, past the aim; its last delay buffer stays"
+        break
+      }
+    }
+    edit_note [format "port skew: %s, %d port register(s), earliest %.3f -> %.3f ns, latest %.3f ns, %d clkbuf_2 ahead (mean %.3f ns)" \
+      $leaf [llength $pins] $start $earliest $latest $added $mean]
+  }
+  edit_note "port skew: $delayed delay buffer(s) ahead of early leaves"
 }
-edit_note "port skew: $delayed delay buffer(s) ahead of early leaves"
 
 # 3. Port paths through hold delay cells
 # Hold repair at ff, which cannot see ss setup, put a dlygate4sd3 (1.21 ns at
@@ -236,30 +252,71 @@ edit_note "port skew: $delayed delay buffer(s) ahead of early leaves"
 # ss in run route_closure. Measured on that database, clkdlybuf4s25_1 gives
 # about 0.5 ns at ss and still meets hold at ff (+0.035 to +0.053 ns) and tt
 # (+0.12 ns); a smaller cell is taken only where setup still misses the aim.
-set swapped 0
-set ladder {clkdlybuf4s25_1 clkdlybuf4s18_1 clkdlybuf4s15_1 clkbuf_2}
-foreach port [get_ports -filter "direction == input"] {
-  set name [get_full_name $port]
-  if {$name in $port_skip_inputs} continue
-  set path [lindex [find_timing_paths -from $port -path_delay max -group_path_count 1] 0]
-  if {$path eq "" || [get_property $path slack] >= $setup_aim} continue
-  foreach point [get_property $path points] {
-    set pin [get_property $point pin]
-    set cell [get_property $pin full_name]
-    if {![regexp {^(.*)/X$} $cell -> cell]} continue
-    set master [get_property [get_cells $cell] ref_name]
-    if {![string match sky130_fd_sc_hd__dlygate* $master]} continue
-    set slack_before [get_property $path slack]
-    foreach candidate $ladder {
-      replace_cell [get_cells $cell] [lib_cell $candidate]
-      set after [get_property [lindex [find_timing_paths -from $port -path_delay max -group_path_count 1] 0] slack]
-      if {$after >= $setup_aim} break
-    }
-    incr swapped
-    edit_note [format "port path: %s, %s %s -> %s, slack %.3f -> %.3f ns at ss" $name $cell $master $candidate $slack_before $after]
+# With that alone, the first closing round's ff session saw two of the paths
+# under its 0.03 ns margin and put a dlygate4sd3 on them again (-0.96 ns at ss
+# at sign-off). So the path's other hold cells (clkbuf_2) then become
+# clkdlybuf4s15_1 where setup keeps the aim, which adds about 0.055 ns at ff
+# for 0.175 ns at ss, and the nets of these paths are written to
+# reports/close_guard.txt, which the ff and tt sessions hold from hold repair
+# (part guard).
+if {[part paths]} {
+  set swapped 0
+  set ladder {clkdlybuf4s25_1 clkdlybuf4s18_1 clkdlybuf4s15_1 clkbuf_2}
+  set guard_file [open $build/reports/close_guard.txt w]
+  proc port_slack {port} {
+    return [get_property [lindex [find_timing_paths -from $port -path_delay max -group_path_count 1] 0] slack]
   }
+  foreach port [get_ports -filter "direction == input"] {
+    set name [get_full_name $port]
+    if {$name in $port_skip_inputs} continue
+    set path [lindex [find_timing_paths -from $port -path_delay max -group_path_count 1] 0]
+    if {$path eq "" || [get_property $path slack] >= $setup_aim} continue
+    set cells {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[regexp {^(.*)/X$} [get_property $pin full_name] -> cell]} { lappend cells $cell }
+    }
+    foreach cell $cells {
+      set master [get_property [get_cells $cell] ref_name]
+      if {![string match sky130_fd_sc_hd__dlygate* $master]} continue
+      set slack_before [port_slack $port]
+      foreach candidate $ladder {
+        replace_cell [get_cells $cell] [lib_cell $candidate]
+        set after [port_slack $port]
+        if {$after >= $setup_aim} break
+      }
+      incr swapped
+      edit_note [format "port path: %s, %s %s -> %s, slack %.3f -> %.3f ns at ss" $name $cell $master $candidate $slack_before $after]
+    }
+    foreach cell $cells {
+      if {![string match hold* $cell]} continue
+      set master [get_property [get_cells $cell] ref_name]
+      if {$master ne "sky130_fd_sc_hd__clkbuf_2"} continue
+      set slack_before [port_slack $port]
+      replace_cell [get_cells $cell] [lib_cell clkdlybuf4s15_1]
+      set after [port_slack $port]
+      if {$after < $setup_aim} {
+        replace_cell [get_cells $cell] [get_lib_cells */$master]
+        edit_note [format "port path: %s, %s stays %s (%.3f ns at ss with clkdlybuf4s15_1)" $name $cell $master $after]
+      } else {
+        incr swapped
+        edit_note [format "port path: %s, %s %s -> clkdlybuf4s15_1, slack %.3f -> %.3f ns at ss" $name $cell $master $slack_before $after]
+      }
+    }
+    set path [lindex [find_timing_paths -from $port -path_delay max -group_path_count 1] 0]
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[$pin is_top_level_port]} {
+        set net [[$block findBTerm [get_full_name $pin]] getNet]
+      } else {
+        set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+      }
+      puts $guard_file [$net getName]
+    }
+  }
+  close $guard_file
+  edit_note "port path: $swapped hold cell(s) resized"
 }
-edit_note "port path: $swapped hold delay cell(s) resized"
 
 # 4. Long legs of the tree's upper nets
 # The root buffer at the clk pin drives two legs: about 700 um to the gated
@@ -273,49 +330,51 @@ edit_note "port path: $swapped hold delay cell(s) resized"
 # a whole. These figures were measured at ss with placement estimates on
 # the final database of run route_closure, for one to three buffers; the
 # edits of 1. to 3. stand below this net and do not change them.
-set balance_buffers 3
-set handled [dict create]
-foreach entry [lsort -real -decreasing -index 1 $slow_tree_pins] {
-  lassign $entry name slew
-  if {[dict exists $handled $name]} {
-    edit_note [format "tree slew: %s/A at %.3f ns at ss, driven now by its own clkbuf_2" $name $slew]
-    continue
-  }
-  set inst [$block findInst $name]
-  set net [[$inst findITerm A] getNet]
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-  }
-  if {$driver eq ""} { error "close edits: clock net [$net getName] has no driving cell" }
-  lassign [$driver getLocation] x0 y0
-  lassign [$inst getLocation] x1 y1
-  set others {}
-  foreach iterm [$net getITerms] {
-    set other [$iterm getInst]
-    if {[$iterm isOutputSignal] || $other eq $inst} continue
-    if {[string match sky130_fd_sc_hd__clkbuf_* [[$other getMaster] getName]]} {
-      lappend others $other
-      dict set handled [$other getName] 1
+if {[part tree]} {
+  set balance_buffers 3
+  set handled [dict create]
+  foreach entry [lsort -real -decreasing -index 1 $slow_tree_pins] {
+    lassign $entry name slew
+    if {[dict exists $handled $name]} {
+      edit_note [format "tree slew: %s/A at %.3f ns at ss, driven now by its own clkbuf_2" $name $slew]
+      continue
+    }
+    set inst [$block findInst $name]
+    set net [[$inst findITerm A] getNet]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { error "close edits: clock net [$net getName] has no driving cell" }
+    lassign [$driver getLocation] x0 y0
+    lassign [$inst getLocation] x1 y1
+    set others {}
+    foreach iterm [$net getITerms] {
+      set other [$iterm getInst]
+      if {[$iterm isOutputSignal] || $other eq $inst} continue
+      if {[string match sky130_fd_sc_hd__clkbuf_* [[$other getMaster] getName]]} {
+        lappend others $other
+        dict set handled [$other getName] 1
+      }
+    }
+    set buffer clock_leg_[incr legs]
+    insert_buffer -buffer_cell [lib_cell clkbuf_16] -load_pins [get_pins $name/A] \
+      -location [list [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]] -buffer_name $buffer -net_name ${buffer}_net
+    edit_note [format "tree slew: %s/A at %.3f ns at ss, a clkbuf_16 halfway from %s" $name $slew [$driver getName]]
+    foreach other $others {
+      set load [$other findITerm A]
+      lassign [$other getLocation] x y
+      for {set k 1} {$k <= $balance_buffers} {incr k} {
+        set buffer clock_even_[incr evens]
+        insert_buffer -buffer_cell [lib_cell clkbuf_2] -load_pins [get_pins [[$load getInst] getName]/A] \
+          -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name $buffer -net_name ${buffer}_net
+        set load [[pin_driver $load] findITerm A]
+      }
+      edit_note "tree slew: [$other getName] on the same net, $balance_buffers clkbuf_2 ahead of it"
     }
   }
-  set buffer clock_leg_[incr legs]
-  insert_buffer -buffer_cell [lib_cell clkbuf_16] -load_pins [get_pins $name/A] \
-    -location [list [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]] -buffer_name $buffer -net_name ${buffer}_net
-  edit_note [format "tree slew: %s/A at %.3f ns at ss, a clkbuf_16 halfway from %s" $name $slew [$driver getName]]
-  foreach other $others {
-    set load [$other findITerm A]
-    lassign [$other getLocation] x y
-    for {set k 1} {$k <= $balance_buffers} {incr k} {
-      set buffer clock_even_[incr evens]
-      insert_buffer -buffer_cell [lib_cell clkbuf_2] -load_pins [get_pins [[$load getInst] getName]/A] \
-        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name $buffer -net_name ${buffer}_net
-      set load [[pin_driver $load] findITerm A]
-    }
-    edit_note "tree slew: [$other getName] on the same net, $balance_buffers clkbuf_2 ahead of it"
-  }
+  edit_note "tree slew: [llength $slow_tree_pins] clock buffer input(s) over $tree_slew_limit ns at ss"
 }
-edit_note "tree slew: [llength $slow_tree_pins] clock buffer input(s) over $tree_slew_limit ns at ss"
 
 # 5. Slew and load on the routed wires
 # The routed-database repair timed the nets that it created with no wire at
@@ -327,12 +386,33 @@ edit_note "tree slew: [llength $slow_tree_pins] clock buffer input(s) over $tree
 # with margins of 20% against the detours that the estimates leave out
 # (1.61 ns extracted against 1.15 ns estimated on place17849's net). At 30%
 # a trial resized 791 cells and added 168 buffers.
-estimate_parasitics -placement
-read_spef $spef
-set_dont_use [get_lib_cells sky130_fd_sc_hd__dlygate*]
-unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 20 -cap_margin 20
-set_case_analysis 0 [get_ports scan_en]
-unset_dont_use [get_lib_cells sky130_fd_sc_hd__dlygate*]
-edit_note "repair: slew and load repaired with 20% margins on extracted wires and placement estimates"
+if {[part repair]} {
+  estimate_parasitics -placement
+  read_spef $spef
+  set_dont_use [get_lib_cells sky130_fd_sc_hd__dlygate*]
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin 20 -cap_margin 20
+  set_case_analysis 0 [get_ports scan_en]
+  unset_dont_use [get_lib_cells sky130_fd_sc_hd__dlygate*]
+  edit_note "repair: slew and load repaired with 20% margins on extracted wires and placement estimates"
+}
+
+# Guard (ff and tt sessions)
+# The nets of the port paths that part ports resized are held from hold
+# repair, so that a session that cannot see ss setup does not lengthen them
+# again. Their hold at ff and tt is what sign-off then reports.
+if {[part guard]} {
+  set file [open $build/reports/close_guard.txt]
+  set held 0
+  foreach name [lsort -unique [split [string trim [read $file]] "\n"]] {
+    if {$name eq ""} continue
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { error "close edits: no net $name in the guard list" }
+    $net setDoNotTouch 1
+    incr held
+  }
+  close $file
+  edit_note "guard: $held port-path nets held from hold repair"
+}
+
 close $edit_log

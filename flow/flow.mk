@@ -84,10 +84,12 @@ $(FLOW_BUILD)/stamps/eco_typical.hash: $(FLOW_BUILD)/15_eco_fast.odb FORCE
 $(FLOW_BUILD)/stamps/close_slow.hash: $(FLOW_BUILD)/16_eco_typical.odb FORCE
 	$(call stamp,close_slow,flow/route_eco.tcl flow/close_edits.tcl flow/clock_lib.tcl $(FLOW_SDC) $(FLOW_COMMON) $<)
 $(FLOW_BUILD)/stamps/close_fast.hash: $(FLOW_BUILD)/17_close_slow.odb FORCE
-	$(call stamp,close_fast,flow/route_eco.tcl $(FLOW_SDC) $(FLOW_COMMON) $<)
+	$(call stamp,close_fast,flow/route_eco.tcl flow/close_edits.tcl flow/clock_lib.tcl $(FLOW_SDC) $(FLOW_COMMON) $<)
 $(FLOW_BUILD)/stamps/close_typical.hash: $(FLOW_BUILD)/18_close_fast.odb FORCE
-	$(call stamp,close_typical,flow/route_eco.tcl $(FLOW_SDC) $(FLOW_COMMON) $<)
-$(FLOW_BUILD)/stamps/fill.hash: $(FLOW_BUILD)/19_close_typical.odb FORCE
+	$(call stamp,close_typical,flow/route_eco.tcl flow/close_edits.tcl flow/clock_lib.tcl $(FLOW_SDC) $(FLOW_COMMON) $<)
+$(FLOW_BUILD)/stamps/close_final.hash: $(FLOW_BUILD)/19_close_typical.odb FORCE
+	$(call stamp,close_final,flow/route_eco.tcl flow/close_edits.tcl flow/clock_lib.tcl $(FLOW_SDC) $(FLOW_COMMON) $<)
+$(FLOW_BUILD)/stamps/fill.hash: $(FLOW_BUILD)/20_close_final.odb FORCE
 	$(call stamp,fill,flow/fill.tcl $(FLOW_COMMON) $<)
 $(FLOW_BUILD)/stamps/gds.hash: $(FLOW_BUILD)/final.def FORCE
 	$(call stamp,gds,flow/stream_gds.py $< $(GDS_LEFS) $(GDS_FILES))
@@ -153,22 +155,27 @@ $(FLOW_BUILD)/15_eco_fast.odb: $(FLOW_BUILD)/stamps/eco_fast.hash
 $(FLOW_BUILD)/16_eco_typical.odb: $(FLOW_BUILD)/stamps/eco_typical.hash
 	$(ROUTE_ENV) ECO_CORNER=typical $(OPENROAD) -exit -no_init -log $(FLOW_BUILD)/logs/16_eco_typical.log flow/route_eco.tcl > /dev/null
 
-# The closing round: the edits of flow/close_edits.tcl and a repair at ss,
-# then hold at ff and tt, on the routed database
+# The closing round on the routed database (flow/close_edits.tcl): the edits
+# and a repair at ss, hold at ff and tt with the resized port paths held,
+# then slew and load again at ss on the rerouted wires
 $(FLOW_BUILD)/17_close_slow.odb: $(FLOW_BUILD)/stamps/close_slow.hash
 	$(ROUTE_ENV) ECO_CORNER=slow ECO_INPUT=16_eco_typical.odb ECO_OUTPUT=17_close_slow.odb ECO_TAG=close_slow ECO_EDITS=flow/close_edits.tcl \
-	  $(OPENROAD) -exit -no_init -log $(FLOW_BUILD)/logs/17_close_slow.log flow/route_eco.tcl > /dev/null
+	  CLOSE_PARTS="clock skew paths tree repair" $(OPENROAD) -exit -no_init -log $(FLOW_BUILD)/logs/17_close_slow.log flow/route_eco.tcl > /dev/null
 
 $(FLOW_BUILD)/18_close_fast.odb: $(FLOW_BUILD)/stamps/close_fast.hash
-	$(ROUTE_ENV) ECO_CORNER=fast ECO_INPUT=17_close_slow.odb ECO_OUTPUT=18_close_fast.odb ECO_TAG=close_fast \
-	  $(OPENROAD) -exit -no_init -log $(FLOW_BUILD)/logs/18_close_fast.log flow/route_eco.tcl > /dev/null
+	$(ROUTE_ENV) ECO_CORNER=fast ECO_INPUT=17_close_slow.odb ECO_OUTPUT=18_close_fast.odb ECO_TAG=close_fast ECO_EDITS=flow/close_edits.tcl \
+	  CLOSE_PARTS="guard" $(OPENROAD) -exit -no_init -log $(FLOW_BUILD)/logs/18_close_fast.log flow/route_eco.tcl > /dev/null
 
 $(FLOW_BUILD)/19_close_typical.odb: $(FLOW_BUILD)/stamps/close_typical.hash
-	$(ROUTE_ENV) ECO_CORNER=typical ECO_INPUT=18_close_fast.odb ECO_OUTPUT=19_close_typical.odb ECO_TAG=close_typical \
-	  $(OPENROAD) -exit -no_init -log $(FLOW_BUILD)/logs/19_close_typical.log flow/route_eco.tcl > /dev/null
+	$(ROUTE_ENV) ECO_CORNER=typical ECO_INPUT=18_close_fast.odb ECO_OUTPUT=19_close_typical.odb ECO_TAG=close_typical ECO_EDITS=flow/close_edits.tcl \
+	  CLOSE_PARTS="guard" $(OPENROAD) -exit -no_init -log $(FLOW_BUILD)/logs/19_close_typical.log flow/route_eco.tcl > /dev/null
+
+$(FLOW_BUILD)/20_close_final.odb: $(FLOW_BUILD)/stamps/close_final.hash
+	$(ROUTE_ENV) ECO_CORNER=slow ECO_INPUT=19_close_typical.odb ECO_OUTPUT=20_close_final.odb ECO_TAG=close_final ECO_EDITS=flow/close_edits.tcl \
+	  CLOSE_PARTS="guard repair" $(OPENROAD) -exit -no_init -log $(FLOW_BUILD)/logs/20_close_final.log flow/route_eco.tcl > /dev/null
 
 $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def &: $(FLOW_BUILD)/stamps/fill.hash
-	$(ROUTE_ENV) $(OPENROAD) -exit -no_init -log $(FLOW_BUILD)/logs/20_fill.log flow/fill.tcl > /dev/null
+	$(ROUTE_ENV) $(OPENROAD) -exit -no_init -log $(FLOW_BUILD)/logs/21_fill.log flow/fill.tcl > /dev/null
 
 # GDS
 # The LEFs go to KLayout by absolute path, the cell layouts from the kit.
@@ -181,7 +188,7 @@ GDS_FILES = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
 $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/stamps/gds.hash
 	klayout -zz -r flow/stream_gds.py -rd lyt=$(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt \
 	  -rd def_file=$(FLOW_BUILD)/final.def -rd lefs="$(GDS_LEFS)" -rd gds_files="$(GDS_FILES)" \
-	  -rd top=weald_iov -rd out=$@ > $(FLOW_BUILD)/logs/21_gds.log 2>&1 || { cat $(FLOW_BUILD)/logs/21_gds.log; exit 1; }
+	  -rd top=weald_iov -rd out=$@ > $(FLOW_BUILD)/logs/22_gds.log 2>&1 || { cat $(FLOW_BUILD)/logs/22_gds.log; exit 1; }
 
 synth: $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/5_pdn.odb
@@ -195,7 +202,7 @@ hold: $(FLOW_BUILD)/11_hold.odb
 global-route: $(FLOW_BUILD)/12_grt.odb
 route: $(FLOW_BUILD)/13_route.odb
 route-eco: $(FLOW_BUILD)/16_eco_typical.odb
-route-close: $(FLOW_BUILD)/19_close_typical.odb
+route-close: $(FLOW_BUILD)/20_close_final.odb
 final: $(FLOW_BUILD)/final.odb
 gds: $(FLOW_BUILD)/final.gds
 place-report: $(FLOW_BUILD)/reports/place_12.5ns.summary $(FLOW_BUILD)/reports/place_12.0ns.summary

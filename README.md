@@ -65,7 +65,7 @@ It runs the sign-off command's function checks (lock, design, bench, mutants and
 | `make check-floorplan` | the placed design held to the floorplan and scan targets |
 | `make cts`, `make route`, `make gds` | the flow through the clock tree, detailed routing and the GDS |
 | `make route-eco` | the repair on the routed database at ss, ff and tt, rerouting only the changed nets |
-| `make route-close` | the closing round on the routed database: the edits of `flow/close_edits.tcl` and a repair at ss, then hold at ff and tt |
+| `make route-close` | the closing round on the routed database: the edits of `flow/close_edits.tcl` and a repair at ss, hold at ff and tt, then slew and load again at ss |
 | `make signoff` | rebuilds to GDS, runs `signoff` whole and then our own checks, and fails where any fails |
 | `make views`, `make views-eco` | the hand-off views of each revision (GDS, LEF, Liberty per corner, netlists, SPEF per corner, SDC per mode) |
 | `make pin-table` | the south and west pin table of the integration notes, checked against the floorplan's order |
