@@ -89,7 +89,9 @@ $(FLOW_BUILD)/stamps/close_typical.hash: $(FLOW_BUILD)/18_close_fast.odb FORCE
 	$(call stamp,close_typical,flow/route_eco.tcl flow/close_edits.tcl flow/clock_lib.tcl $(FLOW_SDC) $(FLOW_COMMON) $<)
 $(FLOW_BUILD)/stamps/close_final.hash: $(FLOW_BUILD)/19_close_typical.odb FORCE
 	$(call stamp,close_final,flow/route_eco.tcl flow/close_edits.tcl flow/clock_lib.tcl $(FLOW_SDC) $(FLOW_COMMON) $<)
-$(FLOW_BUILD)/stamps/fill.hash: $(FLOW_BUILD)/20_close_final.odb FORCE
+$(FLOW_BUILD)/stamps/close_wires.hash: $(FLOW_BUILD)/20_close_final.odb FORCE
+	$(call stamp,close_wires,flow/route_eco.tcl flow/close_wires.tcl flow/close_edits.tcl flow/clock_lib.tcl $(FLOW_SDC) $(FLOW_COMMON) $<)
+$(FLOW_BUILD)/stamps/fill.hash: $(FLOW_BUILD)/21_close_wires.odb FORCE
 	$(call stamp,fill,flow/fill.tcl $(FLOW_COMMON) $<)
 $(FLOW_BUILD)/stamps/gds.hash: $(FLOW_BUILD)/final.def FORCE
 	$(call stamp,gds,flow/stream_gds.py $< $(GDS_LEFS) $(GDS_FILES))
@@ -157,7 +159,8 @@ $(FLOW_BUILD)/16_eco_typical.odb: $(FLOW_BUILD)/stamps/eco_typical.hash
 
 # The closing round on the routed database (flow/close_edits.tcl): the edits
 # and a repair at ss, hold at ff and tt with the resized port paths held,
-# then slew and load again at ss on the rerouted wires
+# slew and load again at ss on the rerouted wires, and repeaters halfway
+# along the long wires that still miss (flow/close_wires.tcl)
 $(FLOW_BUILD)/17_close_slow.odb: $(FLOW_BUILD)/stamps/close_slow.hash
 	$(ROUTE_ENV) ECO_CORNER=slow ECO_INPUT=16_eco_typical.odb ECO_OUTPUT=17_close_slow.odb ECO_TAG=close_slow ECO_EDITS=flow/close_edits.tcl \
 	  CLOSE_PARTS="clock skew paths tree repair" $(OPENROAD) -exit -no_init -log $(FLOW_BUILD)/logs/17_close_slow.log flow/route_eco.tcl > /dev/null
@@ -174,8 +177,12 @@ $(FLOW_BUILD)/20_close_final.odb: $(FLOW_BUILD)/stamps/close_final.hash
 	$(ROUTE_ENV) ECO_CORNER=slow ECO_INPUT=19_close_typical.odb ECO_OUTPUT=20_close_final.odb ECO_TAG=close_final ECO_EDITS=flow/close_edits.tcl \
 	  CLOSE_PARTS="guard repair" $(OPENROAD) -exit -no_init -log $(FLOW_BUILD)/logs/20_close_final.log flow/route_eco.tcl > /dev/null
 
+$(FLOW_BUILD)/21_close_wires.odb: $(FLOW_BUILD)/stamps/close_wires.hash
+	$(ROUTE_ENV) ECO_CORNER=slow ECO_INPUT=20_close_final.odb ECO_OUTPUT=21_close_wires.odb ECO_TAG=close_wires ECO_EDITS=flow/close_wires.tcl \
+	  $(OPENROAD) -exit -no_init -log $(FLOW_BUILD)/logs/21_close_wires.log flow/route_eco.tcl > /dev/null
+
 $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def &: $(FLOW_BUILD)/stamps/fill.hash
-	$(ROUTE_ENV) $(OPENROAD) -exit -no_init -log $(FLOW_BUILD)/logs/21_fill.log flow/fill.tcl > /dev/null
+	$(ROUTE_ENV) $(OPENROAD) -exit -no_init -log $(FLOW_BUILD)/logs/22_fill.log flow/fill.tcl > /dev/null
 
 # GDS
 # The LEFs go to KLayout by absolute path, the cell layouts from the kit.
@@ -188,7 +195,7 @@ GDS_FILES = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
 $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/stamps/gds.hash
 	klayout -zz -r flow/stream_gds.py -rd lyt=$(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt \
 	  -rd def_file=$(FLOW_BUILD)/final.def -rd lefs="$(GDS_LEFS)" -rd gds_files="$(GDS_FILES)" \
-	  -rd top=weald_iov -rd out=$@ > $(FLOW_BUILD)/logs/22_gds.log 2>&1 || { cat $(FLOW_BUILD)/logs/22_gds.log; exit 1; }
+	  -rd top=weald_iov -rd out=$@ > $(FLOW_BUILD)/logs/23_gds.log 2>&1 || { cat $(FLOW_BUILD)/logs/23_gds.log; exit 1; }
 
 synth: $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/5_pdn.odb
@@ -202,7 +209,7 @@ hold: $(FLOW_BUILD)/11_hold.odb
 global-route: $(FLOW_BUILD)/12_grt.odb
 route: $(FLOW_BUILD)/13_route.odb
 route-eco: $(FLOW_BUILD)/16_eco_typical.odb
-route-close: $(FLOW_BUILD)/20_close_final.odb
+route-close: $(FLOW_BUILD)/21_close_wires.odb
 final: $(FLOW_BUILD)/final.odb
 gds: $(FLOW_BUILD)/final.gds
 place-report: $(FLOW_BUILD)/reports/place_12.5ns.summary $(FLOW_BUILD)/reports/place_12.0ns.summary
