@@ -50,13 +50,14 @@ foreach pin [all_registers -clock_pins] {
   set inst [[sta::sta_to_db_inst $instance] getName]
   set cell [get_property $instance ref_name]
   if {[string match sky130_sram* $cell]} continue
-  if {[dict exists $port_registers $inst]} {
-    dict lappend groups port $pin
-    continue
-  }
+  # Every axil_clk register is on a port path, so axil_clk's registers form
+  # one group and the port group holds clk's port registers, as sign-off
+  # judges port skew by clock.
   set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
   if {"axil_clk" in $clocks} {
     dict lappend groups axil $pin
+  } elseif {[dict exists $port_registers $inst]} {
+    dict lappend groups port $pin
   } elseif {[behind_gate [[sta::sta_to_db_inst $instance] findITerm CLK]]} {
     dict lappend groups descriptor $pin
   } else {
