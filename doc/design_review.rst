@@ -49,12 +49,12 @@ A case stays open until the test or run beside it exists and passes, and the las
      - Each SRAM address bit fans out to eight pins over 2.9 mm, and no driver meets the pins' 0.04 ns slew at ss.
      - serious
      - Each SRAM input has its own driver cell in ``weald_sram_512x32``, placed at its pin, and the pins are held to the SDC's transition limit as listed macro pins.
-     - sign-off ``electrical`` on run ``route_closure``: the listed SRAM inputs pass against the SDC's 0.75 ns at every corner, at most 0.157 ns at ss (A1 ``addr1[1]``), closed
+     - sign-off ``electrical`` on run ``close_round``: the listed SRAM inputs pass against the SDC's 0.75 ns at every corner (0.157 ns at most at ss on run ``route_closure``), closed
    * - R8
      - A capture register 300 um from ``dout1`` loads it with about 26 fF of wire, against the pin's 27.6 fF.
      - serious
      - Capture registers stand within about 100 um of their pins, and the readout takes data from them.
-     - sign-off ``electrical`` on run ``route_closure``: no ``dout1`` pin over its 27.56 fF at any corner, closed (case C2)
+     - sign-off ``electrical`` on runs ``route_closure`` and ``close_round``: no ``dout1`` pin over its 27.56 fF at any corner, closed (case C2)
    * - R9
      - A count by hand gives about 19,000 cells at 8 queues and 23,000 at 12, not the 36,000 of the statement of work, and the outline rests on that size.
      - serious
@@ -64,7 +64,7 @@ A case stays open until the test or run beside it exists and passes, and the las
      - The scheduler loop was budgeted as 12 levels in 12.1 ns, but at 12.0 ns there are about 10 ns after clock-to-output, setup, OCV and uncertainty, and the ECO may add no flops.
      - serious
      - Every path is designed for 12.0 ns, and the per-queue request flags are registered so no adder or wide multiplexer sits in the loop.
-     - run ``route_closure`` at 12.0 ns on the final database at ss: WNS -1.064 ns, TNS -17.56 ns, led by the ``scan_in`` paths of case C7, open for the ECO revision
+     - run ``close_round`` at 12.0 ns on the final database at ss: WNS -0.300 ns, TNS -2.77 ns over 19 endpoints, led by ``scan_out`` (-0.30 ns) and ``axil_phase`` (-0.09 ns); every internal path meets 12.0 ns. Open for the ECO revision
    * - R11
      - A 10% derate on the typical-only SRAM Liberty makes a read about 0.6 ns at ss, where the cells' own ratio suggests about 1 ns.
      - minor
@@ -74,7 +74,7 @@ A case stays open until the test or run beside it exists and passes, and the las
      - ``axil_rst_n`` alone falls just before the ``clk`` edge that loads a ``SKEW_LIMIT`` write. The AXI4-Lite flops clear at once, so the core register can load a mix of bits and freeze healthy traffic, and the divider can put a runt pulse on ``axil_clk``. ``rst_n`` alone does the same to live AXI4-Lite state. Zero-delay simulation and synchronous timing both miss it.
      - serious
      - Both resets assert and release on ``clk`` edges through ``weald_reset_sync``, so every change that one reset makes reaches the other domain as a timed path, and the divider stops at a clock edge.
-     - bench run ``test=reset_min`` passes; sign-off ``slack`` on run ``route_closure``: the reset inputs' 5 ns bounds met with 4.29 ns to spare at ss, recovery and removal met at every corner
+     - bench run ``test=reset_min`` passes; sign-off ``slack`` on run ``close_round``: the reset inputs' 5 ns bounds met with 4.29 ns to spare at ss (``flow/timing_report.tcl``), recovery and removal met at every corner
    * - S2
      - With ``rel_ready`` low and every credit used, a transaction that passed its header compare owes reads that cannot issue. A freeze then leaves a readout that is served only in cycles that owe no release read waiting for ever, and a readout with no freeze had no defined response.
      - serious
@@ -84,7 +84,7 @@ A case stays open until the test or run beside it exists and passes, and the las
      - ``axil_phase`` leaves a ``clk`` register one core cycle before the ``axil_clk`` edge it marks. Against ``axil_clk`` with the 10 ns output budget, it has 1.75 ns at 80 MHz and 1.25 ns at 83.3 MHz, and the ECO may add no flop to rescue it.
      - serious
      - ``axil_phase`` has its own register beside its west pin. Its budget counts against ``clk``, the clock of the master that uses it, which leaves 2.1 ns at 80 MHz and 1.6 ns at 83.3 MHz, and it is closed at 12.0 ns in the base.
-     - run ``route_closure`` at ss after the final tree (``flow/timing_report.tcl`` with sign-off's parasitics): ``axil_phase`` +0.56 ns at 12.5 ns, so about +0.06 ns at 12.0 ns
+     - run ``close_round`` at ss after the final tree and the closing round (``flow/timing_report.tcl`` with sign-off's parasitics): ``axil_phase`` -0.09 ns at 12.0 ns, met at 12.5 ns in sign-off; it was about +0.06 ns at 12.0 ns on run ``route_closure``, and the root net's split moved the tree 0.14 ns later. Open for the ECO revision
 
 Changes after the review
 ------------------------
@@ -112,7 +112,7 @@ Review of the routed layout
 ---------------------------
 
 The records, scripts and routed picture of run ``route_repair`` were read again against the statement of work, without new runs.
-Each case below names what that layout showed, the fix now in the flow, and the run that covers it.
+Each case below names what that layout showed, the fix now in the flow, and the run that covers it: run ``route_closure`` for the rebuild, and run ``close_round`` for the closing round on its routed database.
 
 .. list-table::
    :header-rows: 1
@@ -125,7 +125,7 @@ Each case below names what that layout showed, the fix now in the flow, and the 
    * - C1
      - Slew, load and setup were repaired on extracted parasitics and the design was then routed again from the start. The new wires did not fit the repeaters sized for the old ones: 990 slew pins at ss (worst 4.67 ns), 78 load pins, ``clkbuf_1`` repeaters on 257 fF.
      - Slew and load are repaired on global-route parasitics before the one detailed routing, with margins of 25% and 20%, and ``buf_1`` and ``clkbuf_1`` are kept off repeater duty. What is left is repaired on the routed database at each corner with extracted parasitics, and only the changed nets and their neighbours' nets are routed again (``flow/route_eco.tcl``).
-     - run ``route_closure``: 59 slew pins at ss (worst 1.81 ns) and 3 load pins, against 990 and 78 in run ``route_repair``. All sit behind repeaters that the routed-database ECO added to nets that had no parasitics for their new wire yet, so a second slow-corner round is the next fix. Open.
+     - run ``route_closure``: 59 slew pins at ss (worst 1.81 ns) and 3 load pins, all behind repeaters that the routed-database repair sized with no wire (EST-0027). Run ``close_round`` repairs with placement estimates for new nets and 20% margins, twice at ss, and splits the nets that still miss on their extracted slew: 1 pin left at ss (``wire19049/A``, 0.770 ns against 0.75 ns, a net across SRAM row A), none at tt or ff, no load miss. Open for that pin.
    * - C2
      - ``dout1`` pins carried up to 76.2 fF against the macro's 27.56 fF, although the capture flops were meant to stand beside them (finding R8).
      - Each read capture flop is placed beside its ``dout1`` pin by query before global placement, one global-route tile clear of the macro edge, and held there during placement.
@@ -133,11 +133,11 @@ Each case below names what that layout showed, the fix now in the flow, and the 
    * - C3
      - Hold was repaired at ss in the tree stage and at ff alone, never at tt, and sign-off missed hold at tt (-0.027 ns) and ff (-0.044 ns) on the link input registers.
      - Hold is repaired in sessions of one corner each, at ss, ff and tt, on placement estimates with a margin of 0.1 ns at ff and tt (the measured step to extraction was about 0.1 ns), and again on the routed database at each corner with extracted parasitics. Delay cells are allowed for hold repair alone.
-     - run ``route_closure``: hold met at ss, tt and ff in both modes (hold buffers 290 at ss, 459 at ff, none needed at tt, then 30 at ss and 42 at ff on the routed database). The ff session lengthened the ``scan_in`` paths past ss setup, see C7. Closed for hold.
+     - run ``route_closure``: hold met at ss, tt and ff in both modes (hold buffers 290 at ss, 459 at ff, none needed at tt, then 30 at ss and 42 at ff on the routed database). The ff session lengthened the ``scan_in`` paths past ss setup, see C7. Run ``close_round``: hold met at every corner in both modes, worst +0.037 ns at ff, with the resized ``scan_in`` paths held from hold repair at ff and tt. Closed.
    * - C4
      - The clock tree followed the tool's defaults with 228 buffers chained in front of early gates, SRAM clock pins hung on leaves after the tree, trunks partly on met1 and met2, and four readout registers 480 um from their leaf buffer. Port-register skew was 0.569 ns against 0.5 ns and clock-pin slew 318.6 ps at tt against 150 ps.
      - Clock gates are placed at the centre of the flops that they gate, sinks more than 200 um from their leaf driver get a clock buffer of their own, and the SRAM clock pins join the leaves of the capture and write flops beside them, which the anchors now place there. The gate balance stays. Clock guides on met1 and met2 are reported per net at global route.
-     - run ``route_closure``: port-register skew 0.553 ns at ss (215 of 1,510 registers over), clock-pin slew 199.7 ps at tt (10 of 7,888 pins). Two causes remain: global routing gives the clock layers only to clock nets with no register pin, and the 1.7 mm net from the root buffer at the pin to the tree's root has no repeater. Open.
+     - run ``route_closure``: port-register skew 0.553 ns at ss (215 of 1,510 registers, all early, all in the release unit), clock-pin slew 199.7 ps at tt (10 pins, on leaf nets that also carry a far-sink buffer), and 1.11 ns of slew at the input of the free-running tree behind the unbuffered 1.7 mm root leg. Run ``close_round``: a ``clkbuf_2`` ahead of each of 48 early leaves, the far loads or the near ones (whichever side has more room) behind a ``clkbuf_8`` on 3 slow nets, the root leg split halfway with the other leg delayed to match; ``clocks`` passes at every corner in both modes. The clock layers still go only to clock nets without a register pin. Closed.
    * - C5
      - The logic sat in one clump between about x = 450 and 1,780 um, the band under columns 2 and 3 was nearly empty, and bits 64 to 127 crossed about a millimetre west and back.
      - The ends of the data flow are anchored at their pins before global placement, and each column's skid entries and write registers stand above their pins. Fences were tried and failed in the placer. The descriptor and scheduler block is still west of the middle.
@@ -145,8 +145,8 @@ Each case below names what that layout showed, the fix now in the flow, and the 
    * - C6
      - The base was repaired to 12.5 ns alone, and stood at -0.286 ns at 12.0 ns after the hold stage (finding R10).
      - Setup is repaired with 0.5 ns in hand at placement and after the tree, so the base is built for 12.0 ns. At global route, where every move reroutes its nets, the margin is 0.1 ns. ``make signoff`` reports setup at 12.0 ns on the final database at ss.
-     - run ``route_closure``, ``flow/timing_report.tcl`` at 12.0 ns on the final database with sign-off's ss parasitics: WNS -1.064 ns, TNS -17.56 ns, 91 endpoints, led by the 8 ``scan_in`` paths of C7 (-1.06 ns) and ``scan_out`` (-0.27 ns). Open, for the ECO revision.
+     - ``flow/timing_report.tcl`` at 12.0 ns on the final database with sign-off's ss parasitics: run ``route_closure`` WNS -1.064 ns, TNS -17.56 ns over 91 endpoints; run ``close_round`` WNS -0.300 ns, TNS -2.77 ns over 19 endpoints, all on ports: ``scan_out`` (-0.30 ns), ``axil_phase`` (-0.09 ns) and 2 ``scan_in`` paths. Open, for the ECO revision.
    * - C7
      - ``scan_in`` hold and setup in functional mode share a window of about 1.2 ns at 12.5 ns, which shrinks at 12.0 ns.
-     - The scan ports keep their 10 ns budgets in both modes and no exception is taken, so both checks are met in the layout. The window from ``scan_in`` to its chain's first flop is about 2.1 ns at 12.5 ns against the registers' mean clock arrival, and hold repair fills it from below.
-     - run ``route_closure``: -0.524 ns at ss in func mode on the 8 paths from ``scan_in`` to each chain's first flop, after the ff hold repair added a ``dlygate4sd3`` (1.17 ns at ss) that the ff session could not weigh against ss setup. The next build repairs these paths' hold at ss with the ff figure in view, or takes a setup-only exception on them with the equivalence proof (scan held low) as its reason. Open.
+     - At 12.5 ns the base closes both checks in the layout, with the 10 ns budgets and no exception: the closing round resizes the delay cell on each ``scan_in`` path for ss setup and holds those nets from the later hold repairs. At 12.0 ns the window closes (measured on run ``route_closure``: the cell that meets hold at ff misses ss setup by about 0.12 ns), so the ECO revision's own functional SDC takes the setup check from ``scan_in`` and to ``scan_out`` out of functional mode, with hold and the budgets kept, on the proof that sign-off's equivalence with scan held low gives.
+     - run ``route_closure``: -0.524 ns at ss in func mode on the 8 ``scan_in`` paths, after the ff hold repair added a ``dlygate4sd3`` (1.17 ns at ss). Run ``close_round``: setup met at every corner in both modes; the ``scan_in`` paths hold at ff with about 35 to 45 ps (measured on the closing round's second database with sign-off's parasitics). Closed for the base; the ECO revision's exception is in ``constraints/weald_iov_eco_func.sdc``.

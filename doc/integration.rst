@@ -15,7 +15,7 @@ Outline
 -------
 
 The outline is fixed at a die of 3,555 x 1,778 um, derived in the plan's floorplan section for 46% utilization.
-Run ``route_closure`` is the first routed layout on it. Run ``route_repair`` used the first outline and is kept for comparison.
+Run ``route_closure`` is the first routed layout on it, and run ``close_round`` its closing round on the routed database. Run ``route_repair`` used the first outline and is kept for comparison.
 
 .. list-table::
    :header-rows: 1
@@ -125,21 +125,23 @@ The table gives the late latency of the rising edge with the 5% derate, as ``flo
    :header-rows: 1
 
    * - corner
-     - run ``route_repair``, smallest and largest over all clock pins
-     - run ``route_repair``, mean of the port registers
      - run ``route_closure``, smallest to largest, and port-register mean
+     - run ``close_round``, smallest to largest, and mean of ``clk``'s port registers
    * - ss_100C_1v60
-     - 4.627 to 5.613 ns
-     - 4.934 ns
      - 4.579 to 6.076 ns, 5.071 ns
+     - 4.868 to 6.474 ns, 5.133 ns
    * - tt_025C_1v80
-     - 2.620 to 3.225 ns
-     - 2.813 ns
      - 2.622 to 3.467 ns, 2.896 ns
+     - 2.780 to 3.686 ns, 2.924 ns
    * - ff_n40C_1v95
-     - 1.718 to 2.113 ns
-     - 1.855 ns
      - 1.713 to 2.235 ns, 1.881 ns
+     - 1.845 to 2.418 ns, 1.941 ns
+
+Run ``close_round`` split the 1.7 mm leg from the root buffer with a buffer
+and delayed the other leg to match, which moved the whole tree about
+0.14 ns later at ss; it counts its port registers by any depth of logic
+from a port (1,218 of ``clk`` and 75 of ``axil_clk``), where run
+``route_closure`` counted those within four cells.
 
 Resets
 ------
@@ -269,7 +271,7 @@ The block's power and IR drop take 6 mW for each SRAM, as the specification sets
 Open items
 ----------
 
-- Run ``route_closure`` is not signed off: the README's status and the sign-off pending list give its misses, among them the port registers' clock skew at ss (0.553 ns against 0.5 ns), which a parent's budgets see.
+- Run ``close_round`` is not signed off: one pin is over the slew limit at ss (``wire19049/A``, 0.770 ns against 0.75 ns), as the README's status and the sign-off pending list give. Its port-register skew and clock-pin slew pass. The pin table is regenerated from run ``close_round`` (every position as in run ``route_closure``); the other figures here that name run ``route_closure`` were not measured again on run ``close_round``.
 - The drop along the block's met5 straps has only the estimate above, and needs a flat analysis with the parent's grid.
 - The abstract has not been through a parent's router yet, and its antenna figures leave out the area of the block's own wiring.
 - The views of the ECO revision wait for its last round.

@@ -43,6 +43,8 @@ core, SRAMs included. A run that decided something has a record:
      - the ends of the data flow and each column's slices placed at their pins before global placement, on the frozen outline
    * - ``route_closure.rst``
      - the first full build on the frozen outline: repair at global route, one detailed routing, a routed-database ECO a corner, and its sign-off
+   * - ``close_round.rst``
+     - the closing round on the routed database of run ``route_closure``: clock, port-path and long-wire edits with repair at each corner, and its sign-off
 
 The layout pictures are written by ``flow/layout_image.tcl``:
 ``placed.png`` by ``make layout-image`` from the placed database and
@@ -51,5 +53,5 @@ and SRAMs, wiring left out). ``place_anchors.png`` is the global placement
 of the kept trial in ``place_anchors.rst``, drawn by the same script.
 
 ``signoff.csv`` is written by ``signoff run signoff/weald_iov.toml --record``
-and holds the main figures of the last whole run (``route_closure``), which
+and holds the main figures of the last whole run (``close_round``), which
 the sign-off command's ``record`` check compares each later run against.
