@@ -64,7 +64,7 @@ A case stays open until the test or run beside it exists and passes, and the las
      - The scheduler loop was budgeted as 12 levels in 12.1 ns, but at 12.0 ns there are about 10 ns after clock-to-output, setup, OCV and uncertainty, and the ECO may add no flops.
      - serious
      - Every path is designed for 12.0 ns, and the per-queue request flags are registered so no adder or wide multiplexer sits in the loop.
-     - run ``close_round`` at 12.0 ns on the final database at ss: WNS -0.300 ns, TNS -2.77 ns over 19 endpoints, led by ``scan_out`` (-0.30 ns) and ``axil_phase`` (-0.09 ns); every internal path meets 12.0 ns. Open for the ECO revision
+     - run ``close_channel`` (the signed-off base) at 12.0 ns at ss with its own SDC: WNS -0.281 ns over 41 endpoints, led by ``scan_in`` paths, the release unit's entry registers (-0.16 ns) and ``scan_out``. Run ``eco_round_1``: three cells resized on the entry-register paths, and the whole sign-off of the ECO revision at 12.0 ns ends ``SIGNOFF PASS`` with setup +0.066 ns at ss. Closed
    * - R11
      - A 10% derate on the typical-only SRAM Liberty makes a read about 0.6 ns at ss, where the cells' own ratio suggests about 1 ns.
      - minor
@@ -84,7 +84,7 @@ A case stays open until the test or run beside it exists and passes, and the las
      - ``axil_phase`` leaves a ``clk`` register one core cycle before the ``axil_clk`` edge it marks. Against ``axil_clk`` with the 10 ns output budget, it has 1.75 ns at 80 MHz and 1.25 ns at 83.3 MHz, and the ECO may add no flop to rescue it.
      - serious
      - ``axil_phase`` has its own register beside its west pin. Its budget counts against ``clk``, the clock of the master that uses it, which leaves 2.1 ns at 80 MHz and 1.6 ns at 83.3 MHz, and it is closed at 12.0 ns in the base.
-     - run ``close_round`` at ss after the final tree and the closing round (``flow/timing_report.tcl`` with sign-off's parasitics): ``axil_phase`` -0.09 ns at 12.0 ns, met at 12.5 ns in sign-off; it was about +0.06 ns at 12.0 ns on run ``route_closure``, and the root net's split moved the tree 0.14 ns later. Open for the ECO revision
+     - run ``close_round`` at ss after the final tree and the closing round (``flow/timing_report.tcl`` with sign-off's parasitics): ``axil_phase`` -0.09 ns at 12.0 ns, met at 12.5 ns in sign-off; it was about +0.06 ns at 12.0 ns on run ``route_closure``, and the root net's split moved the tree 0.14 ns later. Those figures were taken with the port reference computed before the parasitics were read; with them read first, ``axil_phase`` has +0.07 ns at 12.0 ns on the signed-off base (run ``close_channel``, ``make signoff``'s 12.0 ns report), and the ECO revision signs off at 12.0 ns with every port budget met. Closed
 
 Changes after the review
 ------------------------
@@ -112,7 +112,7 @@ Review of the routed layout
 ---------------------------
 
 The records, scripts and routed picture of run ``route_repair`` were read again against the statement of work, without new runs.
-Each case below names what that layout showed, the fix now in the flow, and the run that covers it: run ``route_closure`` for the rebuild, and run ``close_round`` for the closing round on its routed database.
+Each case below names what that layout showed, the fix now in the flow, and the run that covers it: run ``route_closure`` for the rebuild, run ``close_round`` for the closing round on its routed database, and run ``close_channel`` for that round's last stage run again, the signed-off base.
 
 .. list-table::
    :header-rows: 1
@@ -125,7 +125,7 @@ Each case below names what that layout showed, the fix now in the flow, and the 
    * - C1
      - Slew, load and setup were repaired on extracted parasitics and the design was then routed again from the start. The new wires did not fit the repeaters sized for the old ones: 990 slew pins at ss (worst 4.67 ns), 78 load pins, ``clkbuf_1`` repeaters on 257 fF.
      - Slew and load are repaired on global-route parasitics before the one detailed routing, with margins of 25% and 20%, and ``buf_1`` and ``clkbuf_1`` are kept off repeater duty. What is left is repaired on the routed database at each corner with extracted parasitics, and only the changed nets and their neighbours' nets are routed again (``flow/route_eco.tcl``).
-     - run ``route_closure``: 59 slew pins at ss (worst 1.81 ns) and 3 load pins, all behind repeaters that the routed-database repair sized with no wire (EST-0027). Run ``close_round`` repairs with placement estimates for new nets and 20% margins, twice at ss, and splits the nets that still miss on their extracted slew: 1 pin left at ss (``wire19049/A``, 0.770 ns against 0.75 ns, a net across SRAM row A), none at tt or ff, no load miss. Open for that pin.
+     - run ``route_closure``: 59 slew pins at ss (worst 1.81 ns) and 3 load pins, all behind repeaters that the routed-database repair sized with no wire (EST-0027). Run ``close_round`` repairs with placement estimates for new nets and 20% margins, twice at ss, and splits the nets that still miss on their extracted slew: 1 pin left at ss (``wire19049/A``, 0.770 ns against 0.75 ns, a net that the router took round SRAM row A). Run ``close_channel`` puts such repeaters halfway along the routed wire, in the channel it takes: no slew, load or fanout pin over at any corner, and the whole sign-off ends ``SIGNOFF PASS``. Closed.
    * - C2
      - ``dout1`` pins carried up to 76.2 fF against the macro's 27.56 fF, although the capture flops were meant to stand beside them (finding R8).
      - Each read capture flop is placed beside its ``dout1`` pin by query before global placement, one global-route tile clear of the macro edge, and held there during placement.
@@ -145,8 +145,8 @@ Each case below names what that layout showed, the fix now in the flow, and the 
    * - C6
      - The base was repaired to 12.5 ns alone, and stood at -0.286 ns at 12.0 ns after the hold stage (finding R10).
      - Setup is repaired with 0.5 ns in hand at placement and after the tree, so the base is built for 12.0 ns. At global route, where every move reroutes its nets, the margin is 0.1 ns. ``make signoff`` reports setup at 12.0 ns on the final database at ss.
-     - ``flow/timing_report.tcl`` at 12.0 ns on the final database with sign-off's ss parasitics: run ``route_closure`` WNS -1.064 ns, TNS -17.56 ns over 91 endpoints; run ``close_round`` WNS -0.300 ns, TNS -2.77 ns over 19 endpoints, all on ports: ``scan_out`` (-0.30 ns), ``axil_phase`` (-0.09 ns) and 2 ``scan_in`` paths. Open, for the ECO revision.
+     - ``flow/timing_report.tcl`` at 12.0 ns on the final database with sign-off's ss parasitics: run ``route_closure`` WNS -1.064 ns, TNS -17.56 ns over 91 endpoints; run ``close_round`` WNS -0.300 ns, TNS -2.77 ns over 19 endpoints, all on ports (a figure taken with the port reference computed before the parasitics were read, since corrected); run ``close_channel`` WNS -0.281 ns, TNS -4.05 ns over 41 endpoints, led by ``scan_in`` paths and the release unit's entry registers. With the ECO revision's SDC the base misses on 25 endpoints by -0.161 ns at most, and one ECO round of 17 cells (``runs/eco_round_1.rst``) closes them: the revision's whole sign-off at 12.0 ns ends ``SIGNOFF PASS``. Closed.
    * - C7
      - ``scan_in`` hold and setup in functional mode share a window of about 1.2 ns at 12.5 ns, which shrinks at 12.0 ns.
      - At 12.5 ns the base closes both checks in the layout, with the 10 ns budgets and no exception: the closing round resizes the delay cell on each ``scan_in`` path for ss setup and holds those nets from the later hold repairs. At 12.0 ns the window closes (measured on run ``route_closure``: the cell that meets hold at ff misses ss setup by about 0.12 ns), so the ECO revision's own functional SDC takes the setup check from ``scan_in`` and to ``scan_out`` out of functional mode, with hold and the budgets kept, on the proof that sign-off's equivalence with scan held low gives.
-     - run ``route_closure``: -0.524 ns at ss in func mode on the 8 ``scan_in`` paths, after the ff hold repair added a ``dlygate4sd3`` (1.17 ns at ss). Run ``close_round``: setup met at every corner in both modes; the ``scan_in`` paths hold at ff with about 35 to 45 ps (measured on the closing round's second database with sign-off's parasitics). Closed for the base; the ECO revision's exception is in ``constraints/weald_iov_eco_func.sdc``.
+     - run ``route_closure``: -0.524 ns at ss in func mode on the 8 ``scan_in`` paths, after the ff hold repair added a ``dlygate4sd3`` (1.17 ns at ss). Run ``close_round``: setup met at every corner in both modes; the ``scan_in`` paths hold at ff with about 35 to 45 ps (measured on the closing round's second database with sign-off's parasitics). Closed for the base; the ECO revision's exception is in ``constraints/weald_iov_eco_func.sdc``, and its sign-off passes ``exceptions`` and ``equiv`` with scan held low. Closed.

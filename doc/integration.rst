@@ -8,14 +8,15 @@ Both have the same outline, pins and clock tree structure, so a parent that take
 What the ports do is specified in the Weald-IOV interface document, and how the block is built is in the Weald-IOV plan.
 These notes cover what a parent needs to place, feed, clock and time the block.
 
-The design is not signed off yet.
-The README's status section and the sign-off pending list give what is still open, and every figure below names the run that gave it.
+The first stepping is signed off: run ``close_channel`` ended ``SIGNOFF PASS`` in a whole sign-off run at 12.5 ns.
+The second stepping is run ``eco_round_1``, one ECO round on that database; the README's status section gives its sign-off verdict.
+Every figure below names the run that gave it, and the open items close these notes.
 
 Outline
 -------
 
 The outline is fixed at a die of 3,555 x 1,778 um, derived in the plan's floorplan section for 46% utilization.
-Run ``route_closure`` is the first routed layout on it, and run ``close_round`` its closing round on the routed database. Run ``route_repair`` used the first outline and is kept for comparison.
+Run ``route_closure`` is the first routed layout on it, run ``close_round`` its closing round on the routed database, and run ``close_channel`` that round with its last stage run again: the signed-off first stepping. Run ``route_repair`` used the first outline and is kept for comparison.
 
 .. list-table::
    :header-rows: 1
@@ -23,7 +24,7 @@ Run ``route_closure`` is the first routed layout on it, and run ``close_round`` 
    * - figure
      - fixed outline
      - run ``route_repair``
-     - run ``route_closure``
+     - run ``close_channel``
    * - die
      - 3,555 x 1,778 um
      - 3,460 x 1,730 um
@@ -35,11 +36,11 @@ Run ``route_closure`` is the first routed layout on it, and run ``close_round`` 
    * - utilization of the core (cells, taps and SRAMs)
      - 46%, planned
      - 48.5%
-     - 46.2%
+     - 46.3%
    * - standard cells, with the clock tree, repair and antenna cells
      -
      - 56,404
-     - 53,353
+     - 53,553 (the ECO revision adds 13)
 
 The block is a rectangle with its origin at the lower left corner of the die.
 Only the south and west edges carry pins.
@@ -82,7 +83,8 @@ The parent may spend 3% less the block's own drop, and less the drop along the b
 The block's own drop is measured by the sign-off command with the supply held at every point of the met5 pins.
 Run ``route_repair`` gave 0.05% (0.9 mV) at 152.3 mW of workload power, with 6 mW for each SRAM as the specification sets it.
 It is an estimate, because the SRAM power rests on that figure rather than on a model.
-Run ``route_closure`` gave 0.05% on both rails (0.90 mV on ``VDD``, 0.85 mV on ``VSS``).
+Run ``route_closure`` gave 0.05% on both rails (0.90 mV on ``VDD``, 0.85 mV on ``VSS``), and so did run ``close_channel`` (0.050% and 0.047%) at 153.8 mW.
+The ECO revision's figure, with its workload run at 12.0 ns, is in the README's target table.
 
 The drop along the straps themselves belongs to neither figure.
 We estimate it as follows.
@@ -125,23 +127,44 @@ The table gives the late latency of the rising edge with the 5% derate, as ``flo
    :header-rows: 1
 
    * - corner
-     - run ``route_closure``, smallest to largest, and port-register mean
      - run ``close_round``, smallest to largest, and mean of ``clk``'s port registers
+     - run ``close_channel``, smallest to largest, and mean of ``clk``'s port registers
    * - ss_100C_1v60
-     - 4.579 to 6.076 ns, 5.071 ns
      - 4.868 to 6.474 ns, 5.133 ns
+     - 4.865 to 6.446 ns, 5.131 ns
    * - tt_025C_1v80
-     - 2.622 to 3.467 ns, 2.896 ns
      - 2.780 to 3.686 ns, 2.924 ns
+     - 2.785 to 3.674 ns, 2.929 ns
    * - ff_n40C_1v95
-     - 1.713 to 2.235 ns, 1.881 ns
      - 1.845 to 2.418 ns, 1.941 ns
+     - 1.845 to 2.410 ns, 1.944 ns
 
 Run ``close_round`` split the 1.7 mm leg from the root buffer with a buffer
 and delayed the other leg to match, which moved the whole tree about
 0.14 ns later at ss; it counts its port registers by any depth of logic
 from a port (1,218 of ``clk`` and 75 of ``axil_clk``), where run
-``route_closure`` counted those within four cells.
+``route_closure`` counted those within four cells. The ECO revision keeps
+the tree's cells and connections (its own check compares them with the
+base).
+
+The Liberty views carry the insertion delay without the derate, from
+``make views`` and ``make views-eco``:
+
+.. list-table:: ``min_clock_tree_path`` and ``max_clock_tree_path`` of ``clk`` in the Liberty views
+   :header-rows: 1
+
+   * - corner
+     - ``weald_iov`` (run ``close_channel``)
+     - ``weald_iov_eco`` (run ``eco_round_1``)
+   * - ss_100C_1v60
+     - 4.559 to 6.065 ns
+     - 4.559 to 6.065 ns
+   * - tt_025C_1v80
+     - 2.613 to 3.459 ns
+     - 2.614 to 3.460 ns
+   * - ff_n40C_1v95
+     - 1.732 to 2.270 ns
+     - 1.731 to 2.270 ns
 
 Resets
 ------
@@ -209,7 +232,8 @@ The block has eight scan chains from ``scan_in[k]`` to ``scan_out[k]``, all on t
 A shift runs with ``scan_en`` and ``scan_mode`` high, both resets high and ``clk`` at up to 25 MHz, one bit per cycle.
 ``scan_en`` also holds every clock gate open, so all scan flops see ``clk``.
 In functional use both ``scan_en`` and ``scan_mode`` must be held low.
-In runs ``route_repair`` and ``route_closure`` each chain held 986 flops, and the layout's scan report gives each chain's order.
+The ECO revision does not time setup from ``scan_in`` or to ``scan_out`` in func mode (``constraints/weald_iov_eco_func.sdc`` gives the reason and the proof: with scan held low neither carries data); their hold checks and 10 ns budgets stay, and shift mode times them in full.
+In runs ``route_repair``, ``route_closure`` and ``close_channel`` each chain held 986 flops (the scan shift simulation of run ``close_channel`` passed all eight), and the layout's scan report gives each chain's order.
 
 Timing views
 ------------
@@ -256,7 +280,7 @@ The models carry no supply pins, so a parent's power analysis takes the block's 
 The SDC views are the block's own constraints as the sign-off reads them, written out by ``write_sdc``.
 Their port delays name a register clock pin inside the block as the reference, so they serve flat timing of ``weald_iov.v`` with a corner's SPEF, not timing of the Liberty model.
 The written files lose the comments, and the reason for each exception stands in the block's constraint files.
-In the ECO revision the func SDC is the same file read at 12.0 ns, and the Liberty libraries are named ``weald_iov_eco_CORNER``.
+In the ECO revision the func SDC is the same file read at 12.0 ns followed by ``constraints/weald_iov_eco_func.sdc``, and the Liberty libraries are named ``weald_iov_eco_CORNER``.
 The cell is ``weald_iov`` in both revisions, since a parent takes one or the other.
 
 SRAM models
@@ -271,9 +295,9 @@ The block's power and IR drop take 6 mW for each SRAM, as the specification sets
 Open items
 ----------
 
-- Run ``close_round`` is not signed off: one pin is over the slew limit at ss (``wire19049/A``, 0.770 ns against 0.75 ns), as the README's status and the sign-off pending list give. Its port-register skew and clock-pin slew pass. The pin table is regenerated from run ``close_round`` (every position as in run ``route_closure``); the other figures here that name run ``route_closure`` were not measured again on run ``close_round``.
+- Both revisions are signed off (runs ``close_channel`` and ``eco_round_1``), but release 1.0 has not been made: it needs both revisions built by ``make signoff`` and ``make signoff-eco`` from one clean checkout and ``--release`` runs, as the README says.
+- The pin table is regenerated from run ``close_channel``. The strap count and the strap-drop estimate above come from runs ``route_repair`` and ``route_closure``, whose grid script is the same; they were not counted again.
 - The drop along the block's met5 straps has only the estimate above, and needs a flat analysis with the parent's grid.
 - The abstract has not been through a parent's router yet, and its antenna figures leave out the area of the block's own wiring.
-- The views of the ECO revision wait for its last round.
 - The chain order for test generation stays in the layout's scan report and is not among the views.
-- The block is not signed off (see the README's status).
+- The frozen RTL against the netlist rests on simulation, not proof, for 98 of 24,616 compare points (sign-off's ``rtl`` check passes with that note in both revisions).

@@ -186,6 +186,7 @@ Timing budgets at ss_100C_1v60
 
 Setup uncertainty is 3% of each period (0.375 ns on ``clk``, 0.75 ns on ``axil_clk``, 1.2 ns in shift) and hold uncertainty 50 ps.
 The ECO revision keeps the 80 MHz uncertainties, which are 15 ps and 30 ps stricter than 3% of its periods, and keeps the nanosecond I/O budgets.
+Its functional SDC adds one file, which takes the setup check from ``scan_in`` and to ``scan_out`` out of functional mode, where scan is held low and neither carries data; hold on those ports and their budgets stay (the design review's case C7 gives why).
 On-chip variation is 5% early and late.
 Hold is met at ff_n40C_1v95.
 

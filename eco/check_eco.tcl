@@ -56,7 +56,7 @@ proc read_view {path} {
   }
 
   set die [$block getDieArea]
-  return [dict create cells $cells clock_nets $clock_nets clock_cells $clock_cells ports $ports \
+  return [dict create dbu [$block getDbUnitsPerMicron] cells $cells clock_nets $clock_nets clock_cells $clock_cells ports $ports \
     die [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]]
 }
 
@@ -71,26 +71,36 @@ proc changes {from to} {
   set moved 0
   set removed 0
   set odd {}
+  set listed {}
+  set dbu [dict get $to dbu]
   set from_cells [dict get $from cells]
   set to_cells [dict get $to cells]
   dict for {name cell} $to_cells {
     if {![dict exists $from_cells $name]} {
       incr added
       set master [lindex $cell 0]
+      lappend listed [format "added %s %s at (%.2f, %.2f)" $name [regsub {^sky130_fd_sc_hd__} $master ""] \
+        [expr {[lindex $cell 1 0] / double($dbu)}] [expr {[lindex $cell 1 1] / double($dbu)}]]
       if {![regexp {^sky130_fd_sc_hd__(buf_|clkbuf_|dlygate|diode_)} $master]} { lappend odd "$name ($master)" }
     } else {
       set old [dict get $from_cells $name]
       if {[lindex $old 0] ne [lindex $cell 0]} {
         incr resized
+        lappend listed [format "resized %s %s to %s" $name [regsub {^sky130_fd_sc_hd__} [lindex $old 0] ""] [regsub {^sky130_fd_sc_hd__} [lindex $cell 0] ""]]
       } elseif {[lrange $old 1 2] ne [lrange $cell 1 2]} {
         incr moved
+        lappend listed [format "moved %s from (%.2f, %.2f) to (%.2f, %.2f)" $name \
+          [expr {[lindex $old 1 0] / double($dbu)}] [expr {[lindex $old 1 1] / double($dbu)}] [expr {[lindex $cell 1 0] / double($dbu)}] [expr {[lindex $cell 1 1] / double($dbu)}]]
       }
     }
   }
   dict for {name cell} $from_cells {
-    if {![dict exists $to_cells $name]} { incr removed }
+    if {![dict exists $to_cells $name]} {
+      incr removed
+      lappend listed "removed $name [regsub {^sky130_fd_sc_hd__} [lindex $cell 0] {}]"
+    }
   }
-  return [list [expr {$resized + $added + $moved + $removed}] $resized $added $moved $removed $odd]
+  return [list [expr {$resized + $added + $moved + $removed}] $resized $added $moved $removed $odd [lsort $listed]]
 }
 
 set base [read_view $::env(ECO_CHECK_BASE)]
@@ -112,8 +122,9 @@ puts [format "instances touched in all rounds %d (%.2f%%): resized %d, added %d,
 if {$touched > $limit} { fail "$touched instances touched, more than $limit" }
 if {[llength $odd] > 0} { fail "[llength $odd] added cells are neither buffers, delay cells nor diodes: [lrange $odd 0 9]" }
 if {[info exists ::env(ECO_CHECK_PREVIOUS)] && $::env(ECO_CHECK_PREVIOUS) ne ""} {
-  lassign [changes [read_view $::env(ECO_CHECK_PREVIOUS)] $round] touched resized added moved removed
+  lassign [changes [read_view $::env(ECO_CHECK_PREVIOUS)] $round] touched resized added moved removed odd listed
   puts "instances touched in this round $touched: resized $resized, added $added, moved $moved, removed $removed"
+  foreach line $listed { puts "  $line" }
 }
 
 # Flops and SRAMs

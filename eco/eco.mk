@@ -4,11 +4,13 @@
 # final.odb. `make eco` runs every round in ECO_ROUNDS, with no early stop,
 # so that the revision always comes from the same rounds. A round that finds
 # nothing to repair only routes again. Stages rerun when the hashed content
-# of their inputs changes, as in the flow.
+# of their inputs changes, as in the flow. On the base of run close_channel
+# one round closed the revision (run eco_round_1), so the revision is that
+# round; ECO_ROUNDS="1 2" and so on run more.
 
 ECO_BASE ?= build/flow
 ECO_BUILD ?= build/eco
-ECO_ROUNDS ?= 1 2 3
+ECO_ROUNDS ?= 1
 ECO_CONFIG ?= signoff/weald_iov_eco.toml
 ECO_LAST = $(ECO_BUILD)/round_$(lastword $(ECO_ROUNDS))
 ECO_ENV = FLOW_BUILD=$(ECO_BASE) THREADS=$(FLOW_THREADS)
@@ -32,7 +34,7 @@ define eco_session
 	$(ECO_ENV) $(3) $(OPENROAD) -exit -no_init -log $(ECO_BUILD)/round_$(1)/logs/$(2).log eco/eco_round.tcl > /dev/null
 endef
 
-.PHONY: eco eco-check eco-check-bad eco-gds eco-table $(foreach n,$(ECO_ROUNDS),eco-round-$(n))
+.PHONY: signoff-eco eco-paths eco eco-check eco-check-bad eco-gds eco-table $(foreach n,$(ECO_ROUNDS),eco-round-$(n))
 
 # eco_round(N, N-1)
 define eco_round
@@ -152,3 +154,30 @@ eco-check-bad: $(ECO_BASE)/final.odb
 # Table of the rounds' figures
 eco-table: $(foreach n,$(ECO_ROUNDS),$(ECO_BUILD)/round_$(n)/check.txt $(foreach run,timing logic decks,$(ECO_BUILD)/round_$(n)/signoff_$(run)/report.json))
 	python3 scripts/eco_table.py --eco $(ECO_BUILD) --rounds $(ECO_ROUNDS) --out runs/eco.csv
+
+# The ECO revision's counterpart of `make signoff`: the rounds of ECO_ROUNDS
+# on the base's final database (which make builds first), the revision's
+# own check against the base, the sign-off command on the last round, and
+# the own checks on its database. The scan chains are the base's.
+SIGNOFF_ECO_OUT ?= build/signoff/eco
+
+signoff-eco: $(ECO_LAST)/check.txt $(ECO_LAST)/final.gds
+	ln -sfn round_$(lastword $(ECO_ROUNDS)) $(ECO_BUILD)/final
+	status=0; \
+	signoff run $(ECO_CONFIG) --out $(SIGNOFF_ECO_OUT) -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory signoff-own SIGNOFF_ODB=$(ECO_LAST)/final.odb SIGNOFF_OUT=$(SIGNOFF_ECO_OUT) \
+	  SIGNOFF_OWN_DIR=$(ECO_LAST) SIGNOFF_OWN_12NS=0 SIGNOFF_SCAN_SIM=build/scan_sim_eco || status=1; \
+	exit $$status
+
+# Setup at 12.0 ns at ss in func mode with the revision's SDCs, before and
+# after each round: the round's input database with the round's own ss
+# parasitics, and its output with the parasitics of its sign-off run
+eco-paths: $(foreach n,$(ECO_ROUNDS),$(ECO_BUILD)/round_$(n)/paths_before.txt $(ECO_BUILD)/round_$(n)/paths_after.txt)
+$(ECO_BUILD)/round_%/paths_before.txt: $(ECO_BUILD)/round_%/1_ss.spef flow/timing_report.tcl
+	CORNER=ss_100C_1v60 CLK_PERIOD=12.0 TIMING_SDCS=constraints/weald_iov_eco_func.sdc TIMING_PATHS=50 \
+	  TIMING_ODB=$(ECO_INPUT_$*) TIMING_SPEF=$< TIMING_REPORT=$@ \
+	  $(FLOW_ENV) $(OPENROAD) -exit -no_init flow/timing_report.tcl > $(ECO_BUILD)/round_$*/logs/paths_before.log 2>&1
+$(ECO_BUILD)/round_%/paths_after.txt: $(ECO_BUILD)/round_%/signoff_timing/report.json flow/timing_report.tcl
+	CORNER=ss_100C_1v60 CLK_PERIOD=12.0 TIMING_SDCS=constraints/weald_iov_eco_func.sdc TIMING_PATHS=50 \
+	  TIMING_ODB=$(ECO_BUILD)/round_$*/final.odb TIMING_SPEF=$(ECO_BUILD)/round_$*/signoff_timing/parasitics/ss_100C_1v60.spef TIMING_REPORT=$@ \
+	  $(FLOW_ENV) $(OPENROAD) -exit -no_init flow/timing_report.tcl > $(ECO_BUILD)/round_$*/logs/paths_after.log 2>&1

@@ -45,6 +45,12 @@ core, SRAMs included. A run that decided something has a record:
      - the first full build on the frozen outline: repair at global route, one detailed routing, a routed-database ECO a corner, and its sign-off
    * - ``close_round.rst``
      - the closing round on the routed database of run ``route_closure``: clock, port-path and long-wire edits with repair at each corner, and its sign-off
+   * - ``close_channel.rst``
+     - the closing round's last stage again, with long-wire repeaters halfway along the routed wire in the channels between SRAM columns; the base revision's signed-off layout
+   * - ``eco_round_1.rst``
+     - the 83.3 MHz revision's ECO round on the signed-off base: the paths it aimed at, the cells it changed, and its sign-off
+   * - ``eco.csv``
+     - one row an ECO round (``make eco-table``, ``scripts/eco_table.py``): setup and hold at 12.0 ns by corner and mode, slew and load misses, cells touched, equivalence, DRC and LVS
 
 The layout pictures are written by ``flow/layout_image.tcl``:
 ``placed.png`` by ``make layout-image`` from the placed database and
@@ -53,5 +59,7 @@ and SRAMs, wiring left out). ``place_anchors.png`` is the global placement
 of the kept trial in ``place_anchors.rst``, drawn by the same script.
 
 ``signoff.csv`` is written by ``signoff run signoff/weald_iov.toml --record``
-and holds the main figures of the last whole run (``close_round``), which
-the sign-off command's ``record`` check compares each later run against.
+and by ``signoff run signoff/weald_iov_eco.toml --record``, and holds the
+main figures of the last whole run of each revision (rows named
+``weald_iov`` and ``weald_iov_eco``), which the sign-off command's
+``record`` check compares each later run against.

@@ -114,10 +114,12 @@ figures.
      - clean
      - clean (236 KLayout rules; the SRAMs are black boxes to LVS)
 
-Of the 29 checks that passed, ``equiv`` notes that 98 of its 24,616
-compare points rest on 20,000 random cycles rather than a full proof; the
-command passes the check with that note, and it is written here as a
-limit of the equivalence evidence.
+Of the 29 checks that passed, ``rtl`` (the frozen RTL against the
+netlist) notes that 98 of its 24,616 compare points rest on 20,000 random
+cycles rather than a full proof; the command passes the check with that
+note, and it is written here as a limit of that evidence. ``equiv``
+(the synthesized netlist against the final one) proved every output and
+register.
 
 ``make signoff-own`` on the same database and the run's parasitics passed
 in 11 minutes: the floorplan check 47 of 47, the clock report at each

@@ -102,7 +102,19 @@ def round_row(eco, number):
     logic_path = os.path.join(folder, "signoff_logic", "report.json")
     logic = read_report(logic_path)
     row["equiv"] = check(logic, "equiv", logic_path)["status"]
-    row["rtl"] = check(logic, "rtl", logic_path)["status"]
+    rtl = check(logic, "rtl", logic_path)
+    row["rtl"] = rtl["status"]
+    # Compare points that the RTL check decided by simulation, not proof
+    if "notes" not in rtl:
+        raise Missing(f"{logic_path}: the rtl check has no notes list")
+    simulated = 0
+    for note in rtl["notes"]:
+        if note.startswith("not a full proof"):
+            match = re.match(r"not a full proof: (\d+) of \d+ compare points", note)
+            if not match:
+                raise Missing(f"{logic_path}: cannot read the note '{note}'")
+            simulated = int(match.group(1))
+    row["rtl_points_simulated"] = simulated
     row["frozen"] = check(logic, "frozen", logic_path)["status"]
 
     decks_path = os.path.join(folder, "signoff_decks", "report.json")

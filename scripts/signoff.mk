@@ -6,6 +6,11 @@ SIGNOFF_CONFIG ?= signoff/weald_iov.toml
 SIGNOFF_OUT ?= build/signoff/full
 SIGNOFF_ODB ?= $(FLOW_BUILD)/final.odb
 SIGNOFF_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+# Where the own checks write their reports and logs, and whether they time
+# the base at the ECO revision's 12.0 ns
+SIGNOFF_OWN_DIR ?= $(FLOW_BUILD)
+SIGNOFF_OWN_12NS ?= 1
+SIGNOFF_SCAN_SIM ?= build/scan_sim_final
 
 .PHONY: signoff signoff-own
 
@@ -19,20 +24,23 @@ signoff: $(FLOW_BUILD)/final.gds
 # extracted parasitics, setup at the ECO revision's 12.0 ns (a figure, not a
 # check), scan shift through every chain, four-state reset
 signoff-own: $(SIGNOFF_ODB)
+	mkdir -p $(SIGNOFF_OWN_DIR)/reports $(SIGNOFF_OWN_DIR)/logs
 	status=0; \
 	CHECK_ODB=$(SIGNOFF_ODB) CHECK_FINAL=1 $(FLOW_ENV) $(OPENROAD) -exit -no_init flow/check_floorplan.tcl \
-	  > $(FLOW_BUILD)/reports/final_floorplan.txt 2>&1 || status=1; \
-	tail -n 1 $(FLOW_BUILD)/reports/final_floorplan.txt; \
+	  > $(SIGNOFF_OWN_DIR)/reports/final_floorplan.txt 2>&1 || status=1; \
+	tail -n 1 $(SIGNOFF_OWN_DIR)/reports/final_floorplan.txt; \
 	for corner in $(SIGNOFF_CORNERS); do \
 	  spef=$(SIGNOFF_OUT)/parasitics/$$corner.spef; \
 	  test -s $$spef || { echo "no parasitics for $$corner: $$spef"; status=1; continue; }; \
-	  CORNER=$$corner CLOCK_ODB=$(SIGNOFF_ODB) CLOCK_SPEF=$$spef CLOCK_REPORT=$(FLOW_BUILD)/reports/final_clock_$$corner.txt \
-	    $(FLOW_ENV) $(OPENROAD) -exit -no_init flow/clock_report.tcl > $(FLOW_BUILD)/logs/final_clock_$$corner.log 2>&1 || status=1; \
+	  CORNER=$$corner CLOCK_ODB=$(SIGNOFF_ODB) CLOCK_SPEF=$$spef CLOCK_REPORT=$(SIGNOFF_OWN_DIR)/reports/final_clock_$$corner.txt \
+	    $(FLOW_ENV) $(OPENROAD) -exit -no_init flow/clock_report.tcl > $(SIGNOFF_OWN_DIR)/logs/final_clock_$$corner.log 2>&1 || status=1; \
 	done; \
-	spef=$(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef; \
-	CORNER=ss_100C_1v60 CLK_PERIOD=12.0 TIMING_ENDPOINTS=axil_phase TIMING_ODB=$(SIGNOFF_ODB) TIMING_SPEF=$$spef TIMING_REPORT=$(FLOW_BUILD)/reports/final_setup_12.0ns.txt \
-	  $(FLOW_ENV) $(OPENROAD) -exit -no_init flow/timing_report.tcl > $(FLOW_BUILD)/logs/final_setup_12.0ns.log 2>&1 || status=1; \
-	head -n 4 $(FLOW_BUILD)/reports/final_setup_12.0ns.txt; \
-	$(MAKE) --no-print-directory scan-sim SCAN_SIM_DB=$(SIGNOFF_ODB) SCAN_SIM_BUILD=build/scan_sim_final || status=1; \
+	if [ "$(SIGNOFF_OWN_12NS)" = 1 ]; then \
+	  spef=$(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef; \
+	  CORNER=ss_100C_1v60 CLK_PERIOD=12.0 TIMING_ENDPOINTS=axil_phase TIMING_ODB=$(SIGNOFF_ODB) TIMING_SPEF=$$spef TIMING_REPORT=$(SIGNOFF_OWN_DIR)/reports/final_setup_12.0ns.txt \
+	    $(FLOW_ENV) $(OPENROAD) -exit -no_init flow/timing_report.tcl > $(SIGNOFF_OWN_DIR)/logs/final_setup_12.0ns.log 2>&1 || status=1; \
+	  head -n 4 $(SIGNOFF_OWN_DIR)/reports/final_setup_12.0ns.txt; \
+	fi; \
+	$(MAKE) --no-print-directory scan-sim SCAN_SIM_DB=$(SIGNOFF_ODB) SCAN_SIM_REPORT=$(FLOW_BUILD)/reports/scan_chains.txt SCAN_SIM_BUILD=$(SIGNOFF_SCAN_SIM) || status=1; \
 	$(MAKE) --no-print-directory sim4 || status=1; \
 	exit $$status

@@ -79,6 +79,11 @@ reason = "Both resets are outside pins, asynchronous to clk, and each enters a t
 
 # Bench, power workload, coverage and mutants
 # Kept by the testbench's owner, as in the base revision's configuration.
+# The power workload is the bench's workload run with clk at the
+# revision's 12.0 ns, so that power and IR drop are those of 83.3 MHz.
+
+[power]
+workload = "test=workload +period_ns=12.0"
 
 [[coverage.exclude]]
 module = "weald_axil_regs"
