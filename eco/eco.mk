@@ -164,7 +164,7 @@ SIGNOFF_ECO_OUT ?= build/signoff/eco
 signoff-eco: $(ECO_LAST)/check.txt $(ECO_LAST)/final.gds
 	ln -sfn round_$(lastword $(ECO_ROUNDS)) $(ECO_BUILD)/final
 	status=0; \
-	signoff run $(ECO_CONFIG) --out $(SIGNOFF_ECO_OUT) -j $(THREADS) || status=1; \
+	signoff run $(ECO_CONFIG) --out $(SIGNOFF_ECO_OUT) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory signoff-own SIGNOFF_ODB=$(ECO_LAST)/final.odb SIGNOFF_OUT=$(SIGNOFF_ECO_OUT) \
 	  SIGNOFF_OWN_DIR=$(ECO_LAST) SIGNOFF_OWN_12NS=0 SIGNOFF_SCAN_SIM=build/scan_sim_eco || status=1; \
 	exit $$status

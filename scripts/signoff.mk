@@ -11,12 +11,14 @@ SIGNOFF_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 SIGNOFF_OWN_DIR ?= $(FLOW_BUILD)
 SIGNOFF_OWN_12NS ?= 1
 SIGNOFF_SCAN_SIM ?= build/scan_sim_final
+# Extra options of the sign-off command, for example --release or --record
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff signoff-own
 
 signoff: $(FLOW_BUILD)/final.gds
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory signoff-own || status=1; \
 	exit $$status
 
