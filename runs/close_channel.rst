@@ -152,3 +152,35 @@ the SDC takes its port reference from the mean clock arrival; it read
 them only after before, and the figure of run ``close_round`` (-0.300 ns
 over 19 endpoints) was taken with a port reference computed without
 wires. That figure is not comparable with this one.
+
+Clean-checkout run
+------------------
+
+``make signoff`` ran once in one piece on a clean clone at commit a0c1a94,
+with ``build/`` a link to an empty folder and an empty HOME, at the flow's
+pinned thread counts (4 through global route, 8 after) and ``THREADS=8``
+for the sign-off command, from 19:37 UTC, beside the ECO round, both
+revisions' whole sign-off runs and a CI run. It took 5 hours 49 minutes: synthesis to
+GDS 4 hours 49 minutes, then the sign-off command and our own checks.
+
+Every database it wrote, from ``2_floorplan.odb`` to ``final.odb`` and
+``final.def``, compared equal byte for byte (``cmp``) with the one of this
+run in ``build/flow``, and so did ``reports/close_wires.txt``, except
+``12_grt.odb``: it differs in a few bytes, while its instances (name,
+master, place, orientation, status), nets with their pins, and global
+route guides compared equal in an OpenROAD session, and ``13_route.odb``
+after it is equal again. The synthesized netlist compared equal as well.
+
+The sign-off step ended::
+
+  SIGNOFF PASS weald_iov: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+and our own checks passed (floorplan 47 of 47, clock reports at each
+corner, 12.0 ns report, scan shift 8 of 8 chains, four-state reset), and
+make exited 0. Of the sign-off command's 85 figures, 84 equal those of the
+whole run above; the one that differs is the RTL simulation's own run
+time. The lock comparison found no locked copy beside the clone's folder
+and was not applicable there; it passed in the working checkout's run.
+The 12.0 ns report of that run (-0.284 ns) comes from the
+``flow/timing_report.tcl`` of commit a0c1a94, which read the SDC before the
+parasitics; the figure above (-0.281 ns) is from the corrected script.

@@ -8,47 +8,47 @@ It is one flat level, `weald_iov`, in sky130hd, at 80 MHz for the first stepping
 
 ![routed layout](runs/routed.png)
 
-The picture is the final database of run `close_round` (`runs/routed.png`, drawn by `make layout-image-routed` with `flow/layout_image.tcl`, cells and SRAMs without wiring). SRAM rows A and B stand over the south band, where the ingress, scheduler and release logic sit, with each column's link registers and slices along the south edge under it.
+The picture is the final database of run `close_channel`, the signed-off base revision (`runs/routed.png`, drawn by `make layout-image-routed` with `flow/layout_image.tcl`, cells and SRAMs without wiring). SRAM rows A and B stand over the south band, where the ingress, scheduler and release logic sit, with each column's link registers and slices along the south edge under it.
 
 ## Status
 
-The design is **not signed off**.
-The RTL is frozen (see the plan's RTL freeze section).
-The current layout, run `close_round`, is run `route_closure` (the first build on the outline fixed at RTL freeze, 3,555 x 1,778 um) taken on by a closing round of five stages on its routed database, then filled and streamed. Its whole `signoff run signoff/weald_iov.toml --record` ended `SIGNOFF FAIL` on `electrical` alone (28 passed); the pending list now holds that miss, so a whole run would end `SIGNOFF OPEN`. The run's main figures are in `runs/signoff.csv`.
-Setup and hold are met at ss, tt and ff in both modes, the clock checks pass (port-register skew and clock-pin slew), and DRC, LVS, antennas, IR drop, power and equivalence pass.
-One pin is still over the slew limit at ss: `wire19049/A` at 0.770 ns against 0.75 ns, on a net that crosses SRAM row A. It stands in `signoff/pending`, and `runs/close_round.rst` gives what each stage of the closing round did and why.
-The 83.3 MHz ECO revision has its scripts, its own functional SDC, sign-off configuration and own check; a trial round on an earlier database of this closing round ran through every step, but no round has run on this base.
-`make signoff` has not been run in one piece from a clean checkout.
+The base revision, `weald_iov` at 12.5 ns (80 MHz), is **signed off**: the whole `signoff run signoff/weald_iov.toml --record` on the final database of run `close_channel` ended `SIGNOFF PASS weald_iov: 29 passed` (frozen, rebuilt, levels, faults and record not applicable), with an empty pending list, and `make signoff-own` passed on the same database.
+Run `close_channel` is run `close_round` (the first build on the outline fixed at RTL freeze, 3,555 x 1,778 um, and its closing round on the routed database) with the closing round's last stage run again: long-wire repeaters now go halfway along the routed wire, in the channel between SRAM columns that the wire takes, which took the last slew pin under the limit. `runs/close_channel.rst` gives the run, and `runs/close_round.rst` the closing round before it.
+The ECO revision, `weald_iov_eco` at 12.0 ns (83.3 MHz), is **signed off**: one ECO round on the base's final database (run `eco_round_1`, 17 of 53,561 instances touched, no flop added, the tree, pins and SRAMs kept) and the whole `signoff run signoff/weald_iov_eco.toml --record` ended `SIGNOFF PASS weald_iov_eco: 30 passed` (rebuilt, levels, faults and record not applicable); our own checks passed on its database too. `runs/eco_round_1.rst` gives the paths it aimed at and what it changed, and `runs/eco.csv` the round's figures.
+Both revisions' hand-off views were written by `make views` and `make views-eco` (16 files each), and `doc/integration.rst` is current with both.
+`make signoff` from a clean checkout at commit a0c1a94, with `build/` empty, ran in one piece beside this work: it took 5 hours 49 minutes at its pinned thread counts (4 through global route, 8 after, `THREADS=8` for the sign-off command), every database from floorplan to `final.odb` compared byte for byte with those of run `close_channel` (`12_grt.odb` aside, which differs in a few bytes with the same instances, nets and guides), and the sign-off step ended `SIGNOFF PASS weald_iov: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults`; our own checks passed (floorplan 47 of 47, clock reports at each corner, 12.0 ns report, scan shift 8 of 8 chains, four-state reset), and make exited 0.
+Release 1.0 has not been made. It needs `make signoff` and `make signoff-eco` from clean checkouts, each in one piece, and a `--release` run of each revision. `make signoff SIGNOFF_FLAGS=--release` and `make signoff-eco SIGNOFF_FLAGS=--release` make the release run the sign-off step of each one-piece run, and the two can run side by side from two clean checkouts. Even so, the base alone takes about five hours from an empty `build/` on this machine (see Using it).
 Every figure that rests on SRAM timing or power uses the kit's typical-only Liberty with the plan's derate, and is an estimate.
 
 ## Targets and results
 
-Figures come from the runs named beside them, recorded in `runs/` (`runs/runs.csv` and one record a decisive run), at the commit given.
-Sign-off figures are from `signoff run signoff/weald_iov.toml` on the routed and streamed database, and `runs/signoff.csv` holds the main ones.
-Run `close_round` was built by the flow at commit 87abb0e: stages 2 to 16 as in run `route_closure` (commit 6eba437; rerun with the `flow/route_eco.tcl` of commit afaa43d, stages 14 to 16 gave the same databases byte for byte), stages 17 to 21 and fill at 87abb0e.
+Figures come from the runs named beside them, recorded in `runs/` (`runs/runs.csv` and one record a decisive run).
+Sign-off figures are from the whole `signoff run signoff/weald_iov.toml` (base) and `signoff run signoff/weald_iov_eco.toml` (ECO revision) on the routed and streamed databases, and `runs/signoff.csv` holds the main ones of each.
+The base, run `close_channel`, was built by the flow at these commits: stages 2 to 16 as in run `route_closure` (6eba437; stages 14 to 16 rerun with the `flow/route_eco.tcl` of afaa43d gave the same databases byte for byte), stages 17 to 20 as in run `close_round` (87abb0e), and stage 21, fill and GDS at a0c1a94. The ECO revision, run `eco_round_1`, is one ECO round on that database at a0c1a94, judged with the revision's configuration at 220abd3 and later.
 
-| target | specification | measured | run, commit | state |
+| target | specification | base, 12.5 ns (`close_channel`) | ECO revision, 12.0 ns (`eco_round_1`) | state |
 |---|---|---|---|---|
-| core clock, first stepping | 12.5 ns at ss_100C_1v60 with 5% OCV, setup uncertainty 0.375 ns | met in func and shift at ss, tt and ff; worst setup +0.225 ns at ss in func | `close_round`, 87abb0e | met |
-| core clock, ECO revision | 12.0 ns, same uncertainties | base at 12.0 ns: -0.300 ns at ss (`flow/timing_report.tcl` with sign-off's parasitics), TNS -2.77 ns over 19 endpoints: `scan_out` (-0.30 ns), `axil_phase` (-0.09 ns) and 2 `scan_in` paths | `close_round`, 87abb0e | open, no ECO round on this base |
-| hold | 50 ps uncertainty, at ss and ff | met at ss, tt and ff in both modes, worst +0.037 ns at ff | `close_round`, 87abb0e | met |
-| release rate | one beat per cycle, back to back across queues | 100% | bench `test=workload` in the sign-off run, 87abb0e | met in RTL and gate-level simulation |
-| latency | at most 10 cycles | 8 cycles, every sample | bench `test=latency` in the sign-off run, 87abb0e | met in RTL and gate-level simulation |
-| AXI4-Lite clock | half the core clock, divided and synchronous | clock gate on `clk`, generated clock `axil_clk`; crossings pass | `close_round`, 87abb0e | built |
-| scan | shift at 25 MHz on eight chains | eight chains of 986 flops; shift simulation 8 of 8 chains on the routed netlist; shift mode met at every corner | `close_round`, 87abb0e | met |
-| clock gating | queue and descriptor state | 129 clock gates, each at the centre of its flops | `close_round`, 87abb0e | built |
-| clock tree | port registers within 0.5 ns of the mean, clock-pin slew 150 ps at tt | `clocks` passes at every corner in both modes; late latency at ss 4.87 to 6.47 ns (port registers' mean 5.13 ns), tt 2.78 to 3.69 ns, ff 1.85 to 2.42 ns (`flow/clock_report.tcl`) | `close_round`, 87abb0e | met |
-| port budgets | 5.4 ns in, 6.0 ns out on the links, 10 ns on AXI4-Lite and scan | met at every corner in both modes | `close_round`, 87abb0e | met |
-| electrical | Liberty's and the SDC's slew and load limits | 1 pin over at ss (`wire19049/A`, 0.770 ns against 0.75 ns), none at tt or ff; no load or fanout miss; `dout1` pins within their 27.56 fF | `close_round`, 87abb0e | open |
-| outline | about 2:1 at 46% utilization, fixed at RTL freeze | 3,555 x 1,778 um, 46.3% of the core | `close_round`, 87abb0e | met |
-| pins | links and sideband on the south edge in the port block's order, the rest on the west | `flow/check_floorplan.tcl` on the final database, 47 of 47; `make pin-table` passed on run `route_closure`, whose pins this run keeps | `close_round`, 87abb0e | met |
-| layers | signals on met1 to met4, met4 and met5 power straps | no signal above met4, `routing` passes | `close_round`, 87abb0e | met |
-| static IR drop | 3% per rail with 6 mW per SRAM | 0.05% on each rail (0.90 mV), fed at the block's met5 pins; 153.8 mW from the workload run | `close_round`, 87abb0e | met, estimate |
-| DRC, LVS, antennas | clean | 0 DRC (density not checked), LVS clean, 0 antenna | `close_round`, 87abb0e | met |
-| size | about 36,000 cells | 40,594 cells synthesized, 38,844 logic cells; 53,561 placed with the tree, repair, closing round and diodes; cell area 526,317 um2 | `close_round`, 87abb0e | near plan |
-| SRAMs | eight 512 x 32 | eight `sky130_sram_2kbyte_1rw1r_32x512_8`, 2,276,308 um2 | `close_round` | built |
+| core clock | 12.5 ns, then 12.0 ns by timing ECO, at ss_100C_1v60 with 5% OCV, setup uncertainty 0.375 ns | met in func and shift at ss, tt and ff; worst setup +0.219 ns at ss in func | met in func and shift at ss, tt and ff; worst setup +0.066 ns at ss in func | met, both |
+| ECO budget | at most 3% of instances touched, no flop added, tree, pins and SRAMs kept | - | 17 of 53,561 instances (0.03%): 4 resized, 13 added; no flop, SRAM, pin, clock net or clock cell changed (`eco/check_eco.tcl`); sign-off `frozen` passes | met |
+| hold | 50 ps uncertainty | met at every corner in both modes, worst +0.038 ns at ff | met at every corner in both modes, worst +0.040 ns at ff | met, both |
+| release rate | one beat per cycle, back to back across queues | 100% | 100% | met in RTL and gate-level simulation |
+| latency | at most 10 cycles | 8 cycles, every sample | 8 cycles | met in RTL and gate-level simulation |
+| AXI4-Lite clock | half the core clock, divided and synchronous | clock gate on `clk`, generated clock `axil_clk`; crossings pass | the same | built |
+| scan | shift at 25 MHz on eight chains | eight chains of 986 flops; shift simulation 8 of 8 chains on the routed netlist; shift mode met at every corner | shift mode met at every corner; the chains are the base's | met |
+| clock gating | queue and descriptor state | 129 clock gates, each at the centre of its flops | the same cells | built |
+| clock tree | port registers within 0.5 ns of the mean, clock-pin slew 150 ps at tt | `clocks` passes at every corner in both modes: port skew 0.437 ns at ss, clock-pin slew 127.0 ps at tt; latency at ss 4.87 to 6.45 ns (port registers' mean 5.13 ns), tt 2.79 to 3.67 ns, ff 1.85 to 2.41 ns (`flow/clock_report.tcl`) | `clocks` passes: port skew 0.436 ns at ss, clock-pin slew 127.0 ps at tt | met, both |
+| port budgets | 5.4 ns in, 6.0 ns out on the links, 10 ns on AXI4-Lite and scan | met at every corner in both modes | met at every corner in both modes; setup from `scan_in` and to `scan_out` not timed in func (`constraints/weald_iov_eco_func.sdc`, with its proof), their hold and budgets kept | met, both |
+| electrical | Liberty's and the SDC's slew and load limits | no slew, load or fanout pin over at any corner; `dout1` at most 20.45 fF against 27.56 fF | none over at any corner | met, both |
+| outline | about 2:1 at 46% utilization, fixed at RTL freeze | 3,555 x 1,778 um, 46.3% of the core | the same outline | met |
+| pins | links and sideband on the south edge in the port block's order, the rest on the west | `flow/check_floorplan.tcl` on the final database, 47 of 47; `make pin-table` passed on this run's DEF | no pin moved (`eco/check_eco.tcl`) | met |
+| layers | signals on met1 to met4, met4 and met5 power straps | no signal above met4, `routing` passes | `routing` passes | met |
+| static IR drop | 3% per rail with 6 mW per SRAM | 0.050% on VDD (0.90 mV), 0.047% on VSS; 153.8 mW from the workload run at 12.5 ns | 0.051% on VDD (0.92 mV); 158.2 mW from the workload run at 12.0 ns | met, estimate |
+| DRC, LVS, antennas | clean | 0 DRC (density not checked), LVS clean, 0 antenna | 0 DRC (density not checked), LVS clean, 0 antenna | met, both |
+| size | about 36,000 cells | 40,594 cells synthesized, 38,844 logic cells; 53,553 placed with the tree, repair, closing round and diodes; cell area 526,297 um2 | 13 cells more | near plan |
+| SRAMs | eight 512 x 32 | eight `sky130_sram_2kbyte_1rw1r_32x512_8`, 2,276,308 um2 | the same, not moved | built |
 
-Run `route_closure` (6eba437), the same build before the closing round, ended `SIGNOFF FAIL` on 8 `scan_in` setup paths at ss (-0.524 ns), 59 slew pins at ss, 3 load pins, 0.553 ns of port-register skew and 199.7 ps of clock-pin slew at tt. Run `route_repair` (ec75d11), on the first outline, had 990 slew pins at ss, 78 load pins and hold misses of up to 44 ps.
+Run `close_round` (87abb0e), the same build before stage 21 was run again, ended `SIGNOFF FAIL` on one slew pin at ss (`wire19049/A`, 0.770 ns). Run `route_closure` (6eba437), before the closing round, ended `SIGNOFF FAIL` on 8 `scan_in` setup paths at ss (-0.524 ns), 59 slew pins at ss, 3 load pins, 0.553 ns of port-register skew and 199.7 ps of clock-pin slew at tt. Run `route_repair` (ec75d11), on the first outline, had 990 slew pins at ss, 78 load pins and hold misses of up to 44 ps.
+The base timed at 12.0 ns with its own SDC (`flow/timing_report.tcl` in `make signoff`) gives WNS -0.281 ns over 41 endpoints at ss, led by `scan_in` paths and the release unit's entry registers; the ECO round closed the internal ones, and the revision's SDC takes the scan paths' setup out of func mode.
 
 ## Using it
 
@@ -71,14 +71,17 @@ It runs the sign-off command's function checks (lock, design, bench, mutants and
 | `make signoff` | rebuilds to GDS, runs `signoff` whole and then our own checks, and fails where any fails |
 | `make views`, `make views-eco` | the hand-off views of each revision (GDS, LEF, Liberty per corner, netlists, SPEF per corner, SDC per mode) |
 | `make pin-table` | the south and west pin table of the integration notes, checked against the floorplan's order |
-| `make eco` | the 83.3 MHz revision's ECO rounds on the routed base, with `make eco-check` |
+| `make eco` | the 83.3 MHz revision's ECO rounds on the routed base (`ECO_ROUNDS`, one round unless set), with its own check against the base (`make eco-check`; `make eco-check-bad` shows it failing on three bad databases) |
+| `make signoff-eco` | the ECO revision's counterpart of `make signoff`: the rounds, their check, `signoff` on `signoff/weald_iov_eco.toml`, then our own checks on the revision's database |
+| `make eco-paths`, `make eco-table` | each round's setup paths at 12.0 ns before and after it, and `runs/eco.csv` from each round's check and sign-off runs |
 | `make ci` | what CI runs |
 
 Tools: the `signoff` command (the project's sign-off, installed on the machine), Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog, KLayout, and the sky130A kit with `sky130_sram_macros` under `$PDK_ROOT`.
 `make model` needs Debian's `rumur`.
 `build/` holds every generated file and can be a link to a cache folder.
 
-`make signoff` runs outside CI. It has not yet been run in one piece from a clean checkout. For run `route_closure` the flow stages ran one by one, from floorplan to GDS in about 3 hours 45 minutes (4 threads through global route, 8 from detailed route on, beside other work); the closing round of run `close_round` took about 1 hour 40 minutes more at 8 threads, and its sign-off command about 41 minutes at `-j 12`. The flow pins these thread counts (`FLOW_PLACE_THREADS`, `FLOW_ROUTE_THREADS`), since a run repeats exactly only at the same count.
+`make signoff` runs outside CI. It was run once in one piece from a clean checkout at commit a0c1a94 with `build/` empty (a link to an empty folder) and an empty HOME: `make signoff` took 5 hours 49 minutes, of which the flow from synthesis to GDS took 4 hours 49 minutes beside the ECO round, both revisions' sign-off runs and a CI run on the same machine, and it ended as the figures above say: `SIGNOFF PASS weald_iov: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults`, our own checks passed (floorplan 47 of 47, clock reports at each corner, 12.0 ns report, scan shift 8 of 8 chains, four-state reset), and make exited 0. The record is in `runs/close_channel.rst`.
+The flow pins its thread counts (`FLOW_PLACE_THREADS` 4 through global route, `FLOW_ROUTE_THREADS` 8 after), since a run repeats exactly only at the same count. On this machine, stage 21 with fill and GDS took 18 minutes, the whole sign-off of the base 56 minutes at `-j 6` and our own checks 11 minutes; an ECO round takes about 17 minutes and the ECO revision's whole sign-off about an hour.
 After the sign-off command, it runs our own checks of the targets that the command does not measure: the floorplan and scan check on the final database (outline, utilization of cells, taps and SRAMs over the core, pin sides and the south edge's order, SRAM rows, chains, routing layers), clock insertion delay and skew by group at each corner with the command's extracted parasitics (`flow/clock_report.tcl`), setup at the ECO revision's 12.0 ns at ss as a figure (`flow/timing_report.tcl`), the scan shift simulation through all eight chains of the routed netlist, and the four-state reset simulation.
 The SDC sets no transition limit on clock paths alone, so there is no clock-path slew script of our own, and the command's own clock-pin slew check applies.
 
@@ -94,5 +97,5 @@ The SDC sets no transition limit on clock paths alone, so there is no clock-path
 
 ## Continuous integration
 
-`bash .ci/run` runs `make ci`. On a clean clone at commit 87abb0e, with an empty HOME and `make ci THREADS=3`, it took 26 minutes beside a sign-off run and ended `ci: 7 passed, 0 failed`: function checks (design, bench, mutants and coverage pass; two mutant survivors are argued unobservable in `doc/verification.rst`), the four-state reset check, the flow through detailed placement, the placed-database and floorplan checks, and the early sign-off checks. The commits after it change documents and records only.
+`bash .ci/run` runs `make ci`. On a clean clone at commit 4e4b28d, with an empty HOME and `make ci THREADS=3`, it took 50 minutes beside a clean-checkout flow run and a sign-off run, and ended `ci: 7 passed, 0 failed`: function checks (design, bench, mutants and coverage pass; two mutant survivors are argued unobservable in `doc/verification.rst`), the four-state reset check, the flow through detailed placement, the placed-database and floorplan checks, and the early sign-off checks. The commits after it change `make` variables of the sign-off targets, documents and records, none of which CI runs.
 Gate-level simulation and everything after placement stay outside CI, in `make signoff`.
