@@ -18,7 +18,7 @@ include $(wildcard eco/eco.mk)
 .PHONY: help ci
 
 help:
-	@echo "make sim | sim4 | model | synth | place | cts | hold | global-route | route | route-eco | route-close | gds | ci | signoff | views | views-eco | pin-table | eco"
+	@echo "make sim | sim4 | model | synth | place | cts | hold | global-route | route | route-eco | route-close | gds | ci | signoff | signoff-base | signoff-eco | views | views-eco | pin-table | eco"
 
 # CI: function checks, the flow through global placement and the early checks
 ci:

@@ -155,7 +155,8 @@ eco-check-bad: $(ECO_BASE)/final.odb
 eco-table: $(foreach n,$(ECO_ROUNDS),$(ECO_BUILD)/round_$(n)/check.txt $(foreach run,timing logic decks,$(ECO_BUILD)/round_$(n)/signoff_$(run)/report.json))
 	python3 scripts/eco_table.py --eco $(ECO_BUILD) --rounds $(ECO_ROUNDS) --out runs/eco.csv
 
-# The ECO revision's counterpart of `make signoff`: the rounds of ECO_ROUNDS
+# The ECO revision's part of `make signoff`, and its counterpart of
+# `make signoff-base`: the rounds of ECO_ROUNDS
 # on the base's final database (which make builds first), the revision's
 # own check against the base, the sign-off command on the last round, and
 # the own checks on its database. The scan chains are the base's.

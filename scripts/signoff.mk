@@ -14,9 +14,22 @@ SIGNOFF_SCAN_SIM ?= build/scan_sim_final
 # Extra options of the sign-off command, for example --release or --record
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff signoff-own
+.PHONY: signoff signoff-base signoff-own
 
+# Both revisions, the ECO included: the base's flow to GDS, its sign-off and
+# own checks (signoff-base), then the ECO rounds on the base's final database
+# with the revision's sign-off and own checks (signoff-eco, in eco/eco.mk).
+# The two parts run one after the other, since both read the flow's stamps
+# and the own checks share the four-state simulation's folder. The second
+# part runs even if the first failed, and the target fails if either did.
 signoff: $(FLOW_BUILD)/final.gds
+	status=0; \
+	$(MAKE) --no-print-directory signoff-base || status=1; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	exit $$status
+
+# The base revision alone
+signoff-base: $(FLOW_BUILD)/final.gds
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory signoff-own || status=1; \
