@@ -86,7 +86,14 @@ proc changes {from to} {
       set old [dict get $from_cells $name]
       if {[lindex $old 0] ne [lindex $cell 0]} {
         incr resized
-        lappend listed [format "resized %s %s to %s" $name [regsub {^sky130_fd_sc_hd__} [lindex $old 0] ""] [regsub {^sky130_fd_sc_hd__} [lindex $cell 0] ""]]
+        set line [format "resized %s %s to %s" $name [regsub {^sky130_fd_sc_hd__} [lindex $old 0] ""] [regsub {^sky130_fd_sc_hd__} [lindex $cell 0] ""]]
+        # A resized cell that legalization also shifted is still counted
+        # once, as resized, and its move is listed with it
+        if {[lrange $old 1 2] ne [lrange $cell 1 2]} {
+          append line [format " and moved from (%.2f, %.2f) to (%.2f, %.2f)" \
+            [expr {[lindex $old 1 0] / double($dbu)}] [expr {[lindex $old 1 1] / double($dbu)}] [expr {[lindex $cell 1 0] / double($dbu)}] [expr {[lindex $cell 1 1] / double($dbu)}]]
+        }
+        lappend listed $line
       } elseif {[lrange $old 1 2] ne [lrange $cell 1 2]} {
         incr moved
         lappend listed [format "moved %s from (%.2f, %.2f) to (%.2f, %.2f)" $name \

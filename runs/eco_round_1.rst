@@ -39,7 +39,13 @@ What changed
 ``eco/check_eco.tcl`` against the base lists each change
 (``build/eco/round_1/check.txt``): 17 instances of 53,561 (0.03%, the
 limit is 3%), no flop, SRAM, pin, clock net or clock cell changed, and no
-cell moved.
+cell moved that was not also resized. ``place12912``, resized from
+``buf_2`` to ``clkbuf_4``, was shifted 0.46 um west by legalization. The
+check counts it once, as resized; sign-off's ``frozen`` check counts it
+both as resized and as moved (``cells_resized`` 4, ``cells_moved`` 1,
+``cells_added`` 13 in its figures). Since release 1.0 (commit 48a3e4b),
+the check's listing gives the move of a resized cell beside its new size;
+the round's database is unchanged.
 
 .. list-table::
    :header-rows: 1
