@@ -295,7 +295,7 @@ The block's power and IR drop take 6 mW for each SRAM, as the specification sets
 Open items
 ----------
 
-- Both revisions are signed off (runs ``close_channel`` and ``eco_round_1``), but release 1.0 has not been made: it needs both revisions built by ``make signoff`` and ``make signoff-eco`` from one clean checkout and ``--release`` runs, as the README says.
+- Release 1.0 is commit 48a3e4b: both revisions (runs ``close_channel`` and ``eco_round_1``) passed ``signoff run ... --release`` in one clean checkout (``runs/release_1_0.rst``). The base's flow in that checkout was built from an empty ``build/`` by ``make signoff`` at a0c1a94; one ``make signoff`` of both revisions from an empty ``build/`` has not been run.
 - The pin table is regenerated from run ``close_channel``. The strap count and the strap-drop estimate above come from runs ``route_repair`` and ``route_closure``, whose grid script is the same; they were not counted again.
 - The drop along the block's met5 straps has only the estimate above, and needs a flat analysis with the parent's grid.
 - The abstract has not been through a parent's router yet, and its antenna figures leave out the area of the block's own wiring.

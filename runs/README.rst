@@ -49,6 +49,8 @@ core, SRAMs included. A run that decided something has a record:
      - the closing round's last stage again, with long-wire repeaters halfway along the routed wire in the channels between SRAM columns; the base revision's signed-off layout
    * - ``eco_round_1.rst``
      - the 83.3 MHz revision's ECO round on the signed-off base: the paths it aimed at, the cells it changed, and its sign-off
+   * - ``release_1_0.rst``
+     - release 1.0: both revisions built by ``make signoff`` in one clean checkout and judged by ``signoff run --release``, with the released files' sums
    * - ``eco.csv``
      - one row an ECO round (``make eco-table``, ``scripts/eco_table.py``): setup and hold at 12.0 ns by corner and mode, slew and load misses, cells touched, equivalence, DRC and LVS
 

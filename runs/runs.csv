@@ -18,3 +18,4 @@ place_anchors,NUM_QUEUES 8,global placement,-1.30,,,,,0.0997,,,,,place_anchors.r
 route_closure,NUM_QUEUES 8,sign-off,-0.524,-3.58,-1.064,-17.558,0.026,,0,523088,46.2,53353,route_closure.rst,flow 6eba437 on the frozen outline; whole signoff run SIGNOFF FAIL: setup misses only the 8 scan_in paths at ss in func; hold met at every corner in both modes; 59 slew pins at ss (worst 1.813 ns) and 3 load pins behind routed-database ECO repeaters; port skew 0.553 ns; clock slew 199.7 ps at tt; dout1 loads within limit; DRC LVS antenna clean; 153.2 mW
 close_round,NUM_QUEUES 8,sign-off,0.225,0.000,-0.300,-2.767,0.037,,0,526317,46.3,53561,close_round.rst,route_closure database taken on by closing stages 17 to 21 at flow 87abb0e; whole signoff run SIGNOFF FAIL on electrical alone: 1 slew pin at ss (wire19049/A 0.770 ns); setup hold clocks DRC LVS antenna IR pass; port skew 0.448 ns; clock slew 127.0 ps at tt; 153.8 mW
 close_channel,NUM_QUEUES 8,sign-off,0.219,0.000,-0.281,-4.052,0.038,,0,526297,46.3,53553,close_channel.rst,close_round stages 2 to 20 with stage 21 rerun at flow a0c1a94 (long-wire repeaters halfway along the routed wire); whole signoff run SIGNOFF PASS (29 passed); port skew 0.437 ns; clock slew 127.0 ps at tt; 153.8 mW; 12.0 ns figure from timing_report.tcl with parasitics read before the SDC
+release_1_0,NUM_QUEUES 8,sign-off (release),0.219,0.000,-0.281,-4.052,0.038,,0,526297,46.3,53553,release_1_0.rst,release 1.0 at 48a3e4b in a clean checkout whose flow was built from an empty build/ at a0c1a94 (databases equal to close_channel's); base signoff --release SIGNOFF PASS (30 passed); ECO round databases equal to eco_round_1's and the revision's signoff --release SIGNOFF PASS (31 passed; setup +0.066 ns at 12.0 ns)

@@ -16,8 +16,7 @@ The base revision, `weald_iov` at 12.5 ns (80 MHz), is **signed off**: the whole
 Run `close_channel` is run `close_round` (the first build on the outline fixed at RTL freeze, 3,555 x 1,778 um, and its closing round on the routed database) with the closing round's last stage run again: long-wire repeaters now go halfway along the routed wire, in the channel between SRAM columns that the wire takes, which took the last slew pin under the limit. `runs/close_channel.rst` gives the run, and `runs/close_round.rst` the closing round before it.
 The ECO revision, `weald_iov_eco` at 12.0 ns (83.3 MHz), is **signed off**: one ECO round on the base's final database (run `eco_round_1`, 17 of 53,561 instances touched, no flop added, the tree, pins and SRAMs kept) and the whole `signoff run signoff/weald_iov_eco.toml --record` ended `SIGNOFF PASS weald_iov_eco: 30 passed` (rebuilt, levels, faults and record not applicable); our own checks passed on its database too. `runs/eco_round_1.rst` gives the paths it aimed at and what it changed, and `runs/eco.csv` the round's figures.
 Both revisions' hand-off views were written by `make views` and `make views-eco` (16 files each), and `doc/integration.rst` is current with both.
-`make signoff` from a clean checkout at commit a0c1a94, with `build/` empty, ran in one piece beside this work: it took 5 hours 49 minutes at its pinned thread counts (4 through global route, 8 after, `THREADS=8` for the sign-off command), every database from floorplan to `final.odb` compared byte for byte with those of run `close_channel` (`12_grt.odb` aside, which differs in a few bytes with the same instances, nets and guides), and the sign-off step ended `SIGNOFF PASS weald_iov: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults`; our own checks passed (floorplan 47 of 47, clock reports at each corner, 12.0 ns report, scan shift 8 of 8 chains, four-state reset), and make exited 0.
-Release 1.0 has not been made. It needs `make signoff` and `make signoff-eco` from clean checkouts, each in one piece, and a `--release` run of each revision. `make signoff SIGNOFF_FLAGS=--release` and `make signoff-eco SIGNOFF_FLAGS=--release` make the release run the sign-off step of each one-piece run, and the two can run side by side from two clean checkouts. Even so, the base alone takes about five hours from an empty `build/` on this machine (see Using it).
+**Release 1.0 is commit 48a3e4b.** In one clean checkout, with `build/` a link to an empty folder and an empty HOME, `make signoff` built the base from synthesis to GDS and signed it off in one piece at commit a0c1a94 (5 hours 49 minutes, `SIGNOFF PASS weald_iov: 29 passed`, our own checks passed, every database equal to run `close_channel`'s). The same checkout, fast-forwarded to 48a3e4b with no flow input changed, then ran `make signoff SIGNOFF_FLAGS=--release`, which now covers both revisions: make rebuilt no flow stage, the base's release run ended `SIGNOFF PASS weald_iov: 30 passed`, the ECO round gave run `eco_round_1`'s databases byte for byte, and the revision's release run ended `SIGNOFF PASS weald_iov_eco: 31 passed`; our own checks passed on both, and make exited 0 after 2 hours 4 minutes. `runs/release_1_0.rst` has the commands, times, the tool's lines and the released files' sums. Not done: one `make signoff` of both revisions from an empty `build/`, which takes the flow's time and about 2 hours more.
 Every figure that rests on SRAM timing or power uses the kit's typical-only Liberty with the plan's derate, and is an estimate.
 
 ## Targets and results
@@ -68,11 +67,12 @@ It runs the sign-off command's function checks (lock, design, bench, mutants and
 | `make cts`, `make route`, `make gds` | the flow through the clock tree, detailed routing and the GDS |
 | `make route-eco` | the repair on the routed database at ss, ff and tt, rerouting only the changed nets |
 | `make route-close` | the closing round on the routed database: the edits of `flow/close_edits.tcl` and a repair at ss, hold at ff and tt, then slew and load again at ss |
-| `make signoff` | rebuilds to GDS, runs `signoff` whole and then our own checks, and fails where any fails |
+| `make signoff` | both revisions: rebuilds the base to GDS, runs `signoff` whole and then our own checks on it, then the ECO rounds with their check, `signoff` on the revision and our own checks on it; every step runs, and it fails where any fails (`SIGNOFF_FLAGS=--release` for a release) |
+| `make signoff-base` | the base's part of `make signoff` alone |
 | `make views`, `make views-eco` | the hand-off views of each revision (GDS, LEF, Liberty per corner, netlists, SPEF per corner, SDC per mode) |
 | `make pin-table` | the south and west pin table of the integration notes, checked against the floorplan's order |
 | `make eco` | the 83.3 MHz revision's ECO rounds on the routed base (`ECO_ROUNDS`, one round unless set), with its own check against the base (`make eco-check`; `make eco-check-bad` shows it failing on three bad databases) |
-| `make signoff-eco` | the ECO revision's counterpart of `make signoff`: the rounds, their check, `signoff` on `signoff/weald_iov_eco.toml`, then our own checks on the revision's database |
+| `make signoff-eco` | the ECO revision's part of `make signoff` alone: the rounds on the base's final database (built first if needed), their check, `signoff` on `signoff/weald_iov_eco.toml`, then our own checks on the revision's database |
 | `make eco-paths`, `make eco-table` | each round's setup paths at 12.0 ns before and after it, and `runs/eco.csv` from each round's check and sign-off runs |
 | `make ci` | what CI runs |
 
@@ -80,8 +80,8 @@ Tools: the `signoff` command (the project's sign-off, installed on the machine),
 `make model` needs Debian's `rumur`.
 `build/` holds every generated file and can be a link to a cache folder.
 
-`make signoff` runs outside CI. It was run once in one piece from a clean checkout at commit a0c1a94 with `build/` empty (a link to an empty folder) and an empty HOME: `make signoff` took 5 hours 49 minutes, of which the flow from synthesis to GDS took 4 hours 49 minutes beside the ECO round, both revisions' sign-off runs and a CI run on the same machine, and it ended as the figures above say: `SIGNOFF PASS weald_iov: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults`, our own checks passed (floorplan 47 of 47, clock reports at each corner, 12.0 ns report, scan shift 8 of 8 chains, four-state reset), and make exited 0. The record is in `runs/close_channel.rst`.
-The flow pins its thread counts (`FLOW_PLACE_THREADS` 4 through global route, `FLOW_ROUTE_THREADS` 8 after), since a run repeats exactly only at the same count. On this machine, stage 21 with fill and GDS took 18 minutes, the whole sign-off of the base 56 minutes at `-j 6` and our own checks 11 minutes; an ECO round takes about 17 minutes and the ECO revision's whole sign-off about an hour.
+`make signoff` runs outside CI. At commit a0c1a94, when it covered the base alone, it ran once in one piece from a clean checkout with `build/` empty (a link to an empty folder) and an empty HOME: it took 5 hours 49 minutes, of which the flow from synthesis to GDS took 4 hours 49 minutes beside the ECO round, both revisions' sign-off runs and a CI run on the same machine, and it ended `SIGNOFF PASS weald_iov: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults` with our own checks passed and make's exit 0 (`runs/close_channel.rst`). At 48a3e4b, in the same checkout with the flow up to date, `make signoff SIGNOFF_FLAGS=--release` took 2 hours 4 minutes for both revisions' sign-off parts (`runs/release_1_0.rst`).
+The flow pins its thread counts (`FLOW_PLACE_THREADS` 4 through global route, `FLOW_ROUTE_THREADS` 8 after), since a run repeats exactly only at the same count. On this machine, stage 21 with fill and GDS took 18 minutes; in the release run at `-j 8`, the base's whole sign-off took 48 minutes and our own checks 7, the ECO round with its GDS and check 14, the revision's whole sign-off 46 and our own checks on it 9.
 After the sign-off command, it runs our own checks of the targets that the command does not measure: the floorplan and scan check on the final database (outline, utilization of cells, taps and SRAMs over the core, pin sides and the south edge's order, SRAM rows, chains, routing layers), clock insertion delay and skew by group at each corner with the command's extracted parasitics (`flow/clock_report.tcl`), setup at the ECO revision's 12.0 ns at ss as a figure (`flow/timing_report.tcl`), the scan shift simulation through all eight chains of the routed netlist, and the four-state reset simulation.
 The SDC sets no transition limit on clock paths alone, so there is no clock-path slew script of our own, and the command's own clock-pin slew check applies.
 
