@@ -211,6 +211,19 @@ databases of the same runs, the LEF, netlists, Liberty models and SDCs
 are equal byte for byte, the SPEF files differ only in their ``*DATE``
 line, and the GDS files only in their dates.
 
+The flow from an empty build/ at 48a3e4b
+-----------------------------------------
+
+Beside the release run, a second clone at 48a3e4b, with ``build/`` a link
+to an empty folder and an empty HOME, ran ``make gds`` from
+2026-12-26T01:59:42Z to 05:42:08Z: 3 hours 42 minutes (real 222m26s),
+exit 0, at the pinned thread counts. Its ``synth.v``, every database from
+``2_floorplan.odb`` to ``final.odb`` and ``final.def`` compared byte for
+byte with the release checkout's, except ``12_grt.odb``, which differs
+between builds (as at a0c1a94) while ``13_route.odb``, read from it, is
+equal. Its ``final.gds`` is equal to the released one apart from dates.
+So the released base rebuilds from commit 48a3e4b alone.
+
 What was not done
 -----------------
 
@@ -218,7 +231,19 @@ What was not done
   base's flow in this checkout was built from an empty ``build/`` by the
   one-piece run at a0c1a94, and the ECO round and both release runs
   followed at 48a3e4b. A single ``make signoff`` from an empty ``build/``
-  takes the flow's time (4 hours 49 minutes at a0c1a94, beside other runs)
-  and about 2 hours more; it has not been run in one piece.
-- ``drc`` did not check the kit's density rules, and the block has no
-  metal fill.
+  takes the flow's time (3 hours 42 minutes above, 4 hours 49 minutes at
+  a0c1a94 beside more runs) and about 2 hours more; it has not been run in
+  one piece.
+- The release runs' ``drc`` did not check the kit's density rules. After
+  them, ``signoff run --only drc`` with ``[decks] density = true`` (in a
+  configuration that included each revision's own and added only that)
+  passed on both revisions in the working build, whose databases equal the
+  released ones (the GDS apart from dates) (base 3,017 s, ECO revision 2,858 s,
+  one thread each), with the tool's note "the kit's density deck bounds
+  each metal from above, over the whole die; it has no minimum and no
+  windows". The deck's own lines for the base: ``li1_ca_density is 0.854``,
+  ``m1_ca_density is 0.779``, ``m2_ca_density is 0.886``,
+  ``m3_ca_density is 0.943``, ``m4_ca_density is 0.910``,
+  ``m5_ca_density is 0.885`` (rounded; the ECO revision's agree to three
+  places). Both revisions' configurations now set ``density = true``, so
+  later whole runs include those rules. The block has no metal fill.

@@ -99,3 +99,8 @@ reason = "Registers are 32-bit words, so the two low address bits select nothing
 what = "constant_output"
 names = ["axil_bresp[0]", "axil_rresp[0]"]
 reason = "The block answers only OKAY (0b00) and SLVERR (0b10), so the low bit of each AXI4-Lite response is always 0."
+
+# DRC includes the kit's density rules. The block carries no metal fill, and
+# the kit's density deck bounds each metal over the whole die.
+[decks]
+density = true

@@ -16,7 +16,7 @@ The base revision, `weald_iov` at 12.5 ns (80 MHz), is **signed off**: the whole
 Run `close_channel` is run `close_round` (the first build on the outline fixed at RTL freeze, 3,555 x 1,778 um, and its closing round on the routed database) with the closing round's last stage run again: long-wire repeaters now go halfway along the routed wire, in the channel between SRAM columns that the wire takes, which took the last slew pin under the limit. `runs/close_channel.rst` gives the run, and `runs/close_round.rst` the closing round before it.
 The ECO revision, `weald_iov_eco` at 12.0 ns (83.3 MHz), is **signed off**: one ECO round on the base's final database (run `eco_round_1`, 17 of 53,561 instances touched, no flop added, the tree, pins and SRAMs kept) and the whole `signoff run signoff/weald_iov_eco.toml --record` ended `SIGNOFF PASS weald_iov_eco: 30 passed` (rebuilt, levels, faults and record not applicable); our own checks passed on its database too. `runs/eco_round_1.rst` gives the paths it aimed at and what it changed, and `runs/eco.csv` the round's figures.
 Both revisions' hand-off views were written by `make views` and `make views-eco` (16 files each), and `doc/integration.rst` is current with both.
-**Release 1.0 is commit 48a3e4b.** In one clean checkout, with `build/` a link to an empty folder and an empty HOME, `make signoff` built the base from synthesis to GDS and signed it off in one piece at commit a0c1a94 (5 hours 49 minutes, `SIGNOFF PASS weald_iov: 29 passed`, our own checks passed, every database equal to run `close_channel`'s). The same checkout, fast-forwarded to 48a3e4b with no flow input changed, then ran `make signoff SIGNOFF_FLAGS=--release`, which now covers both revisions: make rebuilt no flow stage, the base's release run ended `SIGNOFF PASS weald_iov: 30 passed`, the ECO round gave run `eco_round_1`'s databases byte for byte, and the revision's release run ended `SIGNOFF PASS weald_iov_eco: 31 passed`; our own checks passed on both, and make exited 0 after 2 hours 4 minutes. `runs/release_1_0.rst` has the commands, times, the tool's lines and the released files' sums. Not done: one `make signoff` of both revisions from an empty `build/`, which takes the flow's time and about 2 hours more.
+**Release 1.0 is commit 48a3e4b.** In one clean checkout, with `build/` a link to an empty folder and an empty HOME, `make signoff` built the base from synthesis to GDS and signed it off in one piece at commit a0c1a94 (5 hours 49 minutes, `SIGNOFF PASS weald_iov: 29 passed`, our own checks passed, every database equal to run `close_channel`'s). The same checkout, fast-forwarded to 48a3e4b with no flow input changed, then ran `make signoff SIGNOFF_FLAGS=--release`, which now covers both revisions: make rebuilt no flow stage, the base's release run ended `SIGNOFF PASS weald_iov: 30 passed`, the ECO round gave run `eco_round_1`'s databases byte for byte, and the revision's release run ended `SIGNOFF PASS weald_iov_eco: 31 passed`; our own checks passed on both, and make exited 0 after 2 hours 4 minutes. `runs/release_1_0.rst` has the commands, times, the tool's lines and the released files' sums. A second clone at 48a3e4b rebuilt the base from an empty `build/` with `make gds` in 3 hours 42 minutes, and every database from the floorplan to `final.odb` equals the released one (`12_grt.odb` aside, which differs between builds while the routed database read from it is equal). Not done: one `make signoff` of both revisions from an empty `build/`, which takes the flow's time and about 2 hours more.
 Every figure that rests on SRAM timing or power uses the kit's typical-only Liberty with the plan's derate, and is an estimate.
 
 ## Targets and results
@@ -42,7 +42,7 @@ The base, run `close_channel`, was built by the flow at these commits: stages 2 
 | pins | links and sideband on the south edge in the port block's order, the rest on the west | `flow/check_floorplan.tcl` on the final database, 47 of 47; `make pin-table` passed on this run's DEF | no pin moved (`eco/check_eco.tcl`) | met |
 | layers | signals on met1 to met4, met4 and met5 power straps | no signal above met4, `routing` passes | `routing` passes | met |
 | static IR drop | 3% per rail with 6 mW per SRAM | 0.050% on VDD (0.90 mV), 0.047% on VSS; 153.8 mW from the workload run at 12.5 ns | 0.051% on VDD (0.92 mV); 158.2 mW from the workload run at 12.0 ns | met, estimate |
-| DRC, LVS, antennas | clean | 0 DRC (density not checked), LVS clean, 0 antenna | 0 DRC (density not checked), LVS clean, 0 antenna | met, both |
+| DRC, LVS, antennas | clean | 0 DRC, LVS clean, 0 antenna; the kit's density rules passed in a DRC run of their own after the release (`runs/release_1_0.rst`) | the same | met, both |
 | size | about 36,000 cells | 40,594 cells synthesized, 38,844 logic cells; 53,553 placed with the tree, repair, closing round and diodes; cell area 526,297 um2 | 13 cells more | near plan |
 | SRAMs | eight 512 x 32 | eight `sky130_sram_2kbyte_1rw1r_32x512_8`, 2,276,308 um2 | the same, not moved | built |
 
@@ -97,5 +97,5 @@ The SDC sets no transition limit on clock paths alone, so there is no clock-path
 
 ## Continuous integration
 
-`bash .ci/run` runs `make ci`. On a clean clone at commit 4e4b28d, with an empty HOME and `make ci THREADS=3`, it took 50 minutes beside a clean-checkout flow run and a sign-off run, and ended `ci: 7 passed, 0 failed`: function checks (design, bench, mutants and coverage pass; two mutant survivors are argued unobservable in `doc/verification.rst`), the four-state reset check, the flow through detailed placement, the placed-database and floorplan checks, and the early sign-off checks. The commits after it change `make` variables of the sign-off targets, documents and records, none of which CI runs.
+`bash .ci/run` runs `make ci`. On a clean clone at commit 7fc7560, with an empty HOME and `make ci THREADS=3`, it took 35 minutes beside a flow run and a DRC run, and ended `ci: 7 passed, 0 failed`: function checks (design, bench, mutants and coverage pass; two mutant survivors are argued unobservable in `doc/verification.rst`), the four-state reset check, the flow through detailed placement, the placed-database and floorplan checks, and the early sign-off checks.
 Gate-level simulation and everything after placement stay outside CI, in `make signoff`.
