@@ -14,6 +14,8 @@ include $(wildcard scripts/scan.mk)
 include $(wildcard scripts/signoff.mk)
 include $(wildcard scripts/views.mk)
 include $(wildcard eco/eco.mk)
+include $(wildcard flow/lp.mk)
+include $(wildcard scripts/handoff.mk)
 
 .PHONY: help ci
 

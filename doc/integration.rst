@@ -233,7 +233,41 @@ A shift runs with ``scan_en`` and ``scan_mode`` high, both resets high and ``clk
 ``scan_en`` also holds every clock gate open, so all scan flops see ``clk``.
 In functional use both ``scan_en`` and ``scan_mode`` must be held low.
 The ECO revision does not time setup from ``scan_in`` or to ``scan_out`` in func mode (``constraints/weald_iov_eco_func.sdc`` gives the reason and the proof: with scan held low neither carries data); their hold checks and 10 ns budgets stay, and shift mode times them in full.
-In runs ``route_repair``, ``route_closure`` and ``close_channel`` each chain held 986 flops (the scan shift simulation of run ``close_channel`` passed all eight), and the layout's scan report gives each chain's order.
+In runs ``route_repair``, ``route_closure`` and ``close_channel`` each chain held 986 flops, and the scan shift simulation of run ``close_channel`` passed all eight.
+
+Test generation takes the chains from the scan chain view, one text file a revision.
+``make scan-view-base``, ``make scan-view-eco`` and ``make scan-view-lp`` write it into ``build/handoff/scan_view`` from each revision's final database (``make scan-view SCAN_VIEW_DB=... SCAN_VIEW_REVISION=...`` for any other).
+``flow/scan_view.tcl`` follows each chain from ``scan_in[k]`` through the SCD pins, past the buffers, delay cells and inverters on the shift path, to ``scan_out[k]``.
+It writes no view if a chain does not close on its own ``scan_out``, if a net reaches two scan flops, if a flop is reached twice or a scan flop is on no chain, if an SCE pin is not driven from ``scan_en``, or if a clock pin does not lead back to ``clk``.
+It then compares every chain, position by position, with the stitching stage's report that the scan shift simulation reads, and fails on any difference.
+The ECO revision is held to the base's report, because its round added no flop and kept the chains.
+Note that the shift simulation checks only each chain's length, so it passes a chain with two flops swapped, and the order used for test generation rests on this comparison.
+
+The view's first line names the revision, the database with its SHA-256 sum, and the script.
+Each chain has a line with its two ports, its length and the inversion at ``scan_out``, followed by one line a flop in shift order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - contents
+   * - position
+     - 1 for the flop fed from ``scan_in[k]``, so after a full load position 1 holds the bit shifted in last
+   * - instance
+     - the database name with brackets escaped (``u_ingress_a.port_beat\[0\]$_DFF_P_``), an escaped identifier in the netlist
+   * - cell
+     - the scan flop's cell
+   * - clock
+     - ``axil_clk`` for flops behind the divider's gate ``u_axil_clk_gate.u_gate``, otherwise ``clk``
+   * - edge
+     - the edge of ``clk`` that clocks the flop
+   * - gate
+     - the nearest clock gate above the flop, or ``-`` for a free-running flop
+   * - inversion
+     - 1 where an odd number of inverters lies between ``scan_in[k]`` and the SCD pin
+
+In both released revisions 7,813 flops are on ``clk`` and 75 on ``axil_clk``, and 4,203 sit behind one of the 129 clock gates.
+Every flop takes the rising edge and no inverter lies on a shift path.
 
 Timing views
 ------------
@@ -299,5 +333,5 @@ Open items
 - The pin table is regenerated from run ``close_channel``. The strap count and the strap-drop estimate above come from runs ``route_repair`` and ``route_closure``, whose grid script is the same; they were not counted again.
 - The drop along the block's met5 straps has only the estimate above, and needs a flat analysis with the parent's grid.
 - The abstract has not been through a parent's router yet, and its antenna figures leave out the area of the block's own wiring.
-- The chain order for test generation stays in the layout's scan report and is not among the views.
+- The scan chain view is written beside the timing views, not by ``make views``, and no test generation tool has read it yet.
 - The frozen RTL against the netlist rests on simulation, not proof, for 98 of 24,616 compare points (sign-off's ``rtl`` check passes with that note in both revisions).

@@ -2,6 +2,8 @@
 
 VIEWS_SOURCE ?= build/flow
 ECO_FINAL ?= build/eco/final
+LP_FINAL ?= build/lp/close/final
+VIEWS_BASE_SCAN_REPORT ?= build/flow/reports/scan_chains.txt
 VIEWS_REVISION ?= weald_iov
 VIEWS_PERIOD ?= 12.5
 VIEWS_FUNC_SDCS ?= constraints/weald_iov_func.sdc
@@ -28,9 +30,13 @@ VIEWS_LIB = $(VIEWS_CORNERS:%=$(VIEWS_OUT)/weald_iov_%.lib)
 VIEWS_FUNC_SDC = $(VIEWS_CORNERS:%=$(VIEWS_OUT)/weald_iov_func_%.sdc)
 VIEWS_SHIFT_SDC = $(VIEWS_CORNERS:%=$(VIEWS_OUT)/weald_iov_shift_%.sdc)
 VIEWS_ABSTRACT = $(VIEWS_OUT)/weald_iov.lef $(VIEWS_OUT)/weald_iov.v $(VIEWS_OUT)/weald_iov_pg.v
-VIEWS = $(VIEWS_OUT)/weald_iov.gds $(VIEWS_ABSTRACT) $(VIEWS_LIB) $(VIEWS_SPEF) $(VIEWS_FUNC_SDC) $(VIEWS_SHIFT_SDC)
+# The scan chain view is traced from the final database and held to the
+# stitching stage's report (flow/scan_view.tcl, scripts/handoff.mk)
+VIEWS_SCAN_REPORT ?= $(VIEWS_SOURCE)/reports/scan_chains.txt
+VIEWS_SCAN = $(VIEWS_OUT)/weald_iov_scan_chains.txt
+VIEWS = $(VIEWS_OUT)/weald_iov.gds $(VIEWS_ABSTRACT) $(VIEWS_LIB) $(VIEWS_SPEF) $(VIEWS_FUNC_SDC) $(VIEWS_SHIFT_SDC) $(VIEWS_SCAN)
 
-.PHONY: views views-eco views-bad pin-table pin-table-bad FORCE
+.PHONY: views views-eco views-lp views-bad pin-table pin-table-bad FORCE
 FORCE:
 
 views: $(VIEWS)
@@ -42,7 +48,16 @@ views: $(VIEWS)
 views-eco:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) views \
 	  VIEWS_SOURCE=$(ECO_FINAL) VIEWS_REVISION=weald_iov_eco VIEWS_PERIOD=12.0 \
-	  VIEWS_FUNC_SDCS="constraints/weald_iov_func.sdc constraints/weald_iov_eco_func.sdc"
+	  VIEWS_FUNC_SDCS="constraints/weald_iov_func.sdc constraints/weald_iov_eco_func.sdc" \
+	  VIEWS_SCAN_REPORT=$(VIEWS_BASE_SCAN_REPORT)
+
+# The derivative: its last closing round's database, timed as the ECO
+# revision is, and its own stitching report
+views-lp:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) views \
+	  VIEWS_SOURCE=$(LP_FINAL) VIEWS_REVISION=weald_iov_lp VIEWS_PERIOD=12.0 \
+	  VIEWS_FUNC_SDCS="constraints/weald_iov_func.sdc constraints/weald_iov_eco_func.sdc" \
+	  VIEWS_SCAN_REPORT=$(LP_BUILD)/reports/scan_chains.txt
 
 # views_stamp(name, inputs): the flow's stamp, except that a missing or empty
 # input stops the build
@@ -86,6 +101,12 @@ $(VIEWS_KIT) &: $(VIEWS_WORK)/stamps/kit.hash
 
 $(VIEWS_OUT)/weald_iov.gds: $(VIEWS_WORK)/stamps/gds.hash
 	cp $(VIEWS_SOURCE)/final.gds $@
+
+$(VIEWS_WORK)/stamps/scan.hash: $(VIEWS_WORK)/stamps/database.hash FORCE
+	$(call views_stamp,scan,flow/scan_view.tcl $(VIEWS_SCAN_REPORT) $(VIEWS_WORK)/stamps/database.hash)
+$(VIEWS_SCAN): $(VIEWS_WORK)/stamps/scan.hash
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) scan-view SCAN_VIEW_DB=$(VIEWS_SOURCE)/final.odb \
+	  SCAN_VIEW_REVISION=$(VIEWS_REVISION) SCAN_VIEW_REPORT=$(VIEWS_SCAN_REPORT) SCAN_VIEW_OUT=$@
 
 # The abstract's pins are held to the DEF's as a last step.
 $(VIEWS_ABSTRACT) &: $(VIEWS_WORK)/stamps/abstract.hash
