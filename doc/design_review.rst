@@ -149,4 +149,4 @@ Each case below names what that layout showed, the fix now in the flow, and the 
    * - C7
      - ``scan_in`` hold and setup in functional mode share a window of about 1.2 ns at 12.5 ns, which shrinks at 12.0 ns.
      - At 12.5 ns the base closes both checks in the layout, with the 10 ns budgets and no exception: the closing round resizes the delay cell on each ``scan_in`` path for ss setup and holds those nets from the later hold repairs. At 12.0 ns the window closes (measured on run ``route_closure``: the cell that meets hold at ff misses ss setup by about 0.12 ns), so the ECO revision's own functional SDC takes the setup check from ``scan_in`` and to ``scan_out`` out of functional mode, with hold and the budgets kept, on the proof that sign-off's equivalence with scan held low gives.
-     - run ``route_closure``: -0.524 ns at ss in func mode on the 8 ``scan_in`` paths, after the ff hold repair added a ``dlygate4sd3`` (1.17 ns at ss). Run ``close_round``: setup met at every corner in both modes; the ``scan_in`` paths hold at ff with about 35 to 45 ps (measured on the closing round's second database with sign-off's parasitics). Closed for the base; the ECO revision's exception is in ``constraints/weald_iov_eco_func.sdc``, and its sign-off passes ``exceptions`` and ``equiv`` with scan held low. Closed.
+     - run ``route_closure``: -0.524 ns at ss in func mode on the 8 ``scan_in`` paths, after the ff hold repair added a ``dlygate4sd3`` (1.17 ns at ss). Run ``close_round``: setup met at every corner in both modes; the ``scan_in`` paths hold at ff with about 35 to 45 ps (measured on the closing round's second database with sign-off's parasitics). Closed for the base; the ECO revision's exception is in ``constraints/weald_iov_eco_func.sdc``, and its sign-off passes ``exceptions``, and ``equiv`` against the base's synthesized netlist with scan held low. Closed.

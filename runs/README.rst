@@ -51,6 +51,10 @@ core, SRAMs included. A run that decided something has a record:
      - the 83.3 MHz revision's ECO round on the signed-off base: the paths it aimed at, the cells it changed, and its sign-off
    * - ``release_1_0.rst``
      - release 1.0: both revisions built by ``make signoff`` in one clean checkout and judged by ``signoff run --release``, with the released files' sums
+   * - ``equivalence.rst``
+     - what ``equiv`` and ``rtl`` compare in each revision, and the 98 compare points left to random cycles (``equivalence_points.csv``, written by ``scripts/equiv_points.py``)
+   * - ``handoff_checks.rst``
+     - the scan chain view of both revisions against the stitching report, and the floorplan view check of the base against the ECO revision, each with its bad copies
    * - ``eco.csv``
      - one row an ECO round (``make eco-table``, ``scripts/eco_table.py``): setup and hold at 12.0 ns by corner and mode, slew and load misses, cells touched, equivalence, DRC and LVS
 

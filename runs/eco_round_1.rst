@@ -104,11 +104,14 @@ every timing check passing: ``slack`` 42 of 42, ``clocks`` 13 of 13,
 
 ``make eco-paths`` on the round's database with that run's ss parasitics
 (``paths_after.txt``) gives the same +0.066 ns and no failing endpoint.
-``--only equiv,rtl,frozen`` passed (``equiv`` proved all 191 outputs and
-7,888 registers of the round's netlist equal to the synthesized one, with
-scan held low; ``frozen`` found no change to ports, logic, clock tree or
-pins), and ``--only drc,lvs`` gives the round's DRC and LVS in
-``runs/eco.csv``.
+``--only equiv,rtl,frozen`` passed (``frozen`` found no change to ports,
+logic, clock tree or pins), and ``--only drc,lvs`` gives the round's DRC and
+LVS in ``runs/eco.csv``. The configuration of that run named the round's own
+netlist as ``files.synth``, so its ``equiv`` compared the netlist with
+itself and proved nothing about the round (``runs/equivalence.rst``). Run
+against the base's ``synth.v``, ``equiv`` proved every output, register and
+SRAM input of the round's netlist, with scan held low, and the revision's
+configuration now names that netlist.
 
 The whole run of the revision,
 ``signoff run signoff/weald_iov_eco.toml --record`` at ``-j 6``, took 63
@@ -129,8 +132,7 @@ run; that first run was stopped, and the run above is the second.
 
 As in the base, the ``rtl`` check (the frozen RTL against the netlist)
 notes that 98 of its 24,616 compare points rest on 20,000 random cycles
-rather than a full proof; ``equiv`` proved the rest of the chain, from the
-synthesized netlist to the round's.
+rather than a full proof (``runs/equivalence.rst`` names them).
 
 ``make signoff-own`` on the round's database with that run's parasitics
 (``SIGNOFF_OWN_DIR=build/eco/round_1``) passed in 12 minutes: the floorplan

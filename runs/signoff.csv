@@ -26,6 +26,6 @@ weald_iov_eco,max_delays_ns,5
 weald_iov_eco,period_ns,12
 weald_iov_eco,power_mw,158.221
 weald_iov_eco,setup_slack_ns,0.065533
-weald_iov_eco,synth_cells,50342
+weald_iov_eco,synth_cells,40594
 weald_iov_eco,timed_endpoints,33898
 weald_iov_eco,wire_length_um,3.46919e+06

@@ -3,14 +3,16 @@ include = "signoff/weald_iov.limits.toml"
 design = "design.json"
 
 # The revision's files are those of the last ECO round, which make links as
-# build/eco/final. A single round is judged with -D round=round_N.
+# build/eco/final. A single round is judged with -D round=round_N. Its
+# netlist is compared with the base's synthesized one, so that the
+# equivalence check proves the rounds kept the frozen function.
 [vars]
 eco = "build/eco"
 round = "final"
 base = "build/flow"
 
 [files]
-synth = "$eco/$round/weald_iov.v"
+synth = "$base/synth.v"
 odb = "$eco/$round/final.odb"
 gds = "$eco/$round/final.gds"
 
