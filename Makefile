@@ -13,6 +13,7 @@ include $(wildcard flow/flow.mk)
 include $(wildcard scripts/scan.mk)
 include $(wildcard scripts/signoff.mk)
 include $(wildcard scripts/views.mk)
+include $(wildcard scripts/power.mk)
 include $(wildcard eco/eco.mk)
 include $(wildcard flow/lp.mk)
 include $(wildcard scripts/handoff.mk)
@@ -20,7 +21,7 @@ include $(wildcard scripts/handoff.mk)
 .PHONY: help ci
 
 help:
-	@echo "make sim | sim4 | model | synth | place | cts | hold | global-route | route | route-eco | route-close | gds | ci | signoff | signoff-base | signoff-eco | views | views-eco | pin-table | eco"
+	@echo "make sim | sim4 | model | synth | place | cts | hold | global-route | route | route-eco | route-close | gds | ci | signoff | signoff-base | signoff-eco | views | views-eco | pin-table | eco | lp | signoff-lp | views-lp | power-estimate | scan-view | pin-compare"
 
 # CI: function checks, the flow through global placement and the early checks
 ci:

@@ -11,6 +11,8 @@
 ECO_BASE ?= build/flow
 ECO_BUILD ?= build/eco
 ECO_ROUNDS ?= 1
+# Round 1 reads the base's final database unless told otherwise
+ECO_START ?= $(ECO_BASE)/final.odb
 ECO_CONFIG ?= signoff/weald_iov_eco.toml
 ECO_LAST = $(ECO_BUILD)/round_$(lastword $(ECO_ROUNDS))
 ECO_ENV = FLOW_BUILD=$(ECO_BASE) THREADS=$(FLOW_THREADS)
@@ -38,7 +40,7 @@ endef
 
 # eco_round(N, N-1)
 define eco_round
-ECO_INPUT_$(1) = $(if $(filter 1,$(1)),$(ECO_BASE)/final.odb,$(ECO_BUILD)/round_$(2)/final.odb)
+ECO_INPUT_$(1) = $(if $(filter 1,$(1)),$(ECO_START),$(ECO_BUILD)/round_$(2)/final.odb)
 ECO_ROUND_$(1) = $(ECO_BUILD)/round_$(1)
 
 # Setup and design repair at ss

@@ -55,6 +55,10 @@ core, SRAMs included. A run that decided something has a record:
      - what ``equiv`` and ``rtl`` compare in each revision, and the 98 compare points left to random cycles (``equivalence_points.csv``, written by ``scripts/equiv_points.py``)
    * - ``handoff_checks.rst``
      - the scan chain view of both revisions against the stitching report, and the floorplan view check of the base against the ECO revision, each with its bad copies
+   * - ``lp_baseline.rst``
+     - both released sign-off power tables by group, and the own power estimate at the released flow's stages: the baseline of ``weald_iov_lp``
+   * - ``lp_place_tree.rst``
+     - the derivative's setup margins, placement repair and clock tree, judged by the power estimate at the tree and at global route
    * - ``eco.csv``
      - one row an ECO round (``make eco-table``, ``scripts/eco_table.py``): setup and hold at 12.0 ns by corner and mode, slew and load misses, cells touched, equivalence, DRC and LVS
 

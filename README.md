@@ -42,6 +42,7 @@ The base, run `close_channel`, was built by the flow at these commits: stages 2 
 | pins | links and sideband on the south edge in the port block's order, the rest on the west | `flow/check_floorplan.tcl` on the final database, 47 of 47; `make pin-table` passed on this run's DEF | no pin moved (`eco/check_eco.tcl`) | met |
 | layers | signals on met1 to met4, met4 and met5 power straps | no signal above met4, `routing` passes | `routing` passes | met |
 | static IR drop | 3% per rail with 6 mW per SRAM | 0.050% on VDD (0.90 mV), 0.047% on VSS; 153.8 mW from the workload run at 12.5 ns | 0.051% on VDD (0.92 mV); 158.2 mW from the workload run at 12.0 ns | met, estimate |
+| equivalence | each ECO round proved equivalent to the frozen RTL | `equiv`: the routed netlist proved equal to the synthesized one at every output, register and SRAM input, with scan held low; `rtl`: equal to the RTL by proof except 98 of 24,616 compare points (queue-number and start-slot register bits that are only ever loaded with 0), which rest on 64 random runs of 20,000 cycles with no difference (`runs/equivalence.rst`) | `equiv` against the base's synthesized netlist proved every point (the configuration compared the round's netlist with itself until the run of `runs/equivalence.rst`); `rtl` as in the base, the same 98 points on random cycles; `frozen` finds no logic change | proved but for 98 points on random cycles, both |
 | DRC, LVS, antennas | clean | 0 DRC, LVS clean, 0 antenna; the kit's density rules passed in a DRC run of their own after the release (`runs/release_1_0.rst`) | the same | met, both |
 | size | about 36,000 cells | 40,594 cells synthesized, 38,844 logic cells; 53,553 placed with the tree, repair, closing round and diodes; cell area 526,297 um2 | 13 cells more | near plan |
 | SRAMs | eight 512 x 32 | eight `sky130_sram_2kbyte_1rw1r_32x512_8`, 2,276,308 um2 | the same, not moved | built |
@@ -74,6 +75,13 @@ It runs the sign-off command's function checks (lock, design, bench, mutants and
 | `make eco` | the 83.3 MHz revision's ECO rounds on the routed base (`ECO_ROUNDS`, one round unless set), with its own check against the base (`make eco-check`; `make eco-check-bad` shows it failing on three bad databases) |
 | `make signoff-eco` | the ECO revision's part of `make signoff` alone: the rounds on the base's final database (built first if needed), their check, `signoff` on `signoff/weald_iov_eco.toml`, then our own checks on the revision's database |
 | `make eco-paths`, `make eco-table` | each round's setup paths at 12.0 ns before and after it, and `runs/eco.csv` from each round's check and sign-off runs |
+| `make lp`, `make lp-place`, `make lp-cts`, `make lp-global-route`, `make lp-route` | the derivative `weald_iov_lp` in `build/lp`: the released flow's stages 1 to 6, its own placement, tree, hold and global-route stages at 12.0 ns, detailed routing, and closing rounds with the ECO round's script (`LP_ROUNDS`, two unless set) |
+| `make signoff-lp` | the derivative's sign-off: `signoff run signoff/weald_iov_lp.toml`, our own checks on its database, the floorplan view check and its scan chain view |
+| `make views-lp` | the derivative's hand-off views, as `make views` |
+| `make power-estimate` | power of a stage database on the workload's simulated activity (`POWER_DB`, `POWER_RC` placement or global_route, `POWER_OUT`) |
+| `make power-table`, `make power-bad` | a sign-off instance table by group, and the power scripts failing on bad inputs |
+| `make scan-view-base`, `make scan-view-eco`, `make scan-view-lp` | each revision's scan chain view, traced from its final database and held to the stitching report (`make scan-view-bad` shows it failing on three bad databases); `make views` writes it too |
+| `make pin-compare PIN_COMPARE_DEF=FILE` | a variant's DEF or database held to the ECO revision's die, pins, supply pins and SRAM places (`make pin-compare-bad` shows it failing) |
 | `make ci` | what CI runs |
 
 Tools: the `signoff` command (the project's sign-off, installed on the machine), Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog, KLayout, and the sky130A kit with `sky130_sram_macros` under `$PDK_ROOT`.
