@@ -105,12 +105,17 @@ set_dont_use $sequential
 
 # Clock tree held
 # Clock nets and the buffers and gates that drive them stay as built.
+# ECO_FREE_GATES=1 leaves the clock gates' cells free, so that repair can
+# buffer the nets into their enable pins; no gate is resized either way,
+# since the cell lists bar them. The derivative's closing rounds set it.
+set free_gates [expr {[info exists ::env(ECO_FREE_GATES)] && $::env(ECO_FREE_GATES)}]
 set held {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || [$net isDoNotTouch]} continue
   lappend held $net
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
+    if {$free_gates && [string match *dlclkp* [[$inst getMaster] getName]]} continue
     if {[$iterm isOutputSignal] && ![$inst isDoNotTouch]} { lappend held $inst }
   }
 }

@@ -3,8 +3,8 @@
 # Same netlist, floorplan, pins, grid and scan insertion as the released
 # flow (its scripts, run in the derivative's own folder); then its own
 # placement, clock tree, hold and global-route stages at 12.0 ns, the flow's
-# detailed route, and closing rounds on the routed database with the ECO
-# round's script. Stamps hash content, as in the flow. The released stage
+# detailed route with the tie cells' padding restored after it, and closing
+# rounds on the routed database with the ECO round's script. Stamps hash content, as in the flow. The released stage
 # scripts are inputs of release 1.0's databases and stay as they are, so
 # the stages that differ have scripts of their own under flow/lp, which
 # repeat the released ones where the step is the same.
@@ -64,19 +64,21 @@ $(eval $(call lp_stage,11_hold_fast,10_cts.odb,11_hold_fast.odb,flow/lp/hold.tcl
 $(eval $(call lp_stage,11_hold,11_hold_fast.odb,11_hold.odb,flow/lp/hold.tcl,$(LP_OWN),HOLD_CORNER=typical $(LP_ENV)))
 $(eval $(call lp_stage,12_grt,11_hold.odb,12_grt.odb,flow/lp/global_route.tcl,$(LP_OWN),$(LP_ENV)))
 $(eval $(call lp_stage,13_route,12_grt.odb,13_route.odb,flow/detail_route.tcl,$(LP_COMMON),$(LP_ROUTE_ENV)))
+$(eval $(call lp_stage,13_route_padding,13_route.odb,13_route_padding.odb,flow/lp/route_padding.tcl,$(LP_COMMON) flow/rc.tcl,$(LP_ROUTE_ENV)))
 
 # Closing rounds on the routed database: the ECO round's repair at ss, hold
 # at ff and tt, and routing of the changed nets, at 12.0 ns with extracted
-# parasitics
-lp-close: $(LP_BUILD)/13_route.odb
+# parasitics. The clock gates' cells are left free, since the first round
+# on the routed database had to buffer a gate's enable net (RSZ-3006).
+lp-close: $(LP_BUILD)/13_route_padding.odb
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-gds \
-	  ECO_BASE=$(LP_BUILD) ECO_START=$(LP_BUILD)/13_route.odb ECO_BUILD=$(LP_BUILD)/close \
-	  ECO_ROUNDS="$(LP_ROUNDS)" FLOW_THREADS=$(LP_ROUTE_THREADS)
+	  ECO_BASE=$(LP_BUILD) ECO_START=$(LP_BUILD)/13_route_padding.odb ECO_BUILD=$(LP_BUILD)/close \
+	  ECO_ROUNDS="$(LP_ROUNDS)" FLOW_THREADS=$(LP_ROUTE_THREADS) ECO_FREE_GATES=1
 
 lp-place: $(LP_BUILD)/9_place.odb
 lp-cts: $(LP_BUILD)/10_cts.odb
 lp-global-route: $(LP_BUILD)/12_grt.odb
-lp-route: $(LP_BUILD)/13_route.odb
+lp-route: $(LP_BUILD)/13_route_padding.odb
 lp: lp-close
 
 # Sign-off of the derivative: the sign-off command, our own checks of the

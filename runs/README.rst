@@ -59,6 +59,8 @@ core, SRAMs included. A run that decided something has a record:
      - both released sign-off power tables by group, and the own power estimate at the released flow's stages: the baseline of ``weald_iov_lp``
    * - ``lp_place_tree.rst``
      - the derivative's setup margins, placement repair and clock tree, judged by the power estimate at the tree and at global route
+   * - ``lp_route_close.rst``
+     - the derivative's routing, the tie cells' padding restored after it, and its closing rounds with the ECO round's script, which was shown to rebuild the released ECO round byte for byte
    * - ``eco.csv``
      - one row an ECO round (``make eco-table``, ``scripts/eco_table.py``): setup and hold at 12.0 ns by corner and mode, slew and load misses, cells touched, equivalence, DRC and LVS
 
