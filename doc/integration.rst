@@ -5,6 +5,7 @@ Weald-IOV is delivered as one hard block, ``weald_iov``, in sky130hd.
 It holds eight 512 x 32 SRAMs in two rows and the logic around them, runs from one clock pin, ``clk``, and divides its AXI4-Lite clock from it inside.
 Two revisions are built from the same RTL and floorplan: the first stepping at 12.5 ns (80 MHz) and the second at 12.0 ns (83.3 MHz), which is a timing ECO on the routed first one.
 Both have the same outline, pins and clock tree structure, so a parent that takes one can take the other.
+A third implementation of the same RTL, ``weald_iov_lp``, is the 83.3 MHz grade rebuilt for lower power on the same outline, pins and SRAM places, with a clock tree of its own; its section below gives what differs.
 What the ports do is specified in the Weald-IOV interface document, and how the block is built is in the Weald-IOV plan.
 These notes cover what a parent needs to place, feed, clock and time the block.
 
@@ -236,7 +237,7 @@ The ECO revision does not time setup from ``scan_in`` or to ``scan_out`` in func
 In runs ``route_repair``, ``route_closure`` and ``close_channel`` each chain held 986 flops, and the scan shift simulation of run ``close_channel`` passed all eight.
 
 Test generation takes the chains from the scan chain view, one text file a revision.
-``make scan-view-base``, ``make scan-view-eco`` and ``make scan-view-lp`` write it into ``build/handoff/scan_view`` from each revision's final database (``make scan-view SCAN_VIEW_DB=... SCAN_VIEW_REVISION=...`` for any other).
+``make views``, ``make views-eco`` and ``make views-lp`` write it as ``weald_iov_scan_chains.txt`` among each revision's views, and ``make scan-view-base``, ``make scan-view-eco`` and ``make scan-view-lp`` write it alone into ``build/handoff/scan_view`` (``make scan-view SCAN_VIEW_DB=... SCAN_VIEW_REVISION=...`` for any other database).
 ``flow/scan_view.tcl`` follows each chain from ``scan_in[k]`` through the SCD pins, past the buffers, delay cells and inverters on the shift path, to ``scan_out[k]``.
 It writes no view if a chain does not close on its own ``scan_out``, if a net reaches two scan flops, if a flop is reached twice or a scan flop is on no chain, if an SCE pin is not driven from ``scan_en``, or if a clock pin does not lead back to ``clk``.
 It then compares every chain, position by position, with the stitching stage's report that the scan shift simulation reads, and fails on any difference.
@@ -272,7 +273,7 @@ Every flop takes the rising edge and no inverter lies on a shift path.
 Timing views
 ------------
 
-``make views`` writes the views of the first stepping into ``build/views/weald_iov`` from the routed database in ``build/flow``, and ``make views-eco`` writes those of the second into ``build/views/weald_iov_eco`` from the last ECO round.
+``make views`` writes the views of the first stepping into ``build/views/weald_iov`` from the routed database in ``build/flow``, ``make views-eco`` writes those of the second into ``build/views/weald_iov_eco`` from the last ECO round, and ``make views-lp`` those of the derivative into ``build/views/weald_iov_lp`` from its last closing round.
 The views are generated, not kept in the repository.
 Their generators are ``scripts/views.mk`` and the ``flow/views*.tcl`` scripts, and each file is rebuilt only when the content of its inputs changes.
 
@@ -295,6 +296,8 @@ Their generators are ``scripts/views.mk`` and the ``flow/views*.tcl`` scripts, a
      - parasitics extracted with the kit's rules, max at ss, nominal at tt and min at ff
    * - ``weald_iov_MODE_CORNER.sdc``
      - the block's SDC of one mode, as read with that corner's parasitics
+   * - ``weald_iov_scan_chains.txt``
+     - the scan chain view, each chain's ports and flops in shift order (Scan above)
    * - ``SHA256SUMS``
      - the checksum of each view
 
@@ -326,6 +329,40 @@ Every port meets a flop before or after any SRAM, so no arc of the Liberty views
 The block's own slack on SRAM paths and the SDC views' SRAM derates rest on that model, so those figures are estimates.
 The block's power and IR drop take 6 mW for each SRAM, as the specification sets it, so they are estimates too.
 
+The derivative ``weald_iov_lp``
+-------------------------------
+
+``weald_iov_lp`` is the 83.3 MHz grade implemented afresh from the frozen RTL for lower power.
+It is a variant, not a third stepping of the ECO: its placement, clock tree and repair are its own, on the same outline, pins and SRAM places as the ECO revision.
+A parent takes it with the same LEF abstract, but must time it with its own Liberty views, since its clock tree and so its insertion delay differ.
+``make pin-compare-lp`` holds its final database to the ECO revision's die, every signal and supply pin (name, direction, layer, shapes and place) and the eight SRAMs' names, masters, places and orientations, and fails on any difference (``make pin-compare-bad`` shows it failing on a pin moved by one track and on a moved SRAM).
+
+Its tree is built for power: leaves of about 20 flops on a ``clkbuf_8``, sized up one step only where the clock edge at a far sink would be too slow, no dummy loads, and the balance buffers of early clock gates behind the gate, where they switch only while it is open (``runs/lp_place_tree.rst``).
+The table gives its late latency of the rising edge with the 5% derate, as ``flow/clock_report.tcl`` reports it with the sign-off run's extracted parasitics on the first closing round's database.
+The derivative's tree is about 0.9 ns shorter at ss than the released one, so a parent that balances its port block against the released figures must use these instead.
+
+.. list-table:: Clock insertion delay of ``clk`` in ``weald_iov_lp``
+   :header-rows: 1
+
+   * - corner
+     - smallest to largest
+     - mean of ``clk``'s port registers
+   * - ss_100C_1v60
+     - 3.947 to 5.537 ns
+     - 4.477 ns
+   * - tt_025C_1v80
+     - 2.258 to 3.163 ns
+     - 2.558 ns
+   * - ff_n40C_1v95
+     - 1.490 to 2.069 ns
+     - 1.693 ns
+
+The port registers are not yet within 0.5 ns of the registers' mean at ss (0.556 ns in sign-off), so these figures will move with the next rounds.
+
+On the workload at 12.0 ns the derivative's first closing round draws 151.8 mW in sign-off, against 158.2 mW for the ECO revision: SRAMs 85.1 mW (48.0 of them the 6 mW a macro of the specification), repeaters 26.4, clock tree 11.6, flops 17.0, other logic 11.3 and hold cells 0.4 mW.
+Its IR drop is 0.05% on each rail.
+The power goal of 145.0 mW is not met yet, and the block is not signed off.
+
 Open items
 ----------
 
@@ -333,5 +370,6 @@ Open items
 - The pin table is regenerated from run ``close_channel``. The strap count and the strap-drop estimate above come from runs ``route_repair`` and ``route_closure``, whose grid script is the same; they were not counted again.
 - The drop along the block's met5 straps has only the estimate above, and needs a flat analysis with the parent's grid.
 - The abstract has not been through a parent's router yet, and its antenna figures leave out the area of the block's own wiring.
-- The scan chain view is written beside the timing views, not by ``make views``, and no test generation tool has read it yet.
+- ``weald_iov_lp`` is not signed off: after its first closing round it misses 315 slew pins at ss, the port-register skew (0.556 ns) and clock-pin slew on 4 pins, and its power goal (151.8 mW against 145.0 mW). Its views are written by ``make views-lp`` from that round and will change with the next rounds.
+- No test generation tool has read the scan chain view yet.
 - The frozen RTL against the netlist rests on simulation, not proof, for 98 of 24,616 compare points (sign-off's ``rtl`` check passes with that note in both revisions).

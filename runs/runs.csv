@@ -19,3 +19,6 @@ route_closure,NUM_QUEUES 8,sign-off,-0.524,-3.58,-1.064,-17.558,0.026,,0,523088,
 close_round,NUM_QUEUES 8,sign-off,0.225,0.000,-0.300,-2.767,0.037,,0,526317,46.3,53561,close_round.rst,route_closure database taken on by closing stages 17 to 21 at flow 87abb0e; whole signoff run SIGNOFF FAIL on electrical alone: 1 slew pin at ss (wire19049/A 0.770 ns); setup hold clocks DRC LVS antenna IR pass; port skew 0.448 ns; clock slew 127.0 ps at tt; 153.8 mW
 close_channel,NUM_QUEUES 8,sign-off,0.219,0.000,-0.281,-4.052,0.038,,0,526297,46.3,53553,close_channel.rst,close_round stages 2 to 20 with stage 21 rerun at flow a0c1a94 (long-wire repeaters halfway along the routed wire); whole signoff run SIGNOFF PASS (29 passed); port skew 0.437 ns; clock slew 127.0 ps at tt; 153.8 mW; 12.0 ns figure from timing_report.tcl with parasitics read before the SDC
 release_1_0,NUM_QUEUES 8,sign-off (release),0.219,0.000,-0.281,-4.052,0.038,,0,526297,46.3,53553,release_1_0.rst,release 1.0 at 48a3e4b in a clean checkout whose flow was built from an empty build/ at a0c1a94 (databases equal to close_channel's); base signoff --release SIGNOFF PASS (30 passed); ECO round databases equal to eco_round_1's and the revision's signoff --release SIGNOFF PASS (31 passed; setup +0.066 ns at 12.0 ns)
+lp_keep0,NUM_QUEUES 8,placement (trial),,,-3.83,,,0.0992,,,,53930,lp_place_tree.rst,weald_iov_lp: global placement keeping none of its timing-driven repairs; repair after placement chained up to 30 buffers and inserted 12671
+lp_place_tree,NUM_QUEUES 8,global route,,,-0.03,-0.03,0.17,0.0994,,,,54767,lp_place_tree.rst,weald_iov_lp at 12.0 ns: kept repairs without buf_1; flops at drive 1; power-sized tree; rows cut along SRAM edges; global route overflow 0 after a first try overflowed by 96; estimate 153.35 mW
+lp_route_close,NUM_QUEUES 8,sign-off,,,0.270,0.000,0.030,0.0994,0,526260,46.2,55236,lp_route_close.rst,weald_iov_lp round 1 of the closing rounds; whole signoff run SIGNOFF FAIL: 315 slew pins at ss; port skew 0.556 ns; clock slew 256 ps on 4 pins; power 151.79 mW against 145.0; clock tree 11.63 mW

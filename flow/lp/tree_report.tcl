@@ -43,6 +43,7 @@ while {[llength $nets]} {
         continue
       }
       set name [$master getName]
+      if {[string match *diode* $name]} continue
       if {[string match sky130_fd_sc_hd__sdf* $name]} {
         incr sinks
         continue
