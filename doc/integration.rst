@@ -358,6 +358,8 @@ The derivative's tree is about 0.9 ns shorter at ss than the released one, so a 
      - 1.693 ns
 
 The port registers are not yet within 0.5 ns of the registers' mean at ss (0.556 ns in sign-off), so these figures will move with the next rounds.
+``make views-lp`` wrote the derivative's views from the same round (17 files, 10 minutes). Its Liberty views give ``min_clock_tree_path`` to ``max_clock_tree_path`` of 3.687 to 5.202 ns at ss, 2.112 to 2.974 ns at tt and 1.394 to 1.945 ns at ff, against 4.559 to 6.065 ns at ss for the released revisions.
+Its abstract equals the ECO revision's in size, pins and obstructions, and differs only in the antenna gate area of 14 pins, whose inputs reach other cells in the derivative, so a parent's antenna check should read the derivative's own LEF.
 
 On the workload at 12.0 ns the derivative's first closing round draws 151.8 mW in sign-off, against 158.2 mW for the ECO revision: SRAMs 85.1 mW (48.0 of them the 6 mW a macro of the specification), repeaters 26.4, clock tree 11.6, flops 17.0, other logic 11.3 and hold cells 0.4 mW.
 Its IR drop is 0.05% on each rail.

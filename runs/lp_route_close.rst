@@ -155,6 +155,13 @@ table (``runs/lp_baseline.rst``), in mW at 12.0 ns on the workload:
      - 158.22
      - 151.79
 
+By the stage that inserted them (instance-name prefix), the derivative's
+repeaters are the kept repairs of global placement (``place*``, 6,548, 19.66
+mW), long-wire repair at placement, global route and the closing round
+(``wire*``, 1,386, 5.81 mW), the port buffers of placement (``input*`` and
+``output*``, 545, 0.68 mW), slew and load repair (``load_slew*`` and
+``max_cap*``, 241, 0.19 mW), and 16 others (0.01 mW).
+
 The estimate at global route (153.35 mW) read 1.56 mW above this, as it
 did on the released flow (1.4 mW). The clock tree now has 930
 ``clkbuf_16``, 194 ``clkbuf_8``, 58 ``clkbuf_4``, 155 ``clkbuf_2`` and the
