@@ -77,7 +77,7 @@ It runs the sign-off command's function checks (lock, design, bench, mutants and
 | `make eco` | the 83.3 MHz revision's ECO rounds on the routed base (`ECO_ROUNDS`, one round unless set), with its own check against the base (`make eco-check`; `make eco-check-bad` shows it failing on three bad databases) |
 | `make signoff-eco` | the ECO revision's part of `make signoff` alone: the rounds on the base's final database (built first if needed), their check, `signoff` on `signoff/weald_iov_eco.toml`, then our own checks on the revision's database |
 | `make eco-paths`, `make eco-table` | each round's setup paths at 12.0 ns before and after it, and `runs/eco.csv` from each round's check and sign-off runs |
-| `make lp`, `make lp-place`, `make lp-cts`, `make lp-global-route`, `make lp-route` | the derivative `weald_iov_lp` in `build/lp`: the released flow's stages 1 to 6, its own placement, tree, hold and global-route stages at 12.0 ns, detailed routing, and closing rounds with the ECO round's script (`LP_ROUNDS`, two unless set) |
+| `make lp`, `make lp-place`, `make lp-cts`, `make lp-global-route`, `make lp-route` | the derivative `weald_iov_lp` in `build/lp`: the released flow's stages 1 to 6, its own placement, tree, hold and global-route stages at 12.0 ns, detailed routing, and closing rounds with the ECO round's script (`LP_ROUNDS`, one unless set) |
 | `make signoff-lp` | the derivative's sign-off: `signoff run signoff/weald_iov_lp.toml`, our own checks on its database, the floorplan view check and its scan chain view |
 | `make views-lp` | the derivative's hand-off views, as `make views` |
 | `make power-estimate` | power of a stage database on the workload's simulated activity (`POWER_DB`, `POWER_RC` placement or global_route, `POWER_OUT`) |
