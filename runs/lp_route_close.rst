@@ -171,6 +171,7 @@ and 822 dummy loads over 18; its 949 leaf nets carry 8.3 sinks on average
 keep small leaves. The leaves are drawn in ``lp_tree_leaves.png``
 (``flow/lp/tree_dump.tcl`` and ``scripts/tree_image.py``; ``clkbuf_16`` red,
 ``clkbuf_8`` blue, ``clkbuf_4`` green), and the final layout in
-``lp_routed.png`` (``flow/layout_image.tcl``). The tree reports by level,
-master and group at each corner are ``build/lp/reports/tree_final_*.txt``
-from ``flow/lp/tree_report.tcl``, with the sign-off run's parasitics.
+``lp_routed.png`` (``flow/layout_image.tcl``). The tree report by level,
+master and group, with the insertion delay and skew by group at each
+corner and the hold cells, is ``lp_tree_report.txt``, from
+``flow/lp/tree_report.tcl`` with the sign-off run's parasitics.

@@ -26,7 +26,7 @@ Figures come from the runs named beside them, recorded in `runs/` (`runs/runs.cs
 Sign-off figures are from the whole `signoff run signoff/weald_iov.toml` (base) and `signoff run signoff/weald_iov_eco.toml` (ECO revision) on the routed and streamed databases, and `runs/signoff.csv` holds the main ones of each.
 The base, run `close_channel`, was built by the flow at these commits: stages 2 to 16 as in run `route_closure` (6eba437; stages 14 to 16 rerun with the `flow/route_eco.tcl` of afaa43d gave the same databases byte for byte), stages 17 to 20 as in run `close_round` (87abb0e), and stage 21, fill and GDS at a0c1a94. The ECO revision, run `eco_round_1`, is one ECO round on that database at a0c1a94, judged with the revision's configuration at 220abd3 and later.
 
-| target | specification | base, 12.5 ns (`close_channel`) | ECO revision, 12.0 ns (`eco_round_1`) | derivative `weald_iov_lp`, 12.0 ns (`lp_route_close`, round 1) | state |
+| target | specification | base, 12.5 ns (`close_channel`) | ECO revision, 12.0 ns (`eco_round_1`) | derivative `weald_iov_lp`, 12.0 ns (`lp_route_close`, round 1, flow e2b72ba) | state |
 |---|---|---|---|---|---|
 | core clock | 12.5 ns, then 12.0 ns by timing ECO, at ss_100C_1v60 with 5% OCV, setup uncertainty 0.375 ns | met in func and shift at ss, tt and ff; worst setup +0.219 ns at ss in func | met in func and shift at ss, tt and ff; worst setup +0.066 ns at ss in func | met in func and shift at ss, tt and ff; worst setup +0.270 ns at ss in func | met, both |
 | ECO budget | at most 3% of instances touched, no flop added, tree, pins and SRAMs kept | - | 17 of 53,561 instances (0.03%): 4 resized, 13 added; no flop, SRAM, pin, clock net or clock cell changed (`eco/check_eco.tcl`); sign-off `frozen` passes | not bound: a variant, built afresh | met |
