@@ -17,7 +17,7 @@ Run `close_channel` is run `close_round` (the first build on the outline fixed a
 The ECO revision, `weald_iov_eco` at 12.0 ns (83.3 MHz), is **signed off**: one ECO round on the base's final database (run `eco_round_1`, 17 of 53,561 instances touched, no flop added, the tree, pins and SRAMs kept) and the whole `signoff run signoff/weald_iov_eco.toml --record` ended `SIGNOFF PASS weald_iov_eco: 30 passed` (rebuilt, levels, faults and record not applicable); our own checks passed on its database too. `runs/eco_round_1.rst` gives the paths it aimed at and what it changed, and `runs/eco.csv` the round's figures.
 Both revisions' hand-off views were written by `make views` and `make views-eco` (16 files each, and the scan chain view since as the 17th), and `doc/integration.rst` is current with both.
 **Release 1.0 is commit 48a3e4b.** In one clean checkout, with `build/` a link to an empty folder and an empty HOME, `make signoff` built the base from synthesis to GDS and signed it off in one piece at commit a0c1a94 (5 hours 49 minutes, `SIGNOFF PASS weald_iov: 29 passed`, our own checks passed, every database equal to run `close_channel`'s). The same checkout, fast-forwarded to 48a3e4b with no flow input changed, then ran `make signoff SIGNOFF_FLAGS=--release`, which now covers both revisions: make rebuilt no flow stage, the base's release run ended `SIGNOFF PASS weald_iov: 30 passed`, the ECO round gave run `eco_round_1`'s databases byte for byte, and the revision's release run ended `SIGNOFF PASS weald_iov_eco: 31 passed`; our own checks passed on both, and make exited 0 after 2 hours 4 minutes. `runs/release_1_0.rst` has the commands, times, the tool's lines and the released files' sums. A second clone at 48a3e4b rebuilt the base from an empty `build/` with `make gds` in 3 hours 42 minutes, and every database from the floorplan to `final.odb` equals the released one (`12_grt.odb` aside, which differs between builds while the routed database read from it is equal). Not done: one `make signoff` of both revisions from an empty `build/`, which takes the flow's time and about 2 hours more.
-The derivative `weald_iov_lp`, the 83.3 MHz grade implemented afresh for lower power on the same outline, pins and SRAM places, is **not signed off**. Its first build (runs `lp_place_tree` and `lp_route_close`, flow at commit e2b72ba) was routed and closed by one round of the ECO round's script, and the whole `signoff run signoff/weald_iov_lp.toml` on that round's database passed setup, hold, equivalence, the bench on both netlists, routing, antennas, the grid, IR drop and LVS, but failed on 315 slew pins at ss, a port-register skew of 0.556 ns at ss (limit 0.5 ns), 4 clock pins at 256 ps of slew at tt (limit 150 ps), and the power goal: 151.8 mW against 145.0 mW; no run of it is recorded yet. Its clock tree draws 11.6 mW against the goal of 13.0 mW (the ECO revision's: 18.8 mW). Those misses stand in `signoff/pending`, and release 1.1 is not made yet.
+The derivative `weald_iov_lp`, the 83.3 MHz grade implemented afresh for lower power on the same outline, pins and SRAM places, is **not signed off**. Its first build (runs `lp_place_tree` and `lp_route_close`, flow at commit e2b72ba) was routed and closed by one round of the ECO round's script, and the whole `signoff run signoff/weald_iov_lp.toml` on that round's database passed setup, hold, equivalence, the bench on both netlists, routing, antennas, the grid, IR drop, DRC with the density rules and LVS, but failed on 315 slew pins at ss, a port-register skew of 0.556 ns at ss (limit 0.5 ns), 4 clock pins at 256 ps of slew at tt (limit 150 ps), and the power goal: 151.8 mW against 145.0 mW; no run of it is recorded yet. Its clock tree draws 11.6 mW against the goal of 13.0 mW (the ECO revision's: 18.8 mW). Those misses stand in `signoff/pending`, and release 1.1 is not made yet.
 Every figure that rests on SRAM timing or power uses the kit's typical-only Liberty with the plan's derate, and is an estimate.
 
 ## Targets and results
