@@ -15,7 +15,7 @@ ECO_ROUNDS ?= 1
 ECO_START ?= $(ECO_BASE)/final.odb
 ECO_CONFIG ?= signoff/weald_iov_eco.toml
 ECO_LAST = $(ECO_BUILD)/round_$(lastword $(ECO_ROUNDS))
-ECO_ENV = FLOW_BUILD=$(ECO_BASE) THREADS=$(FLOW_THREADS) $(if $(ECO_FREE_GATES),ECO_FREE_GATES=$(ECO_FREE_GATES))
+ECO_ENV = FLOW_BUILD=$(ECO_BASE) THREADS=$(FLOW_THREADS) $(if $(ECO_FREE_GATES),ECO_FREE_GATES=$(ECO_FREE_GATES)) $(if $(ECO_SLEW_MARGIN),ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN))
 ECO_SCRIPTS = eco/eco_round.tcl flow/config.tcl flow/load.tcl flow/rc.tcl constraints/weald_iov_func.sdc constraints/weald_iov_eco_func.sdc
 ECO_VARS = -D eco=$(ECO_BUILD) -D base=$(ECO_BASE)
 ECO_SDC = constraints/weald_iov_func.sdc constraints/weald_iov_eco_func.sdc constraints/weald_iov_shift.sdc

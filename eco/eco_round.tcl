@@ -194,9 +194,13 @@ global_route -start_incremental
 # repaired as well. The hold margin covers the step from global routes to
 # the new cells' routed wires.
 set buffer_percent 1
+# ECO_SLEW_MARGIN (percent, 20 unless set) is the derivative's: its first
+# round repaired to 17 slew pins on its own parasitics, and the rerouted
+# wires and new diodes brought 315 back in sign-off.
+set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 20}]
 unset_case_analysis [get_ports scan_en]
 if {$step eq "setup"} {
-  repair_design -slew_margin 20 -cap_margin 20
+  repair_design -slew_margin $slew_margin -cap_margin 20
   set_case_analysis 0 [get_ports scan_en]
   repair_timing -setup -setup_margin 0.05 -skip_buffering -skip_pin_swap -skip_gate_cloning \
     -skip_buffer_removal -max_buffer_percent $buffer_percent

@@ -1,16 +1,19 @@
 # weald_iov_lp: the 83.3 MHz grade implemented afresh for power
 #
-# Same netlist, floorplan, pins, grid and scan insertion as the released
-# flow (its scripts, run in the derivative's own folder); then its own
-# placement, clock tree, hold and global-route stages at 12.0 ns, the flow's
-# detailed route with the tie cells' padding restored after it, and closing
-# rounds on the routed database with the ECO round's script. Stamps hash content, as in the flow. The released stage
-# scripts are inputs of release 1.0's databases and stay as they are, so
+# Synthesis as released but for clock gates on the registers of
+# flow/lp/clock_gates.txt, and the released floorplan, pins, grid and scan
+# insertion (their scripts, run in the derivative's own folder); then its
+# own placement, clock tree, hold and global-route stages at 12.0 ns, the
+# flow's detailed route with the tie cells' padding restored after it, and
+# closing rounds on the routed database with the ECO round's script. Stamps
+# hash content, as in the flow. The released stage scripts are inputs of
+# release 1.0's databases: synthesis takes the derivative's gates only with
+# SYNTH_CLOCK_GATES set, which the released flow leaves unset, and
 # the stages that differ have scripts of their own under flow/lp, which
 # repeat the released ones where the step is the same.
 
 LP_BUILD ?= build/lp
-LP_PLACE_THREADS ?= 4
+LP_PLACE_THREADS ?= 8
 LP_ROUTE_THREADS ?= 8
 # One closing round so far; LP_ROUNDS="1 2" adds the next
 LP_ROUNDS ?= 1
@@ -44,10 +47,11 @@ $(LP_BUILD)/stamps/kit.hash: FORCE
 	$(call lp_stamp,kit,flow/kit_views.tcl)
 $(LP_SRAM_VIEWS) &: $(LP_BUILD)/stamps/kit.hash
 	tclsh flow/kit_views.tcl $(LP_BUILD)/kit
+# Synthesis as released, but for the clock gates of flow/lp/clock_gates.txt
 $(LP_BUILD)/stamps/synth.hash: $(LP_SRAM_VIEWS) FORCE
-	$(call lp_stamp,synth,flow/synth.tcl $(RTL_FILES) $(LP_SRAM_VIEWS))
+	$(call lp_stamp,synth,flow/synth.tcl flow/lp/clock_gates.txt $(RTL_FILES) $(LP_SRAM_VIEWS))
 $(LP_BUILD)/synth.v: $(LP_BUILD)/stamps/synth.hash
-	$(LP_ENV) $(YOSYS) -q -l $(LP_BUILD)/logs/1_synth.log -c flow/synth.tcl > /dev/null
+	$(LP_ENV) SYNTH_CLOCK_GATES=flow/lp/clock_gates.txt $(YOSYS) -q -l $(LP_BUILD)/logs/1_synth.log -c flow/synth.tcl > /dev/null
 
 # The released flow's scripts
 $(eval $(call lp_stage,2_floorplan,synth.v,2_floorplan.odb,flow/floorplan.tcl,$(LP_COMMON) $(LP_SRAM_VIEWS),$(LP_ENV)))
@@ -74,7 +78,7 @@ $(eval $(call lp_stage,13_route_padding,13_route.odb,13_route_padding.odb,flow/l
 lp-close: $(LP_BUILD)/13_route_padding.odb
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-gds \
 	  ECO_BASE=$(LP_BUILD) ECO_START=$(LP_BUILD)/13_route_padding.odb ECO_BUILD=$(LP_BUILD)/close \
-	  ECO_ROUNDS="$(LP_ROUNDS)" FLOW_THREADS=$(LP_ROUTE_THREADS) ECO_FREE_GATES=1
+	  ECO_ROUNDS="$(LP_ROUNDS)" FLOW_THREADS=$(LP_ROUTE_THREADS) ECO_FREE_GATES=1 ECO_SLEW_MARGIN=40
 
 lp-place: $(LP_BUILD)/9_place.odb
 lp-cts: $(LP_BUILD)/10_cts.odb

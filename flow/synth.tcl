@@ -28,6 +28,44 @@ opt_clean -purge
 splitnets
 yosys rename -wire {t:$_*DFF*}
 
+# weald_iov_lp only: registers whose load enable is rarely true get a clock
+# gate in place of their enable, the same sdlclkp as weald_clock_gate with
+# its test enable on scan_en. SYNTH_CLOCK_GATES names the file that lists
+# them; the released revisions leave it unset and run none of this.
+if {[info exists ::env(SYNTH_CLOCK_GATES)] && $::env(SYNTH_CLOCK_GATES) ne ""} {
+  set patterns {}
+  set list_file [open $::env(SYNTH_CLOCK_GATES)]
+  foreach line [split [read $list_file] "\n"] {
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    lappend patterns "c:[lindex $line 0]"
+  }
+  close $list_file
+  if {[llength $patterns] == 0} { error "SYNTH_CLOCK_GATES: no register named in $::env(SYNTH_CLOCK_GATES)" }
+  # clockgate takes every register with an enable in the module, so the
+  # others first get their enable as a multiplexer, as mapping gives them
+  # anyway (the kit's enable flops are not used).
+  set others [concat * $patterns [lrepeat [expr {[llength $patterns] - 1}] %u] %d]
+  dffunmap -ce-only {*}$others
+  select -set kept_gates t:sky130_fd_sc_hd__sdlclkp_4
+  clockgate -pos sky130_fd_sc_hd__sdlclkp_4 GATE:CLK:GCLK -tie_lo SCE -min_net_size 8
+  select -write $build/reports/synth_clock_gates.txt t:sky130_fd_sc_hd__sdlclkp_4 @kept_gates %d
+  set gate_file [open $build/reports/synth_clock_gates.txt]
+  set new_gates [split [string trim [read $gate_file]] "\n"]
+  close $gate_file
+  if {[llength $new_gates] == 0} { error "SYNTH_CLOCK_GATES: clockgate made no gate" }
+  yosys cd weald_iov
+  set index 0
+  foreach gate $new_gates {
+    set cell [lindex [split $gate /] end]
+    connect -port $cell SCE scan_en
+    yosys rename $cell "\\u_synth_clock_gate_$index"
+    incr index
+  }
+  yosys cd
+  puts "SYNTH_CLOCK_GATES: $index clock gates, test enable on scan_en"
+}
+
 dfflibmap -liberty $slow_lib {*}$dont_use
 opt
 setundef -zero

@@ -71,3 +71,31 @@ proc late_latency {pin} {
   if {![llength $found]} { error "no propagated clock at [get_full_name $pin]" }
   return [tcl::mathfunc::max {*}$found]
 }
+
+# Nets of the clock tree: from clk through clock buffers, inverters and gates
+# (clock pins in, outputs out). Repair may also use clkbuf cells on data
+# nets, so a cell's master alone does not place it in the tree.
+proc clock_tree_nets {block} {
+  set nets [dict create]
+  set front [list [[$block findBTerm clk] getNet]]
+  while {[llength $front]} {
+    set net [lindex $front 0]
+    set front [lrange $front 1 end]
+    if {[dict exists $nets [$net getName]]} continue
+    dict set nets [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {__(clkbuf|clkinv|buf|inv)_} $master] && [[$iterm getMTerm] getName] eq "A"} {
+        set out [[$inst findITerm [expr {[string match *clkinv* $master] || [string match *__inv_* $master] ? "Y" : "X"}]] getNet]
+      } elseif {[string match *sdlclkp* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        set out [[$inst findITerm GCLK] getNet]
+      } else {
+        continue
+      }
+      if {$out ne "NULL"} { lappend front $out }
+    }
+  }
+  return $nets
+}

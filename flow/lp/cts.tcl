@@ -76,14 +76,18 @@ close $report
 # Far sinks
 # Sinks more than 200 um from their driver get a clock buffer for each side
 # of the driver that they lie on.
+# Only nets of the clock tree count: placement's repair also puts clkbuf
+# cells on data nets.
 set clock_reach 200.0
 set far_buffers 0
+set tree_nets [clock_tree_nets $block]
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![regexp {__(clkbuf_\d+|sdlclkp_\d+)$} $master]} continue
   set output [expr {[string match *sdlclkp* $master] ? "GCLK" : "X"}]
   set net [[$inst findITerm $output] getNet]
   if {$net eq "NULL"} continue
+  if {![dict exists $tree_nets [$net getName]]} continue
   lassign [box_center [$inst getBBox]] x0 y0
   set groups [dict create]
   foreach iterm [$net getITerms] {
@@ -119,6 +123,7 @@ source flow/lp/flow_sdc.tcl
 sta::worst_slack_cmd max
 set slew_bar 0.20
 set sizes {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set tree_nets [clock_tree_nets $block]
 for {set pass 1} {$pass <= 2} {incr pass} {
   set resized 0
   foreach inst [$block getInsts] {
@@ -126,6 +131,7 @@ for {set pass 1} {$pass <= 2} {incr pass} {
     set size [lsearch -exact $sizes $master]
     if {$size < 0 || $size == [llength $sizes] - 1} continue
     if {[[$inst findITerm X] getNet] eq "NULL"} continue
+    if {![dict exists $tree_nets [[[$inst findITerm X] getNet] getName]]} continue
     set cell [get_cells [$inst getName]]
     set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
     set worst 0.0
