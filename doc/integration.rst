@@ -337,6 +337,8 @@ It is a variant, not a third stepping of the ECO: its placement, clock tree and 
 A parent takes it with the same LEF abstract, but must time it with its own Liberty views, since its clock tree and so its insertion delay differ.
 ``make pin-compare-lp`` holds its final database to the ECO revision's die, every signal and supply pin (name, direction, layer, shapes and place) and the eight SRAMs' names, masters, places and orientations, and fails on any difference (``make pin-compare-bad`` shows it failing on a pin moved by one track and on a moved SRAM).
 
+Its synthesis gives 1,742 registers whose load enable is rarely true a clock gate in place of the enable (``flow/lp/clock_gates.txt``): 17 ``sdlclkp_4`` named ``u_synth_clock_gate_*``, the cell behind ``weald_clock_gate``, each with its test enable ``SCE`` on ``scan_en``, so that every flop shifts in scan as before and the gates open in shift as the RTL's do.
+The netlist therefore differs from the released one in those registers' clocks: they hang behind these gates, and their enable multiplexers are gone.
 Its tree is built for power: leaves of about 20 flops on a ``clkbuf_8``, sized up one step only where the clock edge at a far sink would be too slow, no dummy loads, and the balance buffers of early clock gates behind the gate, where they switch only while it is open (``runs/lp_place_tree.rst``).
 The table gives its late latency of the rising edge with the 5% derate, as ``flow/clock_report.tcl`` reports it with the sign-off run's extracted parasitics on the first closing round's database.
 The derivative's tree is about 0.9 ns shorter at ss than the released one, so a parent that balances its port block against the released figures must use these instead.
@@ -372,6 +374,6 @@ Open items
 - The pin table is regenerated from run ``close_channel``. The strap count and the strap-drop estimate above come from runs ``route_repair`` and ``route_closure``, whose grid script is the same; they were not counted again.
 - The drop along the block's met5 straps has only the estimate above, and needs a flat analysis with the parent's grid.
 - The abstract has not been through a parent's router yet, and its antenna figures leave out the area of the block's own wiring.
-- ``weald_iov_lp`` is not signed off: after its first closing round it misses 315 slew pins at ss, the port-register skew (0.556 ns) and clock-pin slew on 4 pins, and its power goal (151.8 mW against 145.0 mW). Its views are written by ``make views-lp`` from that round and will change with the next rounds.
+- ``weald_iov_lp`` is not signed off: after its first closing round it misses 315 slew pins at ss, the port-register skew (0.556 ns) and clock-pin slew on 4 pins, and its power goal (151.8 mW against 145.0 mW). The figures and views above are those of that first build; the flow now builds the second attempt, with the synthesis clock gates, whose sign-off has not run to its end, and whose tree, insertion delay and views will differ.
 - No test generation tool has read the scan chain view yet.
 - The frozen RTL against the netlist rests on simulation, not proof, for 98 of 24,616 compare points (sign-off's ``rtl`` check passes with that note in both revisions).
