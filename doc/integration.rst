@@ -374,6 +374,6 @@ Open items
 - The pin table is regenerated from run ``close_channel``. The strap count and the strap-drop estimate above come from runs ``route_repair`` and ``route_closure``, whose grid script is the same; they were not counted again.
 - The drop along the block's met5 straps has only the estimate above, and needs a flat analysis with the parent's grid.
 - The abstract has not been through a parent's router yet, and its antenna figures leave out the area of the block's own wiring.
-- ``weald_iov_lp`` is not signed off: after its first closing round it misses 315 slew pins at ss, the port-register skew (0.556 ns) and clock-pin slew on 4 pins, and its power goal (151.8 mW against 145.0 mW). The figures and views above are those of that first build; the flow now builds the second attempt, with the synthesis clock gates, whose sign-off has not run to its end, and whose tree, insertion delay and views will differ.
+- ``weald_iov_lp`` is not signed off: after its first closing round it misses 315 slew pins at ss, the port-register skew (0.556 ns) and clock-pin slew on 4 pins, and its power goal (151.8 mW against 145.0 mW). The figures and views above are those of that first build; the flow now builds the second attempt, with the synthesis clock gates, whose power check read 148.19 mW in sign-off; its whole sign-off has not been run, and its tree, insertion delay and views differ from those above.
 - No test generation tool has read the scan chain view yet.
 - The frozen RTL against the netlist rests on simulation, not proof, for 98 of 24,616 compare points (sign-off's ``rtl`` check passes with that note in both revisions).

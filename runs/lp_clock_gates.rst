@@ -284,5 +284,71 @@ database's extracted parasitics at ss:
 Setup stopped at -0.136 ns on ``axil_phase``, which no sizing reaches, since
 its register is clocked late. Hold repair in the ss session left -0.302 ns
 on the scan-enable paths into ``u_compare.capture_a[*]/SCE``. The round
-changed 7,188 nets, against about 1,000 in the first build's round, and its
-detailed route was still on one violation after 90 minutes.
+changed 7,188 nets, and its detailed route took 94 minutes to reach no
+violation.
+
+The round's routing took 2 hours 34 minutes with two antenna rounds (138
+and 12 net violations found, none after), and wrote ``final.odb`` and the
+GDS.
+
+Power in sign-off
+-----------------
+
+``signoff run signoff/weald_iov_lp.toml --only power,goals --out
+build/signoff/lp2_power -j 3`` on that round's database (the whole run was
+started and stopped when the session had to land) gave::
+
+  fail power_mw: 148.19 (at most 145)
+
+and ``clock_power_mw`` 10.07 mW against the goal of 13.0. The goals check
+also reported the figures that only a whole run measures as missing, as it
+should in a partial run. Grouped by ``make power-table`` with the classes of
+the round's database, in mW at 12.0 ns on the workload:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - ``weald_iov_eco``
+     - first attempt, round 1
+     - second attempt, round 1
+   * - SRAMs
+     - 85.11
+     - 85.11
+     - 85.11
+   * - repeaters
+     - 22.81 (7,858)
+     - 26.36 (8,736)
+     - 29.07 (9,814)
+   * - clock tree
+     - 18.77
+     - 11.63
+     - 10.07 (1,920 cells)
+   * - flops
+     - 19.06
+     - 16.97
+     - 11.72
+   * - hold delay cells
+     - 0.51 (811)
+     - 0.44 (837)
+     - 1.04 (1,798)
+   * - other logic
+     - 11.96
+     - 11.28
+     - 11.17
+   * - total
+     - 158.22
+     - 151.79
+     - 148.19
+
+The gates saved what the estimates said, 5.3 mW in the flops and 1.6 mW in
+the tree. The repeaters and hold cells gave back 3.3 mW of it against the first
+attempt: it started from setup at
+-0.90 ns and hold at -0.67 ns on the routed parasitics, and 1,637 slew pins
+under a 40% slew margin, and the database it wrote has 865 more repeaters
+than global route had (9,814 against 8,949; 29.07 mW in sign-off against
+26.51 mW in the estimate there) and 213 more hold cells. The estimate at global route read 1.35 mW under sign-off here,
+where it read 1.56 mW over in the first attempt, since that round changed
+far less. So the second attempt misses the goal by 3.2 mW. The next attempt
+has to reach the routed database with timing and slews already met, so
+that the rounds add little.

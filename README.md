@@ -18,7 +18,7 @@ The ECO revision, `weald_iov_eco` at 12.0 ns (83.3 MHz), is **signed off**: one 
 Both revisions' hand-off views were written by `make views` and `make views-eco` (16 files each, and the scan chain view since as the 17th), and `doc/integration.rst` is current with both.
 **Release 1.0 is commit 48a3e4b.** In one clean checkout, with `build/` a link to an empty folder and an empty HOME, `make signoff` built the base from synthesis to GDS and signed it off in one piece at commit a0c1a94 (5 hours 49 minutes, `SIGNOFF PASS weald_iov: 29 passed`, our own checks passed, every database equal to run `close_channel`'s). The same checkout, fast-forwarded to 48a3e4b with no flow input changed, then ran `make signoff SIGNOFF_FLAGS=--release`, which now covers both revisions: make rebuilt no flow stage, the base's release run ended `SIGNOFF PASS weald_iov: 30 passed`, the ECO round gave run `eco_round_1`'s databases byte for byte, and the revision's release run ended `SIGNOFF PASS weald_iov_eco: 31 passed`; our own checks passed on both, and make exited 0 after 2 hours 4 minutes. `runs/release_1_0.rst` has the commands, times, the tool's lines and the released files' sums. A second clone at 48a3e4b rebuilt the base from an empty `build/` with `make gds` in 3 hours 42 minutes, and every database from the floorplan to `final.odb` equals the released one (`12_grt.odb` aside, which differs between builds while the routed database read from it is equal). Not done: one `make signoff` of both revisions from an empty `build/`, which takes the flow's time and about 2 hours more.
 The derivative `weald_iov_lp`, the 83.3 MHz grade implemented afresh for lower power on the same outline, pins and SRAM places, is **not signed off**. Its first build (runs `lp_place_tree` and `lp_route_close`, flow at commit e2b72ba) was routed and closed by one round of the ECO round's script, and the whole `signoff run signoff/weald_iov_lp.toml` on that round's database passed setup, hold, equivalence, the bench on both netlists, routing, antennas, the grid, IR drop, DRC with the density rules and LVS, but failed on 315 slew pins at ss, a port-register skew of 0.556 ns at ss (limit 0.5 ns), 4 clock pins at 256 ps of slew at tt (limit 150 ps), and the power goal: 151.8 mW against 145.0 mW; no run of it is recorded yet. Its clock tree draws 11.6 mW against the goal of 13.0 mW (the ECO revision's: 18.8 mW). Those misses stand in `signoff/pending`, and release 1.1 is not made yet.
-The second attempt at the derivative's power (`runs/lp_clock_gates.rst`) gives 1,742 rarely loaded registers (the release buffer, the descriptors, the second skid entry, the push request, the readout and skew-limit registers) a clock gate from synthesis in place of their enable, the kit's `sdlclkp_4` with its test enable on `scan_en` as in `weald_clock_gate`; the released synthesis still writes release 1.0's netlist byte for byte. The workload estimate reads 146.8 mW at global route against the first build's 153.4 mW, about 145.3 mW at the first build's offset to sign-off. That build was routed and its first closing round run to measure it, with setup, hold and the tree's long clock nets still over their bars at global route; its sign-off run is not finished, and trials of the tree stage against the long clock nets are recorded beside it.
+The second attempt at the derivative's power (`runs/lp_clock_gates.rst`) gives 1,742 rarely loaded registers (the release buffer, the descriptors, the second skid entry, the push request, the readout and skew-limit registers) a clock gate from synthesis in place of their enable, the kit's `sdlclkp_4` with its test enable on `scan_en` as in `weald_clock_gate`; the released synthesis still writes release 1.0's netlist byte for byte. That build was routed and closed by one round to measure it, with setup, hold and the tree's long clock nets still over their bars at global route, and sign-off's power check on it (`signoff run ... --only power,goals`) read **148.19 mW** against the goal of 145.0 mW (clock tree 10.07 mW): the gates saved 6.9 mW in the flops and the tree, and the round's repair on the routed wires gave 3.3 mW of it back in repeaters and hold cells. Its whole sign-off was not run, and trials of the tree stage against the long clock nets are recorded beside it.
 Every figure that rests on SRAM timing or power uses the kit's typical-only Liberty with the plan's derate, and is an estimate.
 
 ## Targets and results
@@ -48,7 +48,7 @@ The base, run `close_channel`, was built by the flow at these commits: stages 2 
 | DRC, LVS, antennas | clean | 0 DRC, LVS clean, 0 antenna; the kit's density rules passed in a DRC run of their own after the release (`runs/release_1_0.rst`) | the same | 0 DRC with the density rules, LVS clean, 0 antenna | met, both |
 | size | about 36,000 cells | 40,594 cells synthesized, 38,844 logic cells; 53,553 placed with the tree, repair, closing round and diodes; cell area 526,297 um2 | 13 cells more | 55,236 placed cells (8,736 repeaters, 1,466 clock-tree cells, 837 hold cells, 5,039 diodes), cell area 526,260 um2, 46.2% of the core | near plan |
 | SRAMs | eight 512 x 32 | eight `sky130_sram_2kbyte_1rw1r_32x512_8`, 2,276,308 um2 | the same, not moved | the same eight, in the same places | built |
-| power | the derivative: at most 145.0 mW, clock tree at most 13.0 mW, on the workload at 12.0 ns | 153.8 mW at 12.5 ns | 158.2 mW, clock tree 18.8 mW | 151.8 mW: SRAMs 85.1, repeaters 26.4, clock tree 11.6, flops 17.0, other logic 11.3, hold cells 0.4 (`runs/lp_route_close.rst`); second attempt with synthesis clock gates, estimate at global route 146.8 mW against 153.4 mW for the first (`runs/lp_clock_gates.rst`), not yet through sign-off | clock tree met, total **missed** on the derivative |
+| power | the derivative: at most 145.0 mW, clock tree at most 13.0 mW, on the workload at 12.0 ns | 153.8 mW at 12.5 ns | 158.2 mW, clock tree 18.8 mW | 151.8 mW: SRAMs 85.1, repeaters 26.4, clock tree 11.6, flops 17.0, other logic 11.3, hold cells 0.4 (`runs/lp_route_close.rst`); second attempt with synthesis clock gates, 148.19 mW in sign-off's power check (clock tree 10.07, flops 11.72, repeaters 29.07, hold cells 1.04; `runs/lp_clock_gates.rst`) | clock tree met, total **missed** on the derivative |
 
 Run `close_round` (87abb0e), the same build before stage 21 was run again, ended `SIGNOFF FAIL` on one slew pin at ss (`wire19049/A`, 0.770 ns). Run `route_closure` (6eba437), before the closing round, ended `SIGNOFF FAIL` on 8 `scan_in` setup paths at ss (-0.524 ns), 59 slew pins at ss, 3 load pins, 0.553 ns of port-register skew and 199.7 ps of clock-pin slew at tt. Run `route_repair` (ec75d11), on the first outline, had 990 slew pins at ss, 78 load pins and hold misses of up to 44 ps.
 The base timed at 12.0 ns with its own SDC (`flow/timing_report.tcl` in `make signoff`) gives WNS -0.281 ns over 41 endpoints at ss, led by `scan_in` paths and the release unit's entry registers; the ECO round closed the internal ones, and the revision's SDC takes the scan paths' setup out of func mode.
