@@ -15,8 +15,19 @@ ECO_ROUNDS ?= 1
 ECO_START ?= $(ECO_BASE)/final.odb
 ECO_CONFIG ?= signoff/weald_iov_eco.toml
 ECO_LAST = $(ECO_BUILD)/round_$(lastword $(ECO_ROUNDS))
+# ECO_FREE_GATES, ECO_SLEW_MARGIN and ECO_EDITS are the derivative's
+# settings (flow/lp.mk); the revision's rounds leave them unset. ECO_EDITS_N,
+# where set, takes the place of ECO_EDITS in round N, and ECO_INPUTS_N names
+# the files that its edits read besides. The edits go to the
+# sessions with commas between the scripts, since the route step's command
+# is split at spaces.
+eco_comma := ,
+eco_space := $(subst ,, )
+eco_edits = $(strip $(if $(ECO_EDITS_$(1)),$(ECO_EDITS_$(1)),$(ECO_EDITS)))
 ECO_ENV = FLOW_BUILD=$(ECO_BASE) THREADS=$(FLOW_THREADS) $(if $(ECO_FREE_GATES),ECO_FREE_GATES=$(ECO_FREE_GATES)) $(if $(ECO_SLEW_MARGIN),ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN))
+eco_env = $(ECO_ENV) $(if $(call eco_edits,$(1)),ECO_EDITS=$(subst $(eco_space),$(eco_comma),$(call eco_edits,$(1))))
 ECO_SCRIPTS = eco/eco_round.tcl flow/config.tcl flow/load.tcl flow/rc.tcl constraints/weald_iov_func.sdc constraints/weald_iov_eco_func.sdc
+eco_scripts = $(ECO_SCRIPTS) $(if $(call eco_edits,$(1)),$(call eco_edits,$(1)) flow/close_edits.tcl flow/clock_lib.tcl $(ECO_BUILD)/stamps/settings_$(1).txt) $(ECO_INPUTS_$(1))
 ECO_VARS = -D eco=$(ECO_BUILD) -D base=$(ECO_BASE)
 ECO_SDC = constraints/weald_iov_func.sdc constraints/weald_iov_eco_func.sdc constraints/weald_iov_shift.sdc
 
@@ -33,25 +44,59 @@ endef
 # eco_session(round, log, variables): one OpenROAD session of eco_round.tcl
 define eco_session
 	@mkdir -p $(ECO_BUILD)/round_$(1)/logs
-	$(ECO_ENV) $(3) $(OPENROAD) -exit -no_init -log $(ECO_BUILD)/round_$(1)/logs/$(2).log eco/eco_round.tcl > /dev/null
+	$(call eco_env,$(1)) $(3) $(OPENROAD) -exit -no_init -log $(ECO_BUILD)/round_$(1)/logs/$(2).log eco/eco_round.tcl > /dev/null
 endef
 
+# The derivative's settings of each round as a file, so that the stamps
+# that hash it change with them
+$(foreach n,$(ECO_ROUNDS),$(ECO_BUILD)/stamps/settings_$(n).txt): $(ECO_BUILD)/stamps/settings_%.txt: FORCE
+	@mkdir -p $(@D)
+	@printf 'ECO_FREE_GATES=%s\nECO_SLEW_MARGIN=%s\nECO_EDITS=%s\n' "$(ECO_FREE_GATES)" "$(ECO_SLEW_MARGIN)" "$(call eco_edits,$*)" > $@.new
+	@cmp -s $@.new $@ || mv $@.new $@
+	@rm -f $@.new
+
 .PHONY: signoff-eco eco-paths eco eco-check eco-check-bad eco-gds eco-table $(foreach n,$(ECO_ROUNDS),eco-round-$(n))
+
+# eco_prepare(N): a first session of round N that edits its input ahead of
+# the round's extraction, with the script ECO_PREPARE_N (the derivative's
+# later rounds) on the input's own parasitics at ss
+define eco_prepare
+$(ECO_BUILD)/stamps/round_$(1)_input_spef.hash: $$(ECO_INPUT_$(1)) FORCE
+	$$(call eco_stamp,round_$(1)_input_spef,eco/eco_round.tcl $$<)
+$$(ECO_ROUND_$(1))/0_input_ss.spef: $(ECO_BUILD)/stamps/round_$(1)_input_spef.hash
+	$$(call eco_session,$(1),0_extract_input,ECO_STEP=extract ECO_CORNER=ss_100C_1v60 ECO_INPUT=$$(ECO_INPUT_$(1)) ECO_OUTPUT=$$@)
+$(ECO_BUILD)/stamps/round_$(1)_prepare.hash: $$(ECO_ROUND_$(1))/0_input_ss.spef FORCE
+	$$(call eco_stamp,round_$(1)_prepare,$(ECO_PREPARE_$(1)) $(ECO_INPUTS_$(1)) flow/config.tcl flow/load.tcl flow/rc.tcl constraints/weald_iov_func.sdc constraints/weald_iov_eco_func.sdc $$(ECO_INPUT_$(1)) $$<)
+$$(ECO_ROUND_$(1))/0_prepare_edit.odb: $(ECO_BUILD)/stamps/round_$(1)_prepare.hash
+	@mkdir -p $$(ECO_ROUND_$(1))/logs
+	$(ECO_ENV) ECO_INPUT=$$(ECO_INPUT_$(1)) ECO_SPEF=$$(ECO_ROUND_$(1))/0_input_ss.spef ECO_OUTPUT=$$@ \
+	  $(OPENROAD) -exit -no_init -log $$(ECO_ROUND_$(1))/logs/0_prepare.log $(ECO_PREPARE_$(1)) > /dev/null
+# The edited nets are routed before the round's extraction: a setup step
+# that started with nets on global routes alone stopped at its first edit
+# (EST-0104)
+$(ECO_BUILD)/stamps/round_$(1)_prepare_route.hash: $$(ECO_ROUND_$(1))/0_prepare_edit.odb FORCE
+	$$(call eco_stamp,round_$(1)_prepare_route,eco/eco_round.tcl flow/config.tcl flow/load.tcl flow/rc.tcl $$<)
+$$(ECO_ROUND_$(1))/0_prepare.odb: $(ECO_BUILD)/stamps/round_$(1)_prepare_route.hash
+	$(ECO_ENV) ECO_STEP=route ECO_INPUT=$$(ECO_ROUND_$(1))/0_prepare_edit.odb ECO_OUTPUT=$$@ \
+	  $(OPENROAD) -exit -no_init -log $$(ECO_ROUND_$(1))/logs/0_prepare_route.log eco/eco_round.tcl > /dev/null
+endef
 
 # eco_round(N, N-1)
 define eco_round
 ECO_INPUT_$(1) = $(if $(filter 1,$(1)),$(ECO_START),$(ECO_BUILD)/round_$(2)/final.odb)
 ECO_ROUND_$(1) = $(ECO_BUILD)/round_$(1)
+# The setup step's input: the prepared database where the round has one
+ECO_SETUP_INPUT_$(1) = $(if $(ECO_PREPARE_$(1)),$(ECO_BUILD)/round_$(1)/0_prepare.odb,$$(ECO_INPUT_$(1)))
 
 # Setup and design repair at ss
-$(ECO_BUILD)/stamps/round_$(1)_ss_spef.hash: $$(ECO_INPUT_$(1)) FORCE
+$(ECO_BUILD)/stamps/round_$(1)_ss_spef.hash: $$(ECO_SETUP_INPUT_$(1)) $(if $(call eco_edits,$(1)),$(ECO_BUILD)/stamps/settings_$(1).txt) FORCE
 	$$(call eco_stamp,round_$(1)_ss_spef,eco/eco_round.tcl $$<)
 $$(ECO_ROUND_$(1))/1_ss.spef: $(ECO_BUILD)/stamps/round_$(1)_ss_spef.hash
-	$$(call eco_session,$(1),1_extract_ss,ECO_STEP=extract ECO_CORNER=ss_100C_1v60 ECO_INPUT=$$(ECO_INPUT_$(1)) ECO_OUTPUT=$$@)
+	$$(call eco_session,$(1),1_extract_ss,ECO_STEP=extract ECO_CORNER=ss_100C_1v60 ECO_INPUT=$$(ECO_SETUP_INPUT_$(1)) ECO_OUTPUT=$$@)
 $(ECO_BUILD)/stamps/round_$(1)_setup.hash: $$(ECO_ROUND_$(1))/1_ss.spef FORCE
-	$$(call eco_stamp,round_$(1)_setup,$(ECO_SCRIPTS) $$(ECO_INPUT_$(1)) $$<)
+	$$(call eco_stamp,round_$(1)_setup,$(call eco_scripts,$(1)) $$(ECO_SETUP_INPUT_$(1)) $$<)
 $$(ECO_ROUND_$(1))/1_setup.odb: $(ECO_BUILD)/stamps/round_$(1)_setup.hash
-	$$(call eco_session,$(1),1_setup,ECO_STEP=setup ECO_CORNER=ss_100C_1v60 ECO_INPUT=$$(ECO_INPUT_$(1)) ECO_SPEF=$$(ECO_ROUND_$(1))/1_ss.spef ECO_OUTPUT=$$@)
+	$$(call eco_session,$(1),1_setup,ECO_STEP=setup ECO_CORNER=ss_100C_1v60 ECO_INPUT=$$(ECO_SETUP_INPUT_$(1)) ECO_SPEF=$$(ECO_ROUND_$(1))/1_ss.spef ECO_OUTPUT=$$@)
 
 # Hold repair at ff
 $(ECO_BUILD)/stamps/round_$(1)_ff_spef.hash: $$(ECO_ROUND_$(1))/1_setup.odb FORCE
@@ -59,7 +104,7 @@ $(ECO_BUILD)/stamps/round_$(1)_ff_spef.hash: $$(ECO_ROUND_$(1))/1_setup.odb FORC
 $$(ECO_ROUND_$(1))/2_ff.spef: $(ECO_BUILD)/stamps/round_$(1)_ff_spef.hash
 	$$(call eco_session,$(1),2_extract_ff,ECO_STEP=extract ECO_CORNER=ff_n40C_1v95 ECO_INPUT=$$(ECO_ROUND_$(1))/1_setup.odb ECO_OUTPUT=$$@)
 $(ECO_BUILD)/stamps/round_$(1)_hold_ff.hash: $$(ECO_ROUND_$(1))/2_ff.spef FORCE
-	$$(call eco_stamp,round_$(1)_hold_ff,$(ECO_SCRIPTS) $$(ECO_ROUND_$(1))/1_setup.odb $$<)
+	$$(call eco_stamp,round_$(1)_hold_ff,$(call eco_scripts,$(1)) $$(ECO_ROUND_$(1))/1_setup.odb $$<)
 $$(ECO_ROUND_$(1))/2_hold_ff.odb: $(ECO_BUILD)/stamps/round_$(1)_hold_ff.hash
 	$$(call eco_session,$(1),2_hold_ff,ECO_STEP=hold ECO_CORNER=ff_n40C_1v95 ECO_INPUT=$$(ECO_ROUND_$(1))/1_setup.odb ECO_SPEF=$$(ECO_ROUND_$(1))/2_ff.spef ECO_OUTPUT=$$@)
 
@@ -69,7 +114,7 @@ $(ECO_BUILD)/stamps/round_$(1)_tt_spef.hash: $$(ECO_ROUND_$(1))/2_hold_ff.odb FO
 $$(ECO_ROUND_$(1))/3_tt.spef: $(ECO_BUILD)/stamps/round_$(1)_tt_spef.hash
 	$$(call eco_session,$(1),3_extract_tt,ECO_STEP=extract ECO_CORNER=tt_025C_1v80 ECO_INPUT=$$(ECO_ROUND_$(1))/2_hold_ff.odb ECO_OUTPUT=$$@)
 $(ECO_BUILD)/stamps/round_$(1)_hold_tt.hash: $$(ECO_ROUND_$(1))/3_tt.spef FORCE
-	$$(call eco_stamp,round_$(1)_hold_tt,$(ECO_SCRIPTS) $$(ECO_ROUND_$(1))/2_hold_ff.odb $$<)
+	$$(call eco_stamp,round_$(1)_hold_tt,$(call eco_scripts,$(1)) $$(ECO_ROUND_$(1))/2_hold_ff.odb $$<)
 $$(ECO_ROUND_$(1))/3_hold_tt.odb: $(ECO_BUILD)/stamps/round_$(1)_hold_tt.hash
 	$$(call eco_session,$(1),3_hold_tt,ECO_STEP=hold ECO_CORNER=tt_025C_1v80 ECO_INPUT=$$(ECO_ROUND_$(1))/2_hold_ff.odb ECO_SPEF=$$(ECO_ROUND_$(1))/3_tt.spef ECO_OUTPUT=$$@)
 
@@ -80,7 +125,7 @@ $(ECO_BUILD)/stamps/round_$(1)_route.hash: $$(ECO_ROUND_$(1))/3_hold_tt.odb FORC
 	$$(call eco_stamp,round_$(1)_route,eco/eco_round.tcl flow/config.tcl flow/load.tcl flow/rc.tcl $$<)
 $$(ECO_ROUND_$(1))/final.odb $$(ECO_ROUND_$(1))/final.def $$(ECO_ROUND_$(1))/weald_iov.v &: $(ECO_BUILD)/stamps/round_$(1)_route.hash
 	@mkdir -p $$(ECO_ROUND_$(1))/logs
-	route="$(ECO_ENV) ECO_STEP=route ECO_INPUT=$$(ECO_ROUND_$(1))/3_hold_tt.odb ECO_OUTPUT=$$(ECO_ROUND_$(1))/final.odb"; \
+	route="$(call eco_env,$(1)) ECO_STEP=route ECO_INPUT=$$(ECO_ROUND_$(1))/3_hold_tt.odb ECO_OUTPUT=$$(ECO_ROUND_$(1))/final.odb"; \
 	logs=$$(ECO_ROUND_$(1))/logs; \
 	env $$$$route $(OPENROAD) -exit -no_init -log $$$$logs/4_route.log eco/eco_round.tcl > /dev/null && exit 0; \
 	pins=`sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $$$$logs/4_route.log | sort -u`; \
@@ -125,6 +170,7 @@ eco-round-$(1): $$(ECO_ROUND_$(1))/final.odb
 endef
 
 $(foreach n,$(ECO_ROUNDS),$(eval $(call eco_round,$(n),$(shell expr $(n) - 1))))
+$(foreach n,$(ECO_ROUNDS),$(if $(ECO_PREPARE_$(n)),$(eval $(call eco_prepare,$(n)))))
 
 ECO_GDS_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
   $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \

@@ -109,16 +109,20 @@ set_dont_use $sequential
 # buffer the nets into their enable pins; no gate is resized either way,
 # since the cell lists bar them. The derivative's closing rounds set it.
 set free_gates [expr {[info exists ::env(ECO_FREE_GATES)] && $::env(ECO_FREE_GATES)}]
-set held {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || [$net isDoNotTouch]} continue
-  lappend held $net
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {$free_gates && [string match *dlclkp* [[$inst getMaster] getName]]} continue
-    if {[$iterm isOutputSignal] && ![$inst isDoNotTouch]} { lappend held $inst }
+proc clock_tree_held {block free_gates} {
+  set held {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isDoNotTouch]} continue
+    lappend held $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {$free_gates && [string match *dlclkp* [[$inst getMaster] getName]]} continue
+      if {[$iterm isOutputSignal] && ![$inst isDoNotTouch]} { lappend held $inst }
+    }
   }
+  return $held
 }
+set held [clock_tree_held $block $free_gates]
 
 # Setup-critical endpoints held at hold repair
 # A hold session sees its own corner alone, and at ff it padded scan_in
@@ -126,20 +130,24 @@ foreach net [$block getNets] {
 # the setup session left within the guard of failing setup at ss are kept
 # out of hold repair, so such a path stays a visible hold miss.
 set critical_file [file dirname $output]/1_setup_critical.txt
-set critical 0
-if {$step eq "hold"} {
+proc critical_held {block step critical_file held} {
+  if {$step ne "hold"} { return {} }
+  set found {}
   set file [open $critical_file]
   foreach name [split [string trim [read $file]] "\n"] {
     if {$name eq ""} continue
     set net [$block findNet $name]
     if {$net eq "NULL"} { error "eco: no net $name" }
-    if {![$net isDoNotTouch] && [lsearch -exact $held $net] < 0} {
-      lappend held $net
-      incr critical
+    if {![$net isDoNotTouch] && [lsearch -exact $held $net] < 0 && [lsearch -exact $found $net] < 0} {
+      lappend found $net
     }
   }
   close $file
+  return $found
 }
+set critical_nets [critical_held $block $step $critical_file $held]
+set critical [llength $critical_nets]
+lappend held {*}$critical_nets
 foreach object $held { $object setDoNotTouch 1 }
 puts "eco $step: [llength $held] clock nets and cells held, $critical of them setup-critical nets"
 
@@ -185,6 +193,39 @@ foreach net [$block getNets] {
 }
 
 global_route -start_incremental
+
+# Edits ahead of the repair (ECO_EDITS, scripts separated by commas; the derivative's
+# closing rounds set it). In the setup step they are the released closing
+# round's edits, made here on the round's extracted wires: far-load clock
+# nets, early port registers, hold cells on port paths and long legs of the
+# tree (flow/close_edits.tcl), then repeaters halfway along long routed wires
+# (flow/close_wires.tcl). In the hold steps only the guard of the port paths
+# that the setup step resized is sourced. The clock tree is let go while the
+# edits run, since they edit its nets, and held again after them with the
+# nets that they made.
+if {[info exists ::env(ECO_EDITS)] && $::env(ECO_EDITS) ne ""} {
+  foreach object $held { $object setDoNotTouch 0 }
+  set tag [file tail [file dirname $output]]_$step
+  set spef $::env(ECO_SPEF)
+  if {$step eq "setup"} {
+    foreach script [split $::env(ECO_EDITS) ,] {
+      set ::env(CLOSE_PARTS) "clock skew paths tree"
+      set tag [file tail [file dirname $output]]_[file rootname [file tail $script]]
+      source $script
+    }
+  } else {
+    set ::env(CLOSE_PARTS) guard
+    source flow/close_edits.tcl
+  }
+  global_connect
+  estimate_parasitics -placement
+  read_spef $::env(ECO_SPEF)
+  set held [clock_tree_held $block $free_gates]
+  lappend held {*}[critical_held $block $step $critical_file $held]
+  foreach object $held { $object setDoNotTouch 1 }
+  puts "eco $step: edits of $::env(ECO_EDITS) made, [llength $held] clock nets and cells held again"
+  figures $report edited
+}
 
 # Repair
 # Setup at ss by sizing alone first, then with buffers. Hold in each
@@ -291,6 +332,15 @@ puts "eco $step: [dict size $touched] cells touched, $changed_nets nets changed 
 if {$unguided > 0} { error "eco: $unguided unrouted nets have no global route" }
 
 foreach object $held { $object setDoNotTouch 0 }
+# The guard's nets are held for this step's repair only
+if {[info exists ::env(ECO_EDITS)] && $::env(ECO_EDITS) ne "" && [file exists $build/reports/close_guard.txt]} {
+  set file [open $build/reports/close_guard.txt]
+  foreach name [split [string trim [read $file]] "\n"] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} { $net setDoNotTouch 0 }
+  }
+  close $file
+}
 
 figures $report after
 puts $report "cells_touched [dict size $touched]"
