@@ -340,8 +340,8 @@ A parent takes it with the same LEF abstract, but must time it with its own Libe
 Its synthesis gives 1,742 registers whose load enable is rarely true a clock gate in place of the enable (``flow/lp/clock_gates.txt``): 17 ``sdlclkp_4`` named ``u_synth_clock_gate_*``, the cell behind ``weald_clock_gate``, each with its test enable ``SCE`` on ``scan_en``, so that every flop shifts in scan as before and the gates open in shift as the RTL's do.
 The netlist therefore differs from the released one in those registers' clocks: they hang behind these gates, and their enable multiplexers are gone.
 Its tree is built for power: leaves of about 20 flops on a ``clkbuf_8``, sized up one step only where the clock edge at a far sink would be too slow, no dummy loads, and the balance buffers of early clock gates behind the gate, where they switch only while it is open (``runs/lp_place_tree.rst``).
-The table gives its late latency of the rising edge with the 5% derate, as ``flow/clock_report.tcl`` reports it with the sign-off run's extracted parasitics on the first closing round's database.
-The derivative's tree is about 0.9 ns shorter at ss than the released one, so a parent that balances its port block against the released figures must use these instead.
+The table gives its late latency of the rising edge with the 5% derate, as ``flow/clock_report.tcl`` reports it with the sign-off run's extracted parasitics on the database of the third attempt's second closing round (``runs/lp_closing.rst``), and the mean arrival of ``clk``'s port registers from that sign-off run.
+Its latest clock pin at ss is 1.5 ns later than the released tree's (6.45 ns) and its spread is wider, so a parent that balances its port block against the released figures must use these instead.
 
 .. list-table:: Clock insertion delay of ``clk`` in ``weald_iov_lp``
    :header-rows: 1
@@ -350,22 +350,22 @@ The derivative's tree is about 0.9 ns shorter at ss than the released one, so a 
      - smallest to largest
      - mean of ``clk``'s port registers
    * - ss_100C_1v60
-     - 3.947 to 5.537 ns
-     - 4.477 ns
+     - 4.604 to 7.951 ns
+     - 5.633 ns
    * - tt_025C_1v80
-     - 2.258 to 3.163 ns
-     - 2.558 ns
+     - 2.626 to 4.516 ns
+     - 3.154 ns
    * - ff_n40C_1v95
-     - 1.490 to 2.069 ns
-     - 1.693 ns
+     - 1.745 to 2.950 ns
+     - 2.069 ns
 
-The port registers are not yet within 0.5 ns of the registers' mean at ss (0.556 ns in sign-off), so these figures will move with the next rounds.
-``make views-lp`` wrote the derivative's views from the same round (17 files, 10 minutes). Its Liberty views give ``min_clock_tree_path`` to ``max_clock_tree_path`` of 3.687 to 5.202 ns at ss, 2.112 to 2.974 ns at tt and 1.394 to 1.945 ns at ff, against 4.559 to 6.065 ns at ss for the released revisions.
+The port registers are not within 0.5 ns of their mean at ss (1.167 ns in sign-off, ``axil_phase``'s register late), so these figures will move with any further round.
+``make views-lp`` wrote the derivative's views from the first attempt's first closing round (17 files, 10 minutes); they were not written again for the third attempt. Its Liberty views give ``min_clock_tree_path`` to ``max_clock_tree_path`` of 3.687 to 5.202 ns at ss, 2.112 to 2.974 ns at tt and 1.394 to 1.945 ns at ff, against 4.559 to 6.065 ns at ss for the released revisions.
 Its abstract equals the ECO revision's in size, pins and obstructions, and differs only in the antenna gate area of 14 pins, whose inputs reach other cells in the derivative, so a parent's antenna check should read the derivative's own LEF.
 
-On the workload at 12.0 ns the derivative's first closing round draws 151.8 mW in sign-off, against 158.2 mW for the ECO revision: SRAMs 85.1 mW (48.0 of them the 6 mW a macro of the specification), repeaters 26.4, clock tree 11.6, flops 17.0, other logic 11.3 and hold cells 0.4 mW.
-Its IR drop is 0.05% on each rail.
-The power goal of 145.0 mW is not met yet, and the block is not signed off.
+On the workload at 12.0 ns the third attempt's second closing round draws 147.54 mW in sign-off, against 158.2 mW for the ECO revision: SRAMs 85.1 mW (48.0 of them the 6 mW a macro of the specification), repeaters 27.5, clock tree 10.6, flops 11.8, other logic 10.9 and hold cells 1.5 mW; its first round drew 147.09 mW, the best of three attempts (``runs/lp_closing.rst``).
+Its IR drop is 0.051% on VDD.
+The power goal of 145.0 mW is missed after three attempts, and the block is not signed off.
 
 Open items
 ----------
@@ -374,6 +374,6 @@ Open items
 - The pin table is regenerated from run ``close_channel``. The strap count and the strap-drop estimate above come from runs ``route_repair`` and ``route_closure``, whose grid script is the same; they were not counted again.
 - The drop along the block's met5 straps has only the estimate above, and needs a flat analysis with the parent's grid.
 - The abstract has not been through a parent's router yet, and its antenna figures leave out the area of the block's own wiring.
-- ``weald_iov_lp`` is not signed off: after its first closing round it misses 315 slew pins at ss, the port-register skew (0.556 ns) and clock-pin slew on 4 pins, and its power goal (151.8 mW against 145.0 mW). The figures and views above are those of that first build; the flow now builds the second attempt, with the synthesis clock gates, whose power check read 148.19 mW in sign-off; its whole sign-off has not been run, and its tree, insertion delay and views differ from those above.
+- ``weald_iov_lp`` is not signed off: the last recorded run, on the third attempt's second closing round, fails setup (-0.174 ns into a synthesis clock gate's enable, -0.624 ns on the output ``axil_phase``) and misses the port-register skew (1.167 ns at ss), clock-pin slew at tt (304 ps on 10 pins), 46 slew pins at ss and the power goal (147.54 mW; best of three attempts 147.09 mW, against 145.0 mW). Its views above are the first attempt's.
 - No test generation tool has read the scan chain view yet.
 - The frozen RTL against the netlist rests on simulation, not proof, for 98 of 24,616 compare points (sign-off's ``rtl`` check passes with that note in both revisions).
