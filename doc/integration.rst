@@ -340,8 +340,8 @@ A parent takes it with the same LEF abstract, but must time it with its own Libe
 Its synthesis gives 1,742 registers whose load enable is rarely true a clock gate in place of the enable (``flow/lp/clock_gates.txt``): 17 ``sdlclkp_4`` named ``u_synth_clock_gate_*``, the cell behind ``weald_clock_gate``, each with its test enable ``SCE`` on ``scan_en``, so that every flop shifts in scan as before and the gates open in shift as the RTL's do.
 The netlist therefore differs from the released one in those registers' clocks: they hang behind these gates, and their enable multiplexers are gone.
 Its tree is built for power: leaves of about 20 flops on a ``clkbuf_8``, sized up one step only where the clock edge at a far sink would be too slow, no dummy loads, and the balance buffers of early clock gates behind the gate, where they switch only while it is open (``runs/lp_place_tree.rst``).
-The table gives its late latency of the rising edge with the 5% derate, as ``flow/clock_report.tcl`` reports it with the sign-off run's extracted parasitics on the database of the third attempt's second closing round (``runs/lp_closing.rst``), and the mean arrival of ``clk``'s port registers from that sign-off run.
-Its latest clock pin at ss is 1.5 ns later than the released tree's (6.45 ns) and its spread is wider, so a parent that balances its port block against the released figures must use these instead.
+The table gives its late latency of the rising edge with the 5% derate, as ``flow/clock_report.tcl`` reports it with the sign-off run's extracted parasitics on the database of the third attempt's fourth closing round (``runs/lp_closing.rst``), and the mean arrival of ``clk``'s port registers from that sign-off run.
+Its latest clock pin at ss is about 2 ns later than the released tree's (6.45 ns) and its spread is wider, so a parent that balances its port block against the released figures must use these instead.
 
 .. list-table:: Clock insertion delay of ``clk`` in ``weald_iov_lp``
    :header-rows: 1
@@ -350,22 +350,22 @@ Its latest clock pin at ss is 1.5 ns later than the released tree's (6.45 ns) an
      - smallest to largest
      - mean of ``clk``'s port registers
    * - ss_100C_1v60
-     - 4.604 to 7.951 ns
-     - 5.633 ns
+     - 4.881 to 8.411 ns
+     - 5.812 ns
    * - tt_025C_1v80
-     - 2.626 to 4.516 ns
-     - 3.154 ns
+     - 2.771 to 4.637 ns
+     - 3.248 ns
    * - ff_n40C_1v95
-     - 1.745 to 2.950 ns
-     - 2.069 ns
+     - 1.836 to 3.045 ns
+     - 2.130 ns
 
-The port registers are not within 0.5 ns of their mean at ss (1.167 ns in sign-off, ``axil_phase``'s register late), so these figures will move with any further round.
-``make views-lp`` wrote the derivative's views from the first attempt's first closing round (17 files, 10 minutes); they were not written again for the third attempt. Its Liberty views give ``min_clock_tree_path`` to ``max_clock_tree_path`` of 3.687 to 5.202 ns at ss, 2.112 to 2.974 ns at tt and 1.394 to 1.945 ns at ff, against 4.559 to 6.065 ns at ss for the released revisions.
-Its abstract equals the ECO revision's in size, pins and obstructions, and differs only in the antenna gate area of 14 pins, whose inputs reach other cells in the derivative, so a parent's antenna check should read the derivative's own LEF.
+Its port registers are within 0.5 ns of their mean at every corner (0.405 ns at ss in sign-off).
+``make views-lp`` wrote the derivative's views from the fourth closing round's database (17 files, 13 minutes). Its Liberty views give ``min_clock_tree_path`` to ``max_clock_tree_path`` of 4.577 to 7.939 ns at ss, 2.601 to 4.378 ns at tt and 1.723 to 2.875 ns at ff, against 4.559 to 6.065 ns at ss for the released revisions.
+Its abstract equals the ECO revision's in size, pins and obstructions. It differs only in antenna figures on 61 pins (diffusion area on 42 and gate area on 19), since the derivative's inputs and outputs reach other cells and diodes. A parent's antenna check should read the derivative's own LEF.
 
-On the workload at 12.0 ns the third attempt's second closing round draws 147.54 mW in sign-off, against 158.2 mW for the ECO revision: SRAMs 85.1 mW (48.0 of them the 6 mW a macro of the specification), repeaters 27.5, clock tree 10.6, flops 11.8, other logic 10.9 and hold cells 1.5 mW; its first round drew 147.09 mW, the best of three attempts (``runs/lp_closing.rst``).
+On the workload at 12.0 ns the third attempt's fourth closing round draws 147.98 mW in sign-off, against 158.2 mW for the ECO revision. By group: SRAMs 85.1 mW (48.0 of them the 6 mW a macro of the specification), repeaters 27.8, clock tree 10.7, flops 11.8, other logic 10.9 and hold cells 1.7 mW. Its first round drew 147.09 mW, the best of three attempts, on a database that missed setup and the clock targets (``runs/lp_closing.rst``).
 Its IR drop is 0.051% on VDD.
-The power goal of 145.0 mW is missed after three attempts, and the block is not signed off.
+The power goal of 145.0 mW is missed after three attempts, and the block is not signed off on that goal; every other check of its sign-off passes (``SIGNOFF OPEN``, 28 passed).
 
 Open items
 ----------
@@ -374,6 +374,6 @@ Open items
 - The pin table is regenerated from run ``close_channel``. The strap count and the strap-drop estimate above come from runs ``route_repair`` and ``route_closure``, whose grid script is the same; they were not counted again.
 - The drop along the block's met5 straps has only the estimate above, and needs a flat analysis with the parent's grid.
 - The abstract has not been through a parent's router yet, and its antenna figures leave out the area of the block's own wiring.
-- ``weald_iov_lp`` is not signed off: the last recorded run, on the third attempt's second closing round, fails setup (-0.174 ns into a synthesis clock gate's enable, -0.624 ns on the output ``axil_phase``) and misses the port-register skew (1.167 ns at ss), clock-pin slew at tt (304 ps on 10 pins), 46 slew pins at ss and the power goal (147.54 mW; best of three attempts 147.09 mW, against 145.0 mW). Its views above are the first attempt's.
+- ``weald_iov_lp`` is not signed off on its power goal: the last recorded run, on the third attempt's fourth closing round, ended ``SIGNOFF OPEN`` on ``power_mw`` alone (147.98 mW against 145.0 mW; best of three attempts 147.09 mW). Release 1.1, ``make signoff-lp`` in one piece from a clean checkout, has not been made.
 - No test generation tool has read the scan chain view yet.
 - The frozen RTL against the netlist rests on simulation, not proof, for 98 of 24,616 compare points (sign-off's ``rtl`` check passes with that note in both revisions).

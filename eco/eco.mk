@@ -52,6 +52,7 @@ endef
 $(foreach n,$(ECO_ROUNDS),$(ECO_BUILD)/stamps/settings_$(n).txt): $(ECO_BUILD)/stamps/settings_%.txt: FORCE
 	@mkdir -p $(@D)
 	@printf 'ECO_FREE_GATES=%s\nECO_SLEW_MARGIN=%s\nECO_EDITS=%s\n' "$(ECO_FREE_GATES)" "$(ECO_SLEW_MARGIN)" "$(call eco_edits,$*)" > $@.new
+	@$(if $(ECO_PREPARE_EDITS_$*),printf 'ECO_PREPARE_EDITS=%s\n' "$(strip $(ECO_PREPARE_EDITS_$*))" >> $@.new,:)
 	@cmp -s $@.new $@ || mv $@.new $@
 	@rm -f $@.new
 
@@ -59,17 +60,20 @@ $(foreach n,$(ECO_ROUNDS),$(ECO_BUILD)/stamps/settings_$(n).txt): $(ECO_BUILD)/s
 
 # eco_prepare(N): a first session of round N that edits its input ahead of
 # the round's extraction, with the script ECO_PREPARE_N (the derivative's
-# later rounds) on the input's own parasitics at ss
+# later rounds) on the input's own parasitics at ss; it sources the edit
+# scripts of ECO_PREPARE_EDITS_N, which the round's settings file names in
+# their order
 define eco_prepare
 $(ECO_BUILD)/stamps/round_$(1)_input_spef.hash: $$(ECO_INPUT_$(1)) FORCE
 	$$(call eco_stamp,round_$(1)_input_spef,eco/eco_round.tcl $$<)
 $$(ECO_ROUND_$(1))/0_input_ss.spef: $(ECO_BUILD)/stamps/round_$(1)_input_spef.hash
 	$$(call eco_session,$(1),0_extract_input,ECO_STEP=extract ECO_CORNER=ss_100C_1v60 ECO_INPUT=$$(ECO_INPUT_$(1)) ECO_OUTPUT=$$@)
-$(ECO_BUILD)/stamps/round_$(1)_prepare.hash: $$(ECO_ROUND_$(1))/0_input_ss.spef FORCE
-	$$(call eco_stamp,round_$(1)_prepare,$(ECO_PREPARE_$(1)) $(ECO_INPUTS_$(1)) flow/config.tcl flow/load.tcl flow/rc.tcl constraints/weald_iov_func.sdc constraints/weald_iov_eco_func.sdc $$(ECO_INPUT_$(1)) $$<)
+$(ECO_BUILD)/stamps/round_$(1)_prepare.hash: $$(ECO_ROUND_$(1))/0_input_ss.spef $(ECO_BUILD)/stamps/settings_$(1).txt FORCE
+	$$(call eco_stamp,round_$(1)_prepare,$(ECO_PREPARE_$(1)) $(ECO_PREPARE_EDITS_$(1)) $(ECO_BUILD)/stamps/settings_$(1).txt $(ECO_INPUTS_$(1)) flow/config.tcl flow/load.tcl flow/rc.tcl constraints/weald_iov_func.sdc constraints/weald_iov_eco_func.sdc $$(ECO_INPUT_$(1)) $$<)
 $$(ECO_ROUND_$(1))/0_prepare_edit.odb: $(ECO_BUILD)/stamps/round_$(1)_prepare.hash
 	@mkdir -p $$(ECO_ROUND_$(1))/logs
-	$(ECO_ENV) ECO_INPUT=$$(ECO_INPUT_$(1)) ECO_SPEF=$$(ECO_ROUND_$(1))/0_input_ss.spef ECO_OUTPUT=$$@ \
+	$(ECO_ENV) ECO_PREPARE_EDITS=$(subst $(eco_space),$(eco_comma),$(strip $(ECO_PREPARE_EDITS_$(1)))) \
+	  ECO_INPUT=$$(ECO_INPUT_$(1)) ECO_SPEF=$$(ECO_ROUND_$(1))/0_input_ss.spef ECO_OUTPUT=$$@ \
 	  $(OPENROAD) -exit -no_init -log $$(ECO_ROUND_$(1))/logs/0_prepare.log $(ECO_PREPARE_$(1)) > /dev/null
 # The edited nets are routed before the round's extraction: a setup step
 # that started with nets on global routes alone stopped at its first edit

@@ -18,7 +18,7 @@ LP_ROUTE_THREADS ?= 8
 # The closing rounds run alone, at 12 threads
 LP_CLOSE_THREADS ?= 12
 # Closing rounds
-LP_ROUNDS ?= 1 2
+LP_ROUNDS ?= 1 2 3 4
 LP_ENV = FLOW_BUILD=$(LP_BUILD) THREADS=$(LP_PLACE_THREADS) RTL_FILES="$(RTL_FILES)"
 LP_ROUTE_ENV = FLOW_BUILD=$(LP_BUILD) THREADS=$(LP_ROUTE_THREADS) RTL_FILES="$(RTL_FILES)"
 LP_COMMON = flow/config.tcl flow/load.tcl
@@ -83,25 +83,42 @@ $(eval $(call lp_stage,13_route_padding,13_route.odb,13_route_padding.odb,flow/l
 # margin: the second attempt's 40% found 2,831 pins to repair on its first
 # round and added 740 repeaters and 2,188 larger cells.
 LP_CLOSE_EDITS ?= flow/close_edits.tcl flow/close_wires.tcl
-# From the second round on, a first session (flow/lp/close_prepare.tcl)
-# moves antenna diodes that a split left far from every other pin of their
-# net beside them (flow/lp/close_diodes.tcl: the first round's sign-off found the root
-# clock net taken out 1.26 mm to such a diode) and moves the driver of each
-# slow clock-tree net to the centre of its loads (flow/lp/close_tree.tcl:
-# the released edit's balance buffers had taken the 16 other leaves of one
-# net 1.2 ns late), and moves SRAM pin drivers beyond 30 um of their pin
-# closer (flow/lp/close_drivers.tcl). The setup step then makes the
-# released edits, with their clock part after the others
-# (flow/lp/close_edits_ports.tcl, flow/lp/close_edits_clock.tcl), and moves
-# the diodes that its own splits left behind.
-LP_CLOSE_EDITS_LATER ?= flow/lp/close_edits_ports.tcl flow/lp/close_edits_clock.tcl flow/close_wires.tcl flow/lp/close_diodes.tcl
+# From the second round on, a first session (flow/lp/close_prepare.tcl) runs
+# edits of its own ahead of the round's extraction (LP_PREPARE_EDITS_N). In
+# the second round it moves antenna diodes that a split left far from every
+# other pin of their net beside them (flow/lp/close_diodes.tcl: the first
+# round's sign-off found the root clock net taken out 1.26 mm to such a
+# diode), moves the driver of each slow clock-tree net to the centre of its
+# loads (flow/lp/close_tree.tcl: the released edit's balance buffers had
+# taken the 16 other leaves of one net 1.2 ns late), and moves SRAM pin
+# drivers beyond 30 um of their pin closer (flow/lp/close_drivers.tcl). The
+# setup step then makes the released edits, with their clock part after the
+# others (flow/lp/close_edits_ports.tcl, flow/lp/close_edits_clock.tcl), and
+# moves the diodes that its own splits left behind.
+# The third round's first session also takes out the balance buffers that
+# the released tree edit put on the leaf-level nets of the first two rounds,
+# splits a slow tree net's loads between its driver and a copy of it, and
+# gives registers on nets of the tree's upper levels a buffer of their own
+# (flow/lp/close_balance.tcl); its setup step leaves out the released tree
+# edit (flow/lp/close_edits_skew.tcl in place of
+# flow/lp/close_edits_ports.tcl).
+# The fourth round has no first session. Its setup step gives the leaves of
+# early port registers delay cells ahead of them, with the port registers
+# found through the hold delay cells after the input ports
+# (flow/lp/close_port_early.tcl, in place of the released port-skew edit).
+LP_CLOSE_EDITS_2 ?= flow/lp/close_edits_ports.tcl flow/lp/close_edits_clock.tcl flow/close_wires.tcl flow/lp/close_diodes.tcl
+LP_CLOSE_EDITS_3 ?= flow/lp/close_edits_skew.tcl flow/lp/close_edits_clock.tcl flow/close_wires.tcl flow/lp/close_diodes.tcl
+LP_CLOSE_EDITS_4 ?= flow/lp/close_port_early.tcl flow/lp/close_edits_clock.tcl flow/close_wires.tcl flow/lp/close_diodes.tcl
+LP_PREPARE_EDITS_2 ?= flow/lp/close_diodes.tcl flow/lp/close_tree.tcl flow/lp/close_drivers.tcl
+LP_PREPARE_EDITS_3 ?= $(LP_PREPARE_EDITS_2) flow/lp/close_balance.tcl
 LP_CLOSE_PREPARE ?= flow/lp/close_prepare.tcl
-LP_CLOSE_INPUTS_LATER ?= flow/lp/close_diodes.tcl flow/lp/close_tree.tcl flow/lp/close_drivers.tcl flow/lp/clock.tcl
+LP_CLOSE_INPUTS_LATER ?= flow/lp/clock.tcl
 lp-close: $(LP_BUILD)/13_route_padding.odb
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-gds \
 	  ECO_BASE=$(LP_BUILD) ECO_START=$(LP_BUILD)/13_route_padding.odb ECO_BUILD=$(LP_BUILD)/close \
 	  ECO_ROUNDS="$(LP_ROUNDS)" FLOW_THREADS=$(LP_CLOSE_THREADS) ECO_FREE_GATES=1 ECO_EDITS="$(LP_CLOSE_EDITS)" \
-	  $(foreach n,$(filter-out 1,$(LP_ROUNDS)),ECO_EDITS_$(n)="$(LP_CLOSE_EDITS_LATER)" ECO_PREPARE_$(n)=$(LP_CLOSE_PREPARE) ECO_INPUTS_$(n)="$(LP_CLOSE_INPUTS_LATER)")
+	  $(foreach n,$(filter-out 1,$(LP_ROUNDS)),ECO_EDITS_$(n)="$(LP_CLOSE_EDITS_$(n))" ECO_INPUTS_$(n)="$(LP_CLOSE_INPUTS_LATER)" \
+	    $(if $(LP_PREPARE_EDITS_$(n)),ECO_PREPARE_$(n)=$(LP_CLOSE_PREPARE) ECO_PREPARE_EDITS_$(n)="$(LP_PREPARE_EDITS_$(n))"))
 
 lp-place: $(LP_BUILD)/9_place.odb
 lp-cts: $(LP_BUILD)/10_cts.odb

@@ -31,8 +31,16 @@ What changed
   found, are what ``flow/close_wires.tcl`` was written for in the released
   flow.
 * Rounds from the second on have edit lists of their own (``ECO_EDITS_N``)
-  and a first session ahead of their extraction (``ECO_PREPARE_N``,
-  ``flow/lp/close_prepare.tcl``); see the second round below.
+  and may have a first session ahead of their extraction (``ECO_PREPARE_N``,
+  ``flow/lp/close_prepare.tcl``, with its edit scripts in
+  ``ECO_PREPARE_EDITS_N``); see the second round below.
+* Four rounds close the derivative (``LP_ROUNDS = 1 2 3 4``). The third
+  takes the released tree edit's balance buffers out again, splits a slow
+  tree net and gives registers on the tree's upper nets a buffer of their
+  own. The fourth delays the leaves of early port registers, found through
+  the hold cells after the input ports. The fourth round's whole sign-off
+  ended ``SIGNOFF OPEN`` on the power goal alone (147.98 mW), with every
+  other check passed.
 
 Tried and left out: power recovery at global route
 --------------------------------------------------
@@ -314,6 +322,245 @@ derivative's slow nets its ``clkbuf_2`` see the net's slow edge. A further
 round would have to take those balance buffers out again and give the
 slow net's far leaf its own buffer instead; it was not run.
 
+Third round
+-----------
+
+The second round's sign-off left four findings, each traced on its
+database with the sign-off run's own parasitics at ss:
+
+* The released tree edit had put three ``clkbuf_2`` ahead of 9 leaves of
+  ``clknet_4_5__leaf_clk_regs`` (second round) and 8 of
+  ``clknet_4_7__leaf_clk_regs`` (first round). On these slow nets each
+  chain took 0.72 to 0.81 ns. ``axil_phase``'s register (on
+  ``clkbuf_leaf_8_clk_regs``) was clocked at 7.14 ns late-derated, and
+  ``u_compare.capture_a[33]`` (on ``clkbuf_leaf_15_clk_regs``) launched
+  the -0.174 ns path into the enable of ``u_synth_clock_gate_15``, whose
+  clock arrives at 3.14 ns.
+* ``clknet_4_5__leaf_clk_regs`` carried 0.46 pF on one ``clkbuf_16`` over
+  620 x 600 um: 0.70 ns at its driver and 0.74 ns at its slowest load.
+* The 10 clock pins over 150 ps at tt were all registers that hang from a
+  net of the tree's upper levels beside clock buffers (up to 304 ps on
+  ``clknet_4_2__leaf_clk_regs``). Their drivers are ``clkbuf_16`` already,
+  so the released clock edit left them.
+* The 46 slew pins at ss were two nets into SRAM pin drivers with 12 and 33
+  antenna diodes, one of them a split of the second round's own
+  ``flow/close_wires.tcl``.
+
+The third round's first session adds ``flow/lp/close_balance.tcl`` to the
+second round's edits (``LP_PREPARE_EDITS_3``). It makes three changes:
+
+* It takes out the 51 ``clkbuf_2`` of the 17 chains on nets other than the
+  root buffer's, and the two legs on those nets. The second round's moves
+  had brought each leg's leaf within the reach of the other leaves. The
+  root buffer's chain, the released balance of its two legs, stays.
+* It splits a tree net whose slowest load sees more than 0.6 ns. The loads
+  farther from the driver than 60% of its farthest load go behind copies of
+  the driver, one for each side, placed beside it. On
+  ``clknet_4_5__leaf_clk_regs``, ``clock_copy_1`` took the south leaf and
+  ``clock_copy_2`` the two west ones.
+* It puts the registers of each upper-level net with a clock pin over
+  0.2 ns at ss behind a buffer of their own at their centre: 51 registers
+  on 16 nets. The buffer is ``clkbuf_4``, ``clkbuf_8`` or ``clkbuf_16`` by
+  count.
+
+Two earlier forms of the split were tried in this session on the second
+round's database, with its own parasitics for unchanged nets and placement
+estimates for changed ones. With two groups by place, the farthest leaf,
+730 um south, stayed with the driver, and the net's remaining port
+registers came out 0.65 ns after the mean (late latency). With one copy for
+every far load, that copy drove 1.7 mm of wire in three directions, and
+``axil_phase``'s register came out 0.73 ns late. A form that kept the legs
+left ``u_compare.capture_a[58]`` 0.5 ns behind its siblings, at -0.229 ns
+into the same gate's enable. The form above gave +0.04 ns on that enable
+and put the latest port register 0.22 ns after the mean.
+
+The moved and new cells' nets were routed by the round's route step in 24
+minutes. The round then ran as the second did, with the released tree edit
+left out of its setup step (``flow/lp/close_edits_skew.tcl``).
+
+* Its first setup step stopped with ``[ERROR DPL-0033] detailed placement
+  checks failed``. ``flow/lp/close_diodes.tcl`` had legalized a moved diode
+  with every other cell held, the edits' new ``clock_delay`` cells among
+  them, which still overlapped their neighbours. It now lets the cells
+  that the step's edits added or resized move too.
+* The step's input already met setup: +0.003 ns at ss, where the second
+  round's setup step began at -0.937 ns.
+* The edits were 7 ``clkbuf_2`` ahead of early leaves, three clock drivers
+  larger, five long wires split and one stray diode moved.
+* After repair, setup read +0.123 ns, hold +0.052 ns and no slew pin at
+  ss. 153 cells were touched and 307 nets changed.
+* Hold at ff went from -0.090 to +0.050 ns. At tt there was nothing to
+  repair.
+* Routing took 19 minutes with one antenna round.
+
+``signoff run signoff/weald_iov_lp.toml --only slack,clocks,electrical``
+on the third round (9 minutes 37 seconds):
+
+* ``slack`` passed: setup +0.048 ns and hold +0.048 ns.
+* ``electrical`` passed every item. It failed only on its ``signoff/pending``
+  row, under which nothing failed any more.
+* ``clocks``: the clock-pin slew at tt passed, 129.7 ps at most. Port skew
+  passed at tt (0.496 ns) and ff (0.303 ns). At ss it failed at 0.960 ns:
+  ``u_ingress_b.port_beat[96]`` at 4.762 ns against a mean of 5.722 ns,
+  118 of 454 port registers beyond 0.5 ns, all of them early.
+
+Those registers are the two ingress units' input registers on 17 leaves
+along the south edge:
+
+* 8 of the 9 leaves of ``clknet_4_8__leaf_clk_regs``;
+* 8 of the 11 of ``clknet_4_9__leaf_clk_regs``;
+* one of ``clknet_4_14__leaf_clk_regs``.
+
+They sat 0.72 to 0.96 ns early. The released port-skew edit had not seen
+them, because ``flow/clock_lib.tcl``'s ``is_sequential`` takes every cell
+whose name starts with ``dl`` for a latch. The hold delay cells
+(``dlygate4sd3``) are among them, so ``port_registers`` stopped at the hold
+cells that hold repair put after the input ports. With the delay cells left
+out, the same procedure found 553 port registers, and sign-off's arrivals
+put 118 of them beyond 0.5 ns, sign-off's own count. The released stages
+read ``flow/clock_lib.tcl``, so it stays as it is.
+
+Fourth round
+------------
+
+The fourth round has no first session. Its setup step runs
+``flow/lp/close_port_early.tcl`` in place of the released port-skew edit
+(``LP_CLOSE_EDITS_4``). That script defines ``is_sequential`` again without
+the delay cells and finds 553 port registers on 61 leaves. Each leaf whose
+earliest port register is more than 0.35 ns before the mean gets delay cells
+ahead of it until it is within that aim:
+
+* a ``clkdlybuf4s25_1`` where more than 0.3 ns is missing, else a
+  ``clkbuf_2``;
+* four cells at the most, and none that would take the leaf's latest port
+  register past the aim on the late side.
+
+It put 31 cells ahead of 21 leaves, 17 of them ``clkdlybuf4s25_1``. On the
+south-edge leaves the earliest port register moved from 4.75 to 5.00 ns
+to 5.38 to 5.49 ns, against a mean of 5.722 ns. The same script had been
+tried first on the third round's database with the sign-off run's
+parasitics; the round made the same 31 edits.
+
+The round, from its own extraction:
+
+* The setup step's input met setup (+0.048 ns) and hold (+0.176 ns) at ss,
+  with no slew pin.
+* The edits took hold to -0.095 ns. The released clock edit found four
+  nets with a clock pin over 0.2 ns at ss, all driven by ``clkbuf_16``
+  with no far load, and left them; one long wire was split and no diode
+  moved.
+* After repair, setup read +0.088 ns and hold +0.056 ns. 53 cells were
+  touched and 83 nets changed.
+* Hold at ff went from -0.086 to +0.050 ns (137 cells). At tt there was
+  nothing to repair (+0.069 ns).
+* Routing took 14 minutes with one antenna round. The whole round took 23
+  minutes.
+
+Whole sign-off of the fourth round
+----------------------------------
+
+Before the run, the ``electrical`` and ``clocks`` rows came out of
+``signoff/pending``, since nothing failed under them any more. The run was
+``make signoff-lp THREADS=12 SIGNOFF_FLAGS=--record`` on the fourth round's
+database, 62 minutes 42 seconds from 06:47 on the machine's clock::
+
+  SIGNOFF OPEN weald_iov_lp (not signed off): 28 passed; open: goals; not applicable: frozen, rebuilt, levels, faults, record
+
+* ``slack`` passed at every corner in both modes. Setup was +0.052 ns at
+  ss, from ``u_compare.capture_a[58]`` into the enable of
+  ``u_synth_clock_gate_15``. The output ``axil_phase`` had +0.560 ns. Hold
+  was +0.051 ns at ff, +0.070 ns at tt and +0.258 ns at ss.
+* ``clocks`` passed its 13 items:
+
+  * port skew at ss 0.405 ns (``rel_data[104]`` at 5.407 ns against a mean
+    of 5.812 ns), 0 of 454 beyond 0.5 ns;
+  * ``axil_clk`` 0.362 ns;
+  * clock-pin slew at tt 129.7 ps at most, 0 of 7,888 pins over;
+  * in shift mode, 0.511 ns against 1.2 ns.
+
+* ``electrical`` passed at every corner: no slew, load or fanout pin over.
+* ``goals``: ``power_mw`` read 147.98 mW against 145.0 and stays open.
+  ``clock_power_mw`` read 10.71 mW against 13.0 and passed.
+* The rest passed: equivalence, the bench on both netlists, coverage,
+  mutants, crossings, gate-level simulation, antennas, the grid, IR drop
+  (0.051% on VDD), routing, LVS, and DRC with the density rules.
+* Our own checks passed on the same database:
+
+  * the floorplan and placement check, 47 of 47;
+  * the scan shift simulation, 8 of 8 chains;
+  * the four-state reset simulation;
+  * the parent's floorplan view against the ECO revision's pins
+    (``pin compare: PASS``);
+  * the scan chain view, equal to the stitching report.
+
+Power by group (``make power-table`` on the run's instance table):
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - instances
+     - mW
+   * - SRAMs
+     - 8
+     - 85.11
+   * - repeaters
+     - 9,848
+     - 27.75
+   * - clock tree
+     - 2,016
+     - 10.71
+   * - flops
+     - 7,888
+     - 11.79
+   * - hold delay cells
+     - 2,641
+     - 1.68
+   * - other logic
+     - 27,508
+     - 10.94
+   * - total
+     -
+     - 147.98
+
+The third and fourth rounds cost 0.44 mW over the second round's 147.54 mW:
+
+* the 31 delay cells and 51 register buffers of the tree, 0.07 mW more in
+  the tree;
+* 0.21 mW more in repeaters;
+* 0.17 mW more in hold cells, which met the later port registers.
+
+The tree has 2,016 cells over 27 levels (``runs/lp_tree_report.txt``):
+1,320 ``clkbuf_16``, 207 ``clkbuf_4``, 163 ``clkbuf_8``, 163 ``clkbuf_2``,
+146 ``sdlclkp_4`` and 17 ``clkdlybuf4s25_1``. Its 1,220 leaf nets carry 6.5
+sinks on average: 413 carry 4 or fewer and 48 carry 20 to 24. Insertion
+delay (late, with the 5% derate, ``flow/clock_report.tcl`` on the run's
+parasitics) runs from 4.881 to 8.411 ns at ss, 2.771 to 4.637 ns at tt and
+1.836 to 3.045 ns at ff. At ss the free-running registers run from 4.881
+to 7.174 ns, and the latest pin, at 8.411 ns, is a descriptor register
+behind a queue entry's gate. The tree report's own port-register line
+still uses the released definition.
+
+Earlier stages rebuilt on the way
+---------------------------------
+
+This session changed inputs of the derivative's earlier stages. Each
+stage that reran wrote the same output byte for byte, so nothing after it
+reran:
+
+* ``flow/lp/close_prepare.tcl`` now takes its edit scripts from
+  ``ECO_PREPARE_EDITS``, and the round's settings file names them. Round
+  2's first session reran at 12 threads, and its setup and hold steps
+  reran. ``0_prepare_edit.odb``, ``1_setup.odb``, ``1_setup_critical.txt``,
+  ``2_hold_ff.odb`` and ``3_hold_tt.odb`` equalled the first build's.
+* The legalization of moved cells is one procedure now, ``legalize_only`` in
+  ``flow/lp/clock.tcl``, for ``close_diodes``, ``close_tree``,
+  ``close_drivers`` and ``close_balance``. That file is an input of the tree
+  stage, which reran at 8 threads and wrote the same ``10_cts.odb``. Round
+  2's first session and steps again wrote the same databases.
+* Round 3's first session, rerun with the procedure at 3 threads outside
+  make and at 12 in make, wrote the same ``0_prepare_edit.odb``.
+
 The ECO revision's round, rebuilt
 ---------------------------------
 
@@ -349,9 +596,13 @@ Three attempts, each with its own diagnosis, have missed 145.0 mW:
    * - third (``lp_closing``)
      - closing rounds with the released edits and the round's own 20%
        slew margin
-     - 147.09 mW (round 1), 147.54 mW (round 2)
+     - 147.09 mW (round 1), 147.54 mW (round 2), 147.98 mW (round 4, the
+       first database to meet every other target)
 
-The goal stays in ``signoff/pending`` with the best figure, 147.09 mW. What
+The goal stays in ``signoff/pending``. The best figure of the three
+attempts is 147.09 mW, on a database that missed setup and the clock
+targets. The figure of the database that meets every other target is
+147.98 mW. What
 limits it: the SRAMs draw 85.1 mW, 48.0 of it the specification's 6 mW a
 macro; 27.3 mW are repeaters, 19.1 of them placement's on the wires between
 the fixed pins, the SRAMs and the logic, which switch with random data in
@@ -362,7 +613,10 @@ to try is placement along the data flow (the logic clumps south-west,
 ``runs/lp_routed.png``) and a tree with its upper levels on met4 trunks;
 neither fits a closing round.
 
-The routed layout of the second round is ``runs/lp_routed.png``, drawn by
+The routed layout of the fourth round is ``runs/lp_routed.png``, drawn by
 ``flow/layout_image.tcl`` with ``FLOW_BUILD=build/lp
-IMAGE_ODB=build/lp/close/final/final.odb IMAGE=runs/lp_routed.png``; the
-tree picture ``runs/lp_tree_leaves.png`` is still the first attempt's.
+IMAGE_ODB=build/lp/close/final/final.odb IMAGE=runs/lp_routed.png
+QT_QPA_PLATFORM=offscreen``. The tree picture ``runs/lp_tree_leaves.png``
+of the same database comes from ``flow/lp/tree_dump.tcl`` and
+``scripts/tree_image.py`` (``clkbuf_16`` red, ``clkbuf_8`` blue,
+``clkbuf_4`` green: 871, 145 and 204 leaf nets).

@@ -1,7 +1,7 @@
 # Stray antenna diodes in the derivative's closing rounds from the second
 # on: moved in the round's first session (flow/lp/close_prepare.tcl), and
 # again after the released edits in its setup step (one of
-# LP_CLOSE_EDITS_LATER, sourced by eco/eco_round.tcl)
+# LP_CLOSE_EDITS_N in flow/lp.mk, sourced by eco/eco_round.tcl)
 #
 # A split of a net (a far-load clock buffer, a leg of the tree, a repeater
 # halfway along a long wire) moves loads behind a new buffer, but the
@@ -17,6 +17,7 @@
 # routing after it crashed in the router's antenna repair (signal 11 in
 # RepairAntennas::setDiodeLoc).
 
+source flow/lp/clock.tcl
 set diode_reach 50.0
 set diode_block [ord::get_db_block]
 set diode_dbu [$diode_block getDbUnitsPerMicron]
@@ -60,17 +61,21 @@ foreach net [$diode_block getNets] {
     dict set stray_nets [$net getName] 1
   }
 }
-# Legalized with every other cell held
+# Legalized with every other cell held, but for the cells that the edits
+# ahead of this one in a round's setup step added or resized: the round
+# legalizes those after its repair, and held here they stood on the cells
+# that they overlap, so that the check after legalization failed (DPL-0033,
+# in the derivative's third round)
 if {[llength $stray_insts]} {
-  set diode_locked {}
-  foreach inst [$diode_block getInsts] {
-    if {[$inst getPlacementStatus] ne "PLACED" || $inst in $stray_insts} continue
-    $inst setPlacementStatus LOCKED
-    lappend diode_locked $inst
+  set diode_movable $stray_insts
+  if {[info exists before_cells]} {
+    foreach inst [$diode_block getInsts] {
+      set name [$inst getName]
+      if {![dict exists $before_cells $name] || [lindex [dict get $before_cells $name] 0] ne [[$inst getMaster] getName]} {
+        lappend diode_movable $inst
+      }
+    }
   }
-  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-  detailed_placement
-  foreach inst $diode_locked { $inst setPlacementStatus PLACED }
-  check_placement -verbose
+  legalize_only $diode_block $diode_movable
 }
 puts "close diodes: [llength $stray_insts] stray diode(s) moved on [dict size $stray_nets] net(s)"

@@ -8,6 +8,7 @@
 # edge that holds its pin, in line with the pin, and is legalized there with
 # every other cell held.
 
+source flow/lp/clock.tcl
 set drv_block [ord::get_db_block]
 set drv_dbu [$drv_block getDbUnitsPerMicron]
 set drv_log [open $build/reports/close_drivers_$tag.txt w]
@@ -39,17 +40,7 @@ foreach inst [$drv_block getInsts] {
   }
 }
 if {[llength $drv_moved]} {
-  set drv_insts [lmap entry $drv_moved {lindex $entry 0}]
-  set drv_locked {}
-  foreach inst [$drv_block getInsts] {
-    if {[$inst getPlacementStatus] ne "PLACED" || $inst in $drv_insts} continue
-    $inst setPlacementStatus LOCKED
-    lappend drv_locked $inst
-  }
-  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-  detailed_placement
-  foreach inst $drv_locked { $inst setPlacementStatus PLACED }
-  check_placement -verbose
+  legalize_only $drv_block [lmap entry $drv_moved {lindex $entry 0}]
 }
 foreach entry $drv_moved {
   lassign $entry inst load before

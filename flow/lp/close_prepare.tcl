@@ -1,9 +1,11 @@
 # First session of the derivative's closing rounds from the second on
 # (ECO_PREPARE_N in eco/eco.mk), on the round's input with its extracted
-# parasitics at ss (ECO_SPEF): stray antenna diodes go beside their nets'
-# pins (flow/lp/close_diodes.tcl), the drivers of slow clock-tree nets to
-# their loads (flow/lp/close_tree.tcl), and SRAM pin drivers within reach of
-# their pins (flow/lp/close_drivers.tcl). The nets of every moved cell lose
+# parasitics at ss (ECO_SPEF), runs the round's edit scripts
+# (ECO_PREPARE_EDITS): in the second round, stray antenna diodes go beside
+# their nets' pins (flow/lp/close_diodes.tcl), the drivers of slow
+# clock-tree nets to their loads (flow/lp/close_tree.tcl), and SRAM pin
+# drivers within reach of their pins (flow/lp/close_drivers.tcl); the third
+# round adds flow/lp/close_balance.tcl. The nets of every moved cell lose
 # their wires and keep their global routes; the round's route step then
 # draws them (eco/eco.mk), so that the round's extraction and its edits see
 # the moved cells on routed wires. These edits have a session of their own:
@@ -46,9 +48,11 @@ foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
-source flow/lp/close_diodes.tcl
-source flow/lp/close_tree.tcl
-source flow/lp/close_drivers.tcl
+# The round's edits (ECO_PREPARE_EDITS, comma-separated, from flow/lp.mk)
+if {![info exists ::env(ECO_PREPARE_EDITS)] || $::env(ECO_PREPARE_EDITS) eq ""} {
+  error "close prepare: ECO_PREPARE_EDITS names no edit script"
+}
+foreach script [split $::env(ECO_PREPARE_EDITS) ,] { source $script }
 
 # Wires of changed nets: a pin gone, or a cell of the net moved
 set touched [dict create]

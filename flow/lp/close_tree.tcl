@@ -88,17 +88,8 @@ puts $tree_log "$moved tree driver(s) moved"
 # The moved drivers are legalized here, every other cell held where it is:
 # the round's own legalization locks each cell that keeps its master
 if {$moved} {
-  set tree_locked {}
   set moved_insts [lmap {net input} $moved_nets {driver_of [$tree_block findNet $net]}]
-  foreach inst [$tree_block getInsts] {
-    if {[$inst getPlacementStatus] ne "PLACED" || $inst in $moved_insts} continue
-    $inst setPlacementStatus LOCKED
-    lappend tree_locked $inst
-  }
-  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-  detailed_placement
-  foreach inst $tree_locked { $inst setPlacementStatus PLACED }
-  check_placement -verbose
+  legalize_only $tree_block $moved_insts
   foreach inst $moved_insts {
     lassign [$inst getLocation] x y
     puts $tree_log [format "%s legalized at (%.1f, %.1f)" [$inst getName] [expr {$x / double($tree_dbu)}] [expr {$y / double($tree_dbu)}]]

@@ -17,7 +17,7 @@ Run `close_channel` is run `close_round` (the first build on the outline fixed a
 The ECO revision, `weald_iov_eco` at 12.0 ns (83.3 MHz), is **signed off**: one ECO round on the base's final database (run `eco_round_1`, 17 of 53,561 instances touched, no flop added, the tree, pins and SRAMs kept) and the whole `signoff run signoff/weald_iov_eco.toml --record` ended `SIGNOFF PASS weald_iov_eco: 30 passed` (rebuilt, levels, faults and record not applicable); our own checks passed on its database too. `runs/eco_round_1.rst` gives the paths it aimed at and what it changed, and `runs/eco.csv` the round's figures.
 Both revisions' hand-off views were written by `make views` and `make views-eco` (16 files each, and the scan chain view since as the 17th), and `doc/integration.rst` is current with both.
 **Release 1.0 is commit 48a3e4b.** In one clean checkout, with `build/` a link to an empty folder and an empty HOME, `make signoff` built the base from synthesis to GDS and signed it off in one piece at commit a0c1a94 (5 hours 49 minutes, `SIGNOFF PASS weald_iov: 29 passed`, our own checks passed, every database equal to run `close_channel`'s). The same checkout, fast-forwarded to 48a3e4b with no flow input changed, then ran `make signoff SIGNOFF_FLAGS=--release`, which now covers both revisions: make rebuilt no flow stage, the base's release run ended `SIGNOFF PASS weald_iov: 30 passed`, the ECO round gave run `eco_round_1`'s databases byte for byte, and the revision's release run ended `SIGNOFF PASS weald_iov_eco: 31 passed`; our own checks passed on both, and make exited 0 after 2 hours 4 minutes. `runs/release_1_0.rst` has the commands, times, the tool's lines and the released files' sums. A second clone at 48a3e4b rebuilt the base from an empty `build/` with `make gds` in 3 hours 42 minutes, and every database from the floorplan to `final.odb` equals the released one (`12_grt.odb` aside, which differs between builds while the routed database read from it is equal). Not done: one `make signoff` of both revisions from an empty `build/`, which takes the flow's time and about 2 hours more.
-The derivative `weald_iov_lp`, the 83.3 MHz grade implemented afresh for lower power on the same outline, pins and SRAM places, is **not signed off**, and release 1.1 is not made. Three attempts at its power goal of 145.0 mW have missed it; the best figure in sign-off is **147.09 mW** (clock tree 10.54 mW against 13.0), and the goal stays open in `signoff/pending` with what limits it: the SRAMs' 85.1 mW, 27.3 mW of repeaters on the wires between the fixed pins, the SRAMs and the logic, and a tree whose upper levels are `clkbuf_16` over millimetre nets. The first attempt (runs `lp_place_tree` and `lp_route_close`, flow at e2b72ba: kept placement repairs without `buf_1`, flops at drive 1, a tree sized for power without dummy loads) signed off at 151.79 mW. The second (`runs/lp_clock_gates.rst`) gives 1,742 rarely loaded registers a clock gate from synthesis in place of their enable, the kit's `sdlclkp_4` with its test enable on `scan_en` (the released synthesis still writes release 1.0's netlist byte for byte), and read 148.19 mW in sign-off's power check, 3.3 mW of it given back by a closing round that repaired slews with a 40% margin. The third (`runs/lp_closing.rst`) keeps that build and closes it with the released closing round's edits and the round's own 20% margin: its first round read 147.09 mW in a whole recorded sign-off, and a second round (stray antenna diodes moved, slow tree nets' drivers moved to their loads, SRAM pin drivers moved within reach) read 147.54 mW. The last recorded run, `make signoff-lp SIGNOFF_FLAGS=--record` on the second round, ended `SIGNOFF FAIL` on setup (-0.174 ns into a synthesis clock gate's enable and -0.624 ns on the output `axil_phase` at ss), with the port-register skew (1.167 ns at ss), clock-pin slew at tt (304 ps on 10 pins), 46 slew pins at ss and the power goal open; hold, equivalence, the bench on both netlists, routing, antennas, the grid, IR drop, LVS and DRC passed, and our own checks passed on it.
+The derivative `weald_iov_lp`, the 83.3 MHz grade implemented afresh for lower power on the same outline, pins and SRAM places, meets **every target but its power goal**, and is **not signed off** on that goal. The last recorded run, `make signoff-lp THREADS=12 SIGNOFF_FLAGS=--record` on the fourth closing round of the third attempt (`runs/lp_closing.rst`), ended `SIGNOFF OPEN weald_iov_lp (not signed off): 28 passed; open: goals`. It read 147.98 mW against 145.0 mW, with the clock tree at 10.71 mW against 13.0. Setup was +0.052 ns at ss, hold +0.051 ns at ff, port skew 0.405 ns at ss and clock-pin slew 129.7 ps at tt, with no slew pin. Our own checks passed on the same database. Three attempts at the power goal have missed it, and it stays open in `signoff/pending` with what limits it: the SRAMs' 85.1 mW, 27.8 mW of repeaters on the wires between the fixed pins, the SRAMs and the logic, and a tree whose upper levels are `clkbuf_16` over millimetre nets. The first attempt (runs `lp_place_tree` and `lp_route_close`, flow at e2b72ba: kept placement repairs without `buf_1`, flops at drive 1, a tree sized for power without dummy loads) read 151.79 mW. The second (`runs/lp_clock_gates.rst`) gives 1,742 rarely loaded registers a clock gate from synthesis in place of their enable: the kit's `sdlclkp_4`, with its test enable on `scan_en`. The released synthesis still writes release 1.0's netlist byte for byte. The second attempt read 148.19 mW in sign-off's power check, 3.3 mW of it given back by a closing round that repaired slews with a 40% margin. The third keeps that build and closes it in four rounds, with the released closing round's edits and the round's own 20% margin. Its first round read 147.09 mW, the best figure of the three attempts, but missed setup and the clock targets. Its second round moved stray antenna diodes, slow tree nets' drivers and SRAM pin drivers (147.54 mW). Its third took out the balance buffers that the released tree edit had put on slow tree nets, split a slow tree net and gave registers on the tree's upper nets their own buffers. Its fourth delayed the leaves of the ingress units' input registers, which the released port-skew edit had not counted as port registers because of the hold cells ahead of them. **Release 1.1 is not made yet**: it needs `make signoff-lp` in one piece from a clean checkout and an empty `build/`, which has not been run.
 Every figure that rests on SRAM timing or power uses the kit's typical-only Liberty with the plan's derate, and is an estimate.
 
 ## Targets and results
@@ -26,28 +26,28 @@ Figures come from the runs named beside them, recorded in `runs/` (`runs/runs.cs
 Sign-off figures are from the whole `signoff run signoff/weald_iov.toml` (base) and `signoff run signoff/weald_iov_eco.toml` (ECO revision) on the routed and streamed databases, and `runs/signoff.csv` holds the main ones of each.
 The base, run `close_channel`, was built by the flow at these commits: stages 2 to 16 as in run `route_closure` (6eba437; stages 14 to 16 rerun with the `flow/route_eco.tcl` of afaa43d gave the same databases byte for byte), stages 17 to 20 as in run `close_round` (87abb0e), and stage 21, fill and GDS at a0c1a94. The ECO revision, run `eco_round_1`, is one ECO round on that database at a0c1a94, judged with the revision's configuration at 220abd3 and later.
 
-| target | specification | base, 12.5 ns (`close_channel`) | ECO revision, 12.0 ns (`eco_round_1`) | derivative `weald_iov_lp`, 12.0 ns (`lp_closing`, third attempt, round 2) | state |
+| target | specification | base, 12.5 ns (`close_channel`) | ECO revision, 12.0 ns (`eco_round_1`) | derivative `weald_iov_lp`, 12.0 ns (`lp_closing`, third attempt, round 4) | state |
 |---|---|---|---|---|---|
-| core clock | 12.5 ns, then 12.0 ns by timing ECO, at ss_100C_1v60 with 5% OCV, setup uncertainty 0.375 ns | met in func and shift at ss, tt and ff; worst setup +0.219 ns at ss in func | met in func and shift at ss, tt and ff; worst setup +0.066 ns at ss in func | **missed**: setup -0.174 ns at ss into the enable of a synthesis clock gate, and -0.624 ns on the output `axil_phase`; met at tt (+0.391 ns) and ff (+0.848 ns) | met, both; missed on the derivative |
+| core clock | 12.5 ns, then 12.0 ns by timing ECO, at ss_100C_1v60 with 5% OCV, setup uncertainty 0.375 ns | met in func and shift at ss, tt and ff; worst setup +0.219 ns at ss in func | met in func and shift at ss, tt and ff; worst setup +0.066 ns at ss in func | met in func and shift at ss, tt and ff; worst setup +0.052 ns at ss in func, into the enable of a synthesis clock gate | met, all three |
 | ECO budget | at most 3% of instances touched, no flop added, tree, pins and SRAMs kept | - | 17 of 53,561 instances (0.03%): 4 resized, 13 added; no flop, SRAM, pin, clock net or clock cell changed (`eco/check_eco.tcl`); sign-off `frozen` passes | not bound: a variant, built afresh | met |
-| hold | 50 ps uncertainty | met at every corner in both modes, worst +0.038 ns at ff | met at every corner in both modes, worst +0.040 ns at ff | met at every corner in both modes, worst +0.0004 ns at ff | met, both |
+| hold | 50 ps uncertainty | met at every corner in both modes, worst +0.038 ns at ff | met at every corner in both modes, worst +0.040 ns at ff | met at every corner in both modes, worst +0.051 ns at ff | met, all three |
 | release rate | one beat per cycle, back to back across queues | 100% | 100% | 100% in gate-level simulation | met in RTL and gate-level simulation |
 | latency | at most 10 cycles | 8 cycles, every sample | 8 cycles | 8 cycles in gate-level simulation | met in RTL and gate-level simulation |
 | AXI4-Lite clock | half the core clock, divided and synchronous | clock gate on `clk`, generated clock `axil_clk`; crossings pass | the same | the same | built |
 | scan | shift at 25 MHz on eight chains | eight chains of 986 flops; shift simulation 8 of 8 chains on the routed netlist; shift mode met at every corner | shift mode met at every corner; the chains are the base's | eight chains of 986 flops; shift simulation 8 of 8 on the routed netlist; the scan chain view equals the stitching report | met |
 | clock gating | queue and descriptor state | 129 clock gates, each at the centre of its flops | the same cells | the same 129 gates, and 17 from synthesis on 1,742 rarely loaded registers | built |
-| clock tree | port registers within 0.5 ns of the mean, clock-pin slew 150 ps at tt | `clocks` passes at every corner in both modes: port skew 0.437 ns at ss, clock-pin slew 127.0 ps at tt; latency at ss 4.87 to 6.45 ns (port registers' mean 5.13 ns), tt 2.79 to 3.67 ns, ff 1.85 to 2.41 ns (`flow/clock_report.tcl`) | `clocks` passes: port skew 0.436 ns at ss, clock-pin slew 127.0 ps at tt | **missed**: port skew 1.167 ns at ss (`axil_phase`'s register 1.2 ns late), clock-pin slew 304 ps at tt on 10 pins | met, both; missed on the derivative |
-| port budgets | 5.4 ns in, 6.0 ns out on the links, 10 ns on AXI4-Lite and scan | met at every corner in both modes | met at every corner in both modes; setup from `scan_in` and to `scan_out` not timed in func (`constraints/weald_iov_eco_func.sdc`, with its proof), their hold and budgets kept | **missed** on `axil_phase` (-0.624 ns at ss); the rest met at every corner in both modes, with the ECO revision's functional exceptions | met, both; missed on the derivative |
-| electrical | Liberty's and the SDC's slew and load limits | no slew, load or fanout pin over at any corner; `dout1` at most 20.45 fF against 27.56 fF | none over at any corner | **missed**: 46 slew pins over at ss (worst 0.893 ns into an SRAM pin driver), none at tt or ff | met, both; missed on the derivative |
+| clock tree | port registers within 0.5 ns of the mean, clock-pin slew 150 ps at tt | `clocks` passes at every corner in both modes: port skew 0.437 ns at ss, clock-pin slew 127.0 ps at tt; latency at ss 4.87 to 6.45 ns (port registers' mean 5.13 ns), tt 2.79 to 3.67 ns, ff 1.85 to 2.41 ns (`flow/clock_report.tcl`) | `clocks` passes: port skew 0.436 ns at ss, clock-pin slew 127.0 ps at tt | `clocks` passes at every corner in both modes: port skew 0.405 ns at ss, clock-pin slew 129.7 ps at tt; latency at ss 4.88 to 8.41 ns (port registers' mean 5.81 ns), tt 2.77 to 4.64 ns, ff 1.84 to 3.05 ns (`flow/clock_report.tcl`) | met, all three |
+| port budgets | 5.4 ns in, 6.0 ns out on the links, 10 ns on AXI4-Lite and scan | met at every corner in both modes | met at every corner in both modes; setup from `scan_in` and to `scan_out` not timed in func (`constraints/weald_iov_eco_func.sdc`, with its proof), their hold and budgets kept | met at every corner in both modes, with the ECO revision's functional exceptions; `axil_phase` +0.560 ns at ss | met, all three |
+| electrical | Liberty's and the SDC's slew and load limits | no slew, load or fanout pin over at any corner; `dout1` at most 20.45 fF against 27.56 fF | none over at any corner | none over at any corner | met, all three |
 | outline | about 2:1 at 46% utilization, fixed at RTL freeze | 3,555 x 1,778 um, 46.3% of the core | the same outline | the same outline, die, pins and SRAM places (`make pin-compare-lp`) | met |
 | pins | links and sideband on the south edge in the port block's order, the rest on the west | `flow/check_floorplan.tcl` on the final database, 47 of 47; `make pin-table` passed on this run's DEF | no pin moved (`eco/check_eco.tcl`) | `flow/check_floorplan.tcl` 47 of 47; every pin equal to the ECO revision's | met |
 | layers | signals on met1 to met4, met4 and met5 power straps | no signal above met4, `routing` passes | `routing` passes | `routing` passes | met |
-| static IR drop | 3% per rail with 6 mW per SRAM | 0.050% on VDD (0.90 mV), 0.047% on VSS; 153.8 mW from the workload run at 12.5 ns | 0.051% on VDD (0.92 mV); 158.2 mW from the workload run at 12.0 ns | 0.051% on VDD (0.92 mV) at 147.54 mW | met, estimate |
+| static IR drop | 3% per rail with 6 mW per SRAM | 0.050% on VDD (0.90 mV), 0.047% on VSS; 153.8 mW from the workload run at 12.5 ns | 0.051% on VDD (0.92 mV); 158.2 mW from the workload run at 12.0 ns | 0.051% on VDD (0.92 mV) at 147.98 mW | met, estimate |
 | equivalence | each ECO round proved equivalent to the frozen RTL | `equiv`: the routed netlist proved equal to the synthesized one at every output, register and SRAM input, with scan held low; `rtl`: equal to the RTL by proof except 98 of 24,616 compare points (queue-number and start-slot register bits that are only ever loaded with 0), which rest on 64 random runs of 20,000 cycles with no difference (`runs/equivalence.rst`) | `equiv` against the base's synthesized netlist proved every point (the configuration compared the round's netlist with itself until the run of `runs/equivalence.rst`); `rtl` as in the base, the same 98 points on random cycles; `frozen` finds no logic change | `equiv` against the synthesized netlist proved every point; `rtl` as in the base | proved but for 98 points on random cycles, both |
 | DRC, LVS, antennas | clean | 0 DRC, LVS clean, 0 antenna; the kit's density rules passed in a DRC run of their own after the release (`runs/release_1_0.rst`) | the same | 0 DRC with the density rules, LVS clean, 0 antenna | met, both |
-| size | about 36,000 cells | 40,594 cells synthesized, 38,844 logic cells; 53,553 placed with the tree, repair, closing round and diodes; cell area 526,297 um2 | 13 cells more | 55,170 placed cells (9,699 repeaters, 2,013 clock-tree cells, 2,359 hold cells, 5,703 diodes), cell area 546,995 um2, 46.6% of the core | near plan |
+| size | about 36,000 cells | 40,594 cells synthesized, 38,844 logic cells; 53,553 placed with the tree, repair, closing round and diodes; cell area 526,297 um2 | 13 cells more | 55,678 placed cells (9,848 repeaters, 2,016 clock-tree cells, 2,641 hold delay cells, 5,777 diodes), cell area 551,286 um2, 46.6% of the core | near plan |
 | SRAMs | eight 512 x 32 | eight `sky130_sram_2kbyte_1rw1r_32x512_8`, 2,276,308 um2 | the same, not moved | the same eight, in the same places | built |
-| power | the derivative: at most 145.0 mW, clock tree at most 13.0 mW, on the workload at 12.0 ns | 153.8 mW at 12.5 ns | 158.2 mW, clock tree 18.8 mW | 147.54 mW: SRAMs 85.1, repeaters 27.5, clock tree 10.6, flops 11.8, other logic 10.9, hold cells 1.5; its first round read 147.09 mW, the best of three attempts (first 151.79, second 148.19; `runs/lp_closing.rst`) | clock tree met, total **missed** on the derivative after three attempts |
+| power | the derivative: at most 145.0 mW, clock tree at most 13.0 mW, on the workload at 12.0 ns | 153.8 mW at 12.5 ns | 158.2 mW, clock tree 18.8 mW | 147.98 mW: SRAMs 85.1, repeaters 27.8, clock tree 10.7, flops 11.8, other logic 10.9, hold cells 1.7; the third attempt's first round read 147.09 mW, the best of three attempts but on a database that missed setup and the clock targets (first 151.79, second 148.19; `runs/lp_closing.rst`) | clock tree met, total **missed** on the derivative after three attempts |
 
 Run `close_round` (87abb0e), the same build before stage 21 was run again, ended `SIGNOFF FAIL` on one slew pin at ss (`wire19049/A`, 0.770 ns). Run `route_closure` (6eba437), before the closing round, ended `SIGNOFF FAIL` on 8 `scan_in` setup paths at ss (-0.524 ns), 59 slew pins at ss, 3 load pins, 0.553 ns of port-register skew and 199.7 ps of clock-pin slew at tt. Run `route_repair` (ec75d11), on the first outline, had 990 slew pins at ss, 78 load pins and hold misses of up to 44 ps.
 The base timed at 12.0 ns with its own SDC (`flow/timing_report.tcl` in `make signoff`) gives WNS -0.281 ns over 41 endpoints at ss, led by `scan_in` paths and the release unit's entry registers; the ECO round closed the internal ones, and the revision's SDC takes the scan paths' setup out of func mode.
@@ -77,7 +77,7 @@ It runs the sign-off command's function checks (lock, design, bench, mutants and
 | `make eco` | the 83.3 MHz revision's ECO rounds on the routed base (`ECO_ROUNDS`, one round unless set), with its own check against the base (`make eco-check`; `make eco-check-bad` shows it failing on three bad databases) |
 | `make signoff-eco` | the ECO revision's part of `make signoff` alone: the rounds on the base's final database (built first if needed), their check, `signoff` on `signoff/weald_iov_eco.toml`, then our own checks on the revision's database |
 | `make eco-paths`, `make eco-table` | each round's setup paths at 12.0 ns before and after it, and `runs/eco.csv` from each round's check and sign-off runs |
-| `make lp`, `make lp-place`, `make lp-cts`, `make lp-global-route`, `make lp-route` | the derivative `weald_iov_lp` in `build/lp`: the released synthesis with the clock gates of `flow/lp/clock_gates.txt`, the released flow's stages 2 to 6, its own placement, tree, hold and global-route stages at 12.0 ns, detailed routing, and two closing rounds with the ECO round's script (`LP_ROUNDS`), each with the released closing round's edits (`flow/close_edits.tcl`, `flow/close_wires.tcl`), the second after a session that moves stray antenna diodes, slow tree nets' drivers and far SRAM pin drivers (`flow/lp/close_prepare.tcl`) |
+| `make lp`, `make lp-place`, `make lp-cts`, `make lp-global-route`, `make lp-route` | the derivative `weald_iov_lp` in `build/lp`: the released synthesis with the clock gates of `flow/lp/clock_gates.txt`, the released flow's stages 2 to 6, its own placement, tree, hold and global-route stages at 12.0 ns, detailed routing, and four closing rounds with the ECO round's script (`LP_ROUNDS`), each with edits ahead of its repair (`LP_CLOSE_EDITS`, `LP_CLOSE_EDITS_N` in `flow/lp.mk`): the released closing round's, then the derivative's own. The second and third rounds start with a session that moves stray antenna diodes, slow tree nets' drivers and far SRAM pin drivers (`flow/lp/close_prepare.tcl`); the third's also takes out the released tree edit's balance buffers, splits a slow tree net and buffers registers on the tree's upper nets (`flow/lp/close_balance.tcl`). The fourth delays the leaves of early port registers (`flow/lp/close_port_early.tcl`) |
 | `make signoff-lp` | the derivative's sign-off: `signoff run signoff/weald_iov_lp.toml`, our own checks on its database, the floorplan view check and its scan chain view |
 | `make views-lp` | the derivative's hand-off views, as `make views` |
 | `make power-estimate` | power of a stage database on the workload's simulated activity (`POWER_DB`, `POWER_RC` placement or global_route, `POWER_OUT`) |
