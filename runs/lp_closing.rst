@@ -363,7 +363,7 @@ second round's edits (``LP_PREPARE_EDITS_3``). It makes three changes:
   on 16 nets. The buffer is ``clkbuf_4``, ``clkbuf_8`` or ``clkbuf_16`` by
   count.
 
-Two earlier forms of the split were tried in this session on the second
+Three earlier forms of these edits were tried in this session on the second
 round's database, with its own parasitics for unchanged nets and placement
 estimates for changed ones. With two groups by place, the farthest leaf,
 730 um south, stayed with the driver, and the net's remaining port
