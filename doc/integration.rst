@@ -335,7 +335,7 @@ The derivative ``weald_iov_lp``
 ``weald_iov_lp`` is the 83.3 MHz grade implemented afresh from the frozen RTL for lower power.
 It is a variant, not a third stepping of the ECO: its placement, clock tree and repair are its own, on the same outline, pins and SRAM places as the ECO revision.
 A parent takes it with the same LEF abstract, but must time it with its own Liberty views, since its clock tree and so its insertion delay differ.
-``make pin-compare-lp`` holds its final database to the ECO revision's die, every signal and supply pin (name, direction, layer, shapes and place) and the eight SRAMs' names, masters, places and orientations, and fails on any difference (``make pin-compare-bad`` shows it failing on a pin moved by one track and on a moved SRAM).
+``make pin-compare-lp`` holds its final database to the ECO revision's die, every signal and supply pin (name, direction, layer, shapes and place) and the eight SRAMs' names, masters, places and orientations, and fails on any difference (``make pin-compare-bad`` shows it failing on a pin moved by one track and on a moved SRAM). It reads them from ``doc/weald_iov_eco_floorplan.def``, which ``make pin-reference`` cuts from the ECO revision's final DEF, so that a checkout that builds only the derivative can run it.
 
 Its synthesis gives 1,742 registers whose load enable is rarely true a clock gate in place of the enable (``flow/lp/clock_gates.txt``): 17 ``sdlclkp_4`` named ``u_synth_clock_gate_*``, the cell behind ``weald_clock_gate``, each with its test enable ``SCE`` on ``scan_en``, so that every flop shifts in scan as before and the gates open in shift as the RTL's do.
 The netlist therefore differs from the released one in those registers' clocks: they hang behind these gates, and their enable multiplexers are gone.
@@ -360,7 +360,7 @@ Its latest clock pin at ss is about 2 ns later than the released tree's (6.45 ns
      - 2.130 ns
 
 Its port registers are within 0.5 ns of their mean at every corner (0.405 ns at ss in sign-off).
-``make views-lp`` wrote the derivative's views from the fourth closing round's database (17 files, 13 minutes). Its Liberty views give ``min_clock_tree_path`` to ``max_clock_tree_path`` of 4.577 to 7.939 ns at ss, 2.601 to 4.378 ns at tt and 1.723 to 2.875 ns at ff, against 4.559 to 6.065 ns at ss for the released revisions.
+``make views-lp`` wrote the derivative's views from the fourth closing round's database (17 files, 13 minutes), and wrote them again, equal but for dates, in release 1.1's clean checkout (11 minutes, ``runs/release_1_1.rst``). Each Liberty view comes from an OpenROAD session with its one corner loaded. Its Liberty views give ``min_clock_tree_path`` to ``max_clock_tree_path`` of 4.577 to 7.939 ns at ss, 2.601 to 4.378 ns at tt and 1.723 to 2.875 ns at ff, against 4.559 to 6.065 ns at ss for the released revisions.
 Its abstract equals the ECO revision's in size, pins and obstructions. It differs only in antenna figures on 61 pins (diffusion area on 42 and gate area on 19), since the derivative's inputs and outputs reach other cells and diodes. A parent's antenna check should read the derivative's own LEF.
 
 On the workload at 12.0 ns the third attempt's fourth closing round draws 147.98 mW in sign-off, against 158.2 mW for the ECO revision. By group: SRAMs 85.1 mW (48.0 of them the 6 mW a macro of the specification), repeaters 27.8, clock tree 10.7, flops 11.8, other logic 10.9 and hold cells 1.7 mW. Its first round drew 147.09 mW, the best of three attempts, on a database that missed setup and the clock targets (``runs/lp_closing.rst``).
@@ -374,6 +374,6 @@ Open items
 - The pin table is regenerated from run ``close_channel``. The strap count and the strap-drop estimate above come from runs ``route_repair`` and ``route_closure``, whose grid script is the same; they were not counted again.
 - The drop along the block's met5 straps has only the estimate above, and needs a flat analysis with the parent's grid.
 - The abstract has not been through a parent's router yet, and its antenna figures leave out the area of the block's own wiring.
-- ``weald_iov_lp`` is not signed off on its power goal: the last recorded run, on the third attempt's fourth closing round, ended ``SIGNOFF OPEN`` on ``power_mw`` alone (147.98 mW against 145.0 mW; best of three attempts 147.09 mW). Release 1.1, ``make signoff-lp`` in one piece from a clean checkout, has not been made.
+- ``weald_iov_lp`` is not signed off on its power goal: it reads 147.98 mW against 145.0 mW (best of three attempts 147.09 mW). Release 1.1 was built from a clean checkout (``runs/release_1_1.rst``). Its release run ended ``SIGNOFF FAIL`` on that goal alone, since ``--release`` allows nothing open, and the run without the release bars ended ``SIGNOFF OPEN`` on it, 29 passed. The build's sign-off verdicts came from a second ``make signoff-lp`` in the same checkout, which rebuilt nothing, not from the one-piece run.
 - No test generation tool has read the scan chain view yet.
 - The frozen RTL against the netlist rests on simulation, not proof, for 98 of 24,616 compare points (sign-off's ``rtl`` check passes with that note in both revisions).

@@ -24,3 +24,4 @@ lp_place_tree,NUM_QUEUES 8,global route,,,-0.03,-0.03,0.17,0.0994,,,,54767,lp_pl
 lp_route_close,NUM_QUEUES 8,sign-off,,,0.270,0.000,0.030,0.0994,0,526260,46.2,55236,lp_route_close.rst,weald_iov_lp round 1 of the closing rounds; whole signoff run SIGNOFF FAIL: 315 slew pins at ss; port skew 0.556 ns; clock slew 256 ps on 4 pins; power 151.79 mW against 145.0; clock tree 11.63 mW
 lp_clock_gates,NUM_QUEUES 8,closing round 1 (power sign-off),,,-0.23,-0.42,-0.12,0.0998,,,,53088,lp_clock_gates.rst,"weald_iov_lp second attempt: synthesis clock gates on 1,742 registers (17 sdlclkp_4); figures at global route, routed against the flow's rule to measure power; estimate 146.84 mW at global route (first attempt 153.35); root and one leaf clock net over 0.75 ns; closing round 1 setup -0.136 ns on axil_phase; power in sign-off (--only power,goals) 148.19 mW, clock tree 10.07 mW"
 lp_closing,NUM_QUEUES 8,sign-off,,,0.052,0.000,0.051,0.0998,0,551286,46.6,55678,lp_closing.rst,"weald_iov_lp third attempt: the second attempt's build closed by four rounds with the released closing edits and a 20% slew margin; round 1 whole signoff --record: SIGNOFF FAIL, power 147.09 mW (best of three); round 2: SIGNOFF FAIL on setup (-0.174 ns, -0.624 ns on axil_phase), port skew 1.167 ns, clock slew 304 ps, 46 slew pins; round 3 (balance chains out, a slow tree net split, registers on upper tree nets behind their own buffers) and round 4 (early port registers found through hold cells, delay cells ahead of their leaves): whole signoff --record SIGNOFF OPEN on power alone, 28 passed: setup +0.052 ns, hold +0.051 ns, port skew 0.405 ns, clock slew 129.7 ps, power 147.98 mW, clock tree 10.71 mW"
+release_1_1,NUM_QUEUES 8,sign-off (release),,,0.052,0.000,0.051,0.0998,0,551286,46.6,55678,release_1_1.rst,"weald_iov_lp release 1.1: make signoff-lp from an empty build/ at b8dadca (flow 4 h 25 min, DEF, netlists, SPEF and GDS equal to lp_closing); judged at 17b2602: --release SIGNOFF FAIL on the open power goal alone (147.98 mW), 29 passed; make signoff-lp SIGNOFF OPEN, 29 passed, own checks pass"

@@ -17,7 +17,7 @@ Run `close_channel` is run `close_round` (the first build on the outline fixed a
 The ECO revision, `weald_iov_eco` at 12.0 ns (83.3 MHz), is **signed off**: one ECO round on the base's final database (run `eco_round_1`, 17 of 53,561 instances touched, no flop added, the tree, pins and SRAMs kept) and the whole `signoff run signoff/weald_iov_eco.toml --record` ended `SIGNOFF PASS weald_iov_eco: 30 passed` (rebuilt, levels, faults and record not applicable); our own checks passed on its database too. `runs/eco_round_1.rst` gives the paths it aimed at and what it changed, and `runs/eco.csv` the round's figures.
 Both revisions' hand-off views were written by `make views` and `make views-eco` (16 files each, and the scan chain view since as the 17th), and `doc/integration.rst` is current with both.
 **Release 1.0 is commit 48a3e4b.** In one clean checkout, with `build/` a link to an empty folder and an empty HOME, `make signoff` built the base from synthesis to GDS and signed it off in one piece at commit a0c1a94 (5 hours 49 minutes, `SIGNOFF PASS weald_iov: 29 passed`, our own checks passed, every database equal to run `close_channel`'s). The same checkout, fast-forwarded to 48a3e4b with no flow input changed, then ran `make signoff SIGNOFF_FLAGS=--release`, which now covers both revisions: make rebuilt no flow stage, the base's release run ended `SIGNOFF PASS weald_iov: 30 passed`, the ECO round gave run `eco_round_1`'s databases byte for byte, and the revision's release run ended `SIGNOFF PASS weald_iov_eco: 31 passed`; our own checks passed on both, and make exited 0 after 2 hours 4 minutes. `runs/release_1_0.rst` has the commands, times, the tool's lines and the released files' sums. A second clone at 48a3e4b rebuilt the base from an empty `build/` with `make gds` in 3 hours 42 minutes, and every database from the floorplan to `final.odb` equals the released one (`12_grt.odb` aside, which differs between builds while the routed database read from it is equal). Not done: one `make signoff` of both revisions from an empty `build/`, which takes the flow's time and about 2 hours more.
-The derivative `weald_iov_lp`, the 83.3 MHz grade implemented afresh for lower power on the same outline, pins and SRAM places, meets **every target but its power goal**, and is **not signed off** on that goal. The last recorded run, `make signoff-lp THREADS=12 SIGNOFF_FLAGS=--record` on the fourth closing round of the third attempt (`runs/lp_closing.rst`), ended `SIGNOFF OPEN weald_iov_lp (not signed off): 28 passed; open: goals`. It read 147.98 mW against 145.0 mW, with the clock tree at 10.71 mW against 13.0. Setup was +0.052 ns at ss, hold +0.051 ns at ff, port skew 0.405 ns at ss and clock-pin slew 129.7 ps at tt, with no slew pin. Our own checks passed on the same database. Three attempts at the power goal have missed it, and it stays open in `signoff/pending` with what limits it: the SRAMs' 85.1 mW, 27.8 mW of repeaters on the wires between the fixed pins, the SRAMs and the logic, and a tree whose upper levels are `clkbuf_16` over millimetre nets. The first attempt (runs `lp_place_tree` and `lp_route_close`, flow at e2b72ba: kept placement repairs without `buf_1`, flops at drive 1, a tree sized for power without dummy loads) read 151.79 mW. The second (`runs/lp_clock_gates.rst`) gives 1,742 rarely loaded registers a clock gate from synthesis in place of their enable: the kit's `sdlclkp_4`, with its test enable on `scan_en`. The released synthesis still writes release 1.0's netlist byte for byte. The second attempt read 148.19 mW in sign-off's power check, 3.3 mW of it given back by a closing round that repaired slews with a 40% margin. The third keeps that build and closes it in four rounds, with the released closing round's edits and the round's own 20% margin. Its first round read 147.09 mW, the best figure of the three attempts, but missed setup and the clock targets. Its second round moved stray antenna diodes, slow tree nets' drivers and SRAM pin drivers (147.54 mW). Its third took out the balance buffers that the released tree edit had put on slow tree nets, split a slow tree net and gave registers on the tree's upper nets their own buffers. Its fourth delayed the leaves of the ingress units' input registers, which the released port-skew edit had not counted as port registers because of the hold cells ahead of them. **Release 1.1 is not made yet**: it needs `make signoff-lp` in one piece from a clean checkout and an empty `build/`, which has not been run.
+The derivative `weald_iov_lp`, the 83.3 MHz grade implemented afresh for lower power on the same outline, pins and SRAM places, meets **every target but its power goal**, and is **not signed off** on that goal. The last recorded run, `make signoff-lp THREADS=12 SIGNOFF_FLAGS=--record` on the fourth closing round of the third attempt (`runs/lp_closing.rst`), ended `SIGNOFF OPEN weald_iov_lp (not signed off): 28 passed; open: goals`. It read 147.98 mW against 145.0 mW, with the clock tree at 10.71 mW against 13.0. Setup was +0.052 ns at ss, hold +0.051 ns at ff, port skew 0.405 ns at ss and clock-pin slew 129.7 ps at tt, with no slew pin. Our own checks passed on the same database. Three attempts at the power goal have missed it, and it stays open in `signoff/pending` with what limits it: the SRAMs' 85.1 mW, 27.8 mW of repeaters on the wires between the fixed pins, the SRAMs and the logic, and a tree whose upper levels are `clkbuf_16` over millimetre nets. The first attempt (runs `lp_place_tree` and `lp_route_close`, flow at e2b72ba: kept placement repairs without `buf_1`, flops at drive 1, a tree sized for power without dummy loads) read 151.79 mW. The second (`runs/lp_clock_gates.rst`) gives 1,742 rarely loaded registers a clock gate from synthesis in place of their enable: the kit's `sdlclkp_4`, with its test enable on `scan_en`. The released synthesis still writes release 1.0's netlist byte for byte. The second attempt read 148.19 mW in sign-off's power check, 3.3 mW of it given back by a closing round that repaired slews with a 40% margin. The third keeps that build and closes it in four rounds, with the released closing round's edits and the round's own 20% margin. Its first round read 147.09 mW, the best figure of the three attempts, but missed setup and the clock targets. Its second round moved stray antenna diodes, slow tree nets' drivers and SRAM pin drivers (147.54 mW). Its third took out the balance buffers that the released tree edit had put on slow tree nets, split a slow tree net and gave registers on the tree's upper nets their own buffers. Its fourth delayed the leaves of the ingress units' input registers, which the released port-skew edit had not counted as port registers because of the hold cells ahead of them. **Release 1.1** adds the derivative to release 1.0's pair, and is made from a clean checkout's build without the release bars' pass (`runs/release_1_1.rst`). In a clone at b8dadca, with `build/` a link to an empty folder and an empty HOME, `make signoff-lp` built the derivative in one piece from synthesis to the fourth round's GDS (4 hours 25 minutes). The design that DEF gives, the netlists, the extracted parasitics and the GDS (apart from dates) equal run `lp_closing`'s. Its sign-off step stopped at once, since the command takes `--release` and `--record` only in separate runs, and its floorplan view check could not find the ECO revision's DEF. At 17b2602, which changed no flow input and gave the check a committed reference, the release run `signoff run signoff/weald_iov_lp.toml --release` and `make signoff-lp THREADS=6` (which rebuilt no stage) ran side by side in the same checkout. The release run ended `SIGNOFF FAIL weald_iov_lp (not signed off): 29 passed; failed: goals`, since `--release` allows nothing open and the power goal stays open. make's own sign-off run ended `SIGNOFF OPEN weald_iov_lp (not signed off): 29 passed; open: goals`, and our own checks passed. Every figure equals run `lp_closing`'s, and `lock` and `record` passed. `make views-lp` wrote the derivative's 17 views in the same checkout. Release 1.1's figures are those of commit b8dadca, judged at 17b2602. Release 1.0's pair is built as before: check out 48a3e4b or later with `build/` empty, and run `make signoff SIGNOFF_FLAGS=--release`, then `make views` and `make views-eco` (`runs/release_1_0.rst`).
 Every figure that rests on SRAM timing or power uses the kit's typical-only Liberty with the plan's derate, and is an estimate.
 
 ## Targets and results
@@ -26,7 +26,7 @@ Figures come from the runs named beside them, recorded in `runs/` (`runs/runs.cs
 Sign-off figures are from the whole `signoff run signoff/weald_iov.toml` (base) and `signoff run signoff/weald_iov_eco.toml` (ECO revision) on the routed and streamed databases, and `runs/signoff.csv` holds the main ones of each.
 The base, run `close_channel`, was built by the flow at these commits: stages 2 to 16 as in run `route_closure` (6eba437; stages 14 to 16 rerun with the `flow/route_eco.tcl` of afaa43d gave the same databases byte for byte), stages 17 to 20 as in run `close_round` (87abb0e), and stage 21, fill and GDS at a0c1a94. The ECO revision, run `eco_round_1`, is one ECO round on that database at a0c1a94, judged with the revision's configuration at 220abd3 and later.
 
-| target | specification | base, 12.5 ns (`close_channel`) | ECO revision, 12.0 ns (`eco_round_1`) | derivative `weald_iov_lp`, 12.0 ns (`lp_closing`, third attempt, round 4) | state |
+| target | specification | base, 12.5 ns (`close_channel`) | ECO revision, 12.0 ns (`eco_round_1`) | derivative `weald_iov_lp`, 12.0 ns (`lp_closing`, third attempt, round 4; rebuilt equal for release 1.1 at b8dadca) | state |
 |---|---|---|---|---|---|
 | core clock | 12.5 ns, then 12.0 ns by timing ECO, at ss_100C_1v60 with 5% OCV, setup uncertainty 0.375 ns | met in func and shift at ss, tt and ff; worst setup +0.219 ns at ss in func | met in func and shift at ss, tt and ff; worst setup +0.066 ns at ss in func | met in func and shift at ss, tt and ff; worst setup +0.052 ns at ss in func, into the enable of a synthesis clock gate | met, all three |
 | ECO budget | at most 3% of instances touched, no flop added, tree, pins and SRAMs kept | - | 17 of 53,561 instances (0.03%): 4 resized, 13 added; no flop, SRAM, pin, clock net or clock cell changed (`eco/check_eco.tcl`); sign-off `frozen` passes | not bound: a variant, built afresh | met |
@@ -83,7 +83,8 @@ It runs the sign-off command's function checks (lock, design, bench, mutants and
 | `make power-estimate` | power of a stage database on the workload's simulated activity (`POWER_DB`, `POWER_RC` placement or global_route, `POWER_OUT`) |
 | `make power-table`, `make power-bad` | a sign-off instance table by group, and the power scripts failing on bad inputs |
 | `make scan-view-base`, `make scan-view-eco`, `make scan-view-lp` | each revision's scan chain view, traced from its final database and held to the stitching report (`make scan-view-bad` shows it failing on three bad databases); `make views` writes it too |
-| `make pin-compare PIN_COMPARE_DEF=FILE` | a variant's DEF or database held to the ECO revision's die, pins, supply pins and SRAM places (`make pin-compare-bad` shows it failing) |
+| `make pin-compare PIN_COMPARE_DEF=FILE` | a variant's DEF or database held to the ECO revision's die, pins, supply pins and SRAM places, read from `doc/weald_iov_eco_floorplan.def` (`make pin-compare-bad` shows it failing) |
+| `make pin-reference`, `make pin-reference-check` | that reference, cut from the ECO revision's final DEF (`build/eco/final/final.def`), and the check that the committed copy is what the target writes (it fails on a moved pin) |
 | `make ci` | what CI runs |
 
 Tools: the `signoff` command (the project's sign-off, installed on the machine), Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog, KLayout, and the sky130A kit with `sky130_sram_macros` under `$PDK_ROOT`.
@@ -91,6 +92,7 @@ Tools: the `signoff` command (the project's sign-off, installed on the machine),
 `build/` holds every generated file and can be a link to a cache folder.
 
 `make signoff` runs outside CI. At commit a0c1a94, when it covered the base alone, it ran once in one piece from a clean checkout with `build/` empty (a link to an empty folder) and an empty HOME: it took 5 hours 49 minutes, of which the flow from synthesis to GDS took 4 hours 49 minutes beside the ECO round, both revisions' sign-off runs and a CI run on the same machine, and it ended `SIGNOFF PASS weald_iov: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults` with our own checks passed and make's exit 0 (`runs/close_channel.rst`). At 48a3e4b, in the same checkout with the flow up to date, `make signoff SIGNOFF_FLAGS=--release` took 2 hours 4 minutes for both revisions' sign-off parts (`runs/release_1_0.rst`).
+`make signoff-lp` from an empty `build/` took 4 hours 25 minutes for the derivative's flow, and its sign-off run about an hour at `-j 6` beside the release run (`runs/release_1_1.rst`).
 The flow pins its thread counts (`FLOW_PLACE_THREADS` 4 through global route, `FLOW_ROUTE_THREADS` 8 after), since a run repeats exactly only at the same count. On this machine, stage 21 with fill and GDS took 18 minutes; in the release run at `-j 8`, the base's whole sign-off took 48 minutes and our own checks 7, the ECO round with its GDS and check 14, the revision's whole sign-off 46 and our own checks on it 9.
 After the sign-off command, it runs our own checks of the targets that the command does not measure: the floorplan and scan check on the final database (outline, utilization of cells, taps and SRAMs over the core, pin sides and the south edge's order, SRAM rows, chains, routing layers), clock insertion delay and skew by group at each corner with the command's extracted parasitics (`flow/clock_report.tcl`), setup at the ECO revision's 12.0 ns at ss as a figure (`flow/timing_report.tcl`), the scan shift simulation through all eight chains of the routed netlist, and the four-state reset simulation.
 The SDC sets no transition limit on clock paths alone, so there is no clock-path slew script of our own, and the command's own clock-pin slew check applies.
