@@ -14,11 +14,11 @@
 
 LP_BUILD ?= build/lp
 LP_PLACE_THREADS ?= 8
-LP_ROUTE_THREADS ?= 8
+LP_ROUTE_THREADS ?= 12
 # The closing rounds run alone, at 12 threads
 LP_CLOSE_THREADS ?= 12
 # Closing rounds
-LP_ROUNDS ?= 1 2 3 4
+LP_ROUNDS ?= 1
 LP_ENV = FLOW_BUILD=$(LP_BUILD) THREADS=$(LP_PLACE_THREADS) RTL_FILES="$(RTL_FILES)"
 LP_ROUTE_ENV = FLOW_BUILD=$(LP_BUILD) THREADS=$(LP_ROUTE_THREADS) RTL_FILES="$(RTL_FILES)"
 LP_COMMON = flow/config.tcl flow/load.tcl
@@ -63,10 +63,10 @@ $(eval $(call lp_stage,5_pdn,4_tap.odb,5_pdn.odb,flow/pdn.tcl,$(LP_COMMON),$(LP_
 $(eval $(call lp_stage,6_scan,5_pdn.odb,6_scan.odb,flow/scan_replace.tcl,$(LP_COMMON),$(LP_ENV)))
 
 # The derivative's own stages
-$(eval $(call lp_stage,7_global_place,6_scan.odb,7_global_place.odb,flow/lp/global_place.tcl,$(LP_OWN) flow/anchors.tcl,$(LP_ENV)))
+$(eval $(call lp_stage,7_global_place,6_scan.odb,7_global_place.odb,flow/lp/global_place.tcl,$(LP_OWN) flow/anchors.tcl flow/lp/anchors.tcl,$(LP_ENV)))
 $(eval $(call lp_stage,8_scan_stitch,7_global_place.odb,8_scan_stitch.odb,flow/scan_stitch.tcl,$(LP_COMMON),$(LP_ENV)))
 $(eval $(call lp_stage,9_place,8_scan_stitch.odb,9_place.odb,flow/lp/place.tcl,$(LP_OWN),$(LP_ENV)))
-$(eval $(call lp_stage,10_cts,9_place.odb,10_cts.odb,flow/lp/cts.tcl,$(LP_OWN) flow/lp/clock.tcl,$(LP_ENV)))
+$(eval $(call lp_stage,10_cts,9_place.odb,10_cts.odb,flow/lp/cts.tcl,$(LP_OWN) flow/lp/clock.tcl flow/lp/tree.tcl,$(LP_ENV)))
 $(eval $(call lp_stage,11_hold_fast,10_cts.odb,11_hold_fast.odb,flow/lp/hold.tcl,$(LP_OWN),HOLD_CORNER=fast $(LP_ENV)))
 $(eval $(call lp_stage,11_hold,11_hold_fast.odb,11_hold.odb,flow/lp/hold.tcl,$(LP_OWN),HOLD_CORNER=typical $(LP_ENV)))
 $(eval $(call lp_stage,12_grt,11_hold.odb,12_grt.odb,flow/lp/global_route.tcl,$(LP_OWN),$(LP_ENV)))
@@ -76,49 +76,13 @@ $(eval $(call lp_stage,13_route_padding,13_route.odb,13_route_padding.odb,flow/l
 # Closing rounds on the routed database: the ECO round's repair at ss, hold
 # at ff and tt, and routing of the changed nets, at 12.0 ns with extracted
 # parasitics. The clock gates' cells are left free, since the first round
-# on the routed database had to buffer a gate's enable net (RSZ-3006).
-# Ahead of the repair at ss, each round makes the released closing round's
-# edits on its extracted wires (LP_CLOSE_EDITS: flow/close_edits.tcl and
-# flow/close_wires.tcl), and repairs slew and load with the round's own 20%
-# margin: the second attempt's 40% found 2,831 pins to repair on its first
-# round and added 740 repeaters and 2,188 larger cells.
-LP_CLOSE_EDITS ?= flow/close_edits.tcl flow/close_wires.tcl
-# From the second round on, a first session (flow/lp/close_prepare.tcl) runs
-# edits of its own ahead of the round's extraction (LP_PREPARE_EDITS_N). In
-# the second round it moves antenna diodes that a split left far from every
-# other pin of their net beside them (flow/lp/close_diodes.tcl: the first
-# round's sign-off found the root clock net taken out 1.26 mm to such a
-# diode), moves the driver of each slow clock-tree net to the centre of its
-# loads (flow/lp/close_tree.tcl: the released edit's balance buffers had
-# taken the 16 other leaves of one net 1.2 ns late), and moves SRAM pin
-# drivers beyond 30 um of their pin closer (flow/lp/close_drivers.tcl). The
-# setup step then makes the released edits, with their clock part after the
-# others (flow/lp/close_edits_ports.tcl, flow/lp/close_edits_clock.tcl), and
-# moves the diodes that its own splits left behind.
-# The third round's first session also takes out the balance buffers that
-# the released tree edit put on the leaf-level nets of the first two rounds,
-# splits a slow tree net's loads between its driver and a copy of it, and
-# gives registers on nets of the tree's upper levels a buffer of their own
-# (flow/lp/close_balance.tcl); its setup step leaves out the released tree
-# edit (flow/lp/close_edits_skew.tcl in place of
-# flow/lp/close_edits_ports.tcl).
-# The fourth round has no first session. Its setup step gives the leaves of
-# early port registers delay cells ahead of them, with the port registers
-# found through the hold delay cells after the input ports
-# (flow/lp/close_port_early.tcl, in place of the released port-skew edit).
-LP_CLOSE_EDITS_2 ?= flow/lp/close_edits_ports.tcl flow/lp/close_edits_clock.tcl flow/close_wires.tcl flow/lp/close_diodes.tcl
-LP_CLOSE_EDITS_3 ?= flow/lp/close_edits_skew.tcl flow/lp/close_edits_clock.tcl flow/close_wires.tcl flow/lp/close_diodes.tcl
-LP_CLOSE_EDITS_4 ?= flow/lp/close_port_early.tcl flow/lp/close_edits_clock.tcl flow/close_wires.tcl flow/lp/close_diodes.tcl
-LP_PREPARE_EDITS_2 ?= flow/lp/close_diodes.tcl flow/lp/close_tree.tcl flow/lp/close_drivers.tcl
-LP_PREPARE_EDITS_3 ?= $(LP_PREPARE_EDITS_2) flow/lp/close_balance.tcl
-LP_CLOSE_PREPARE ?= flow/lp/close_prepare.tcl
-LP_CLOSE_INPUTS_LATER ?= flow/lp/clock.tcl
+# on release 1.1's routed database had to buffer a gate's enable net
+# (RSZ-3006). The tree is not edited: its balance comes from its structure
+# (flow/lp/tree.tcl), so the rounds make no edits of their own.
 lp-close: $(LP_BUILD)/13_route_padding.odb
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-gds \
 	  ECO_BASE=$(LP_BUILD) ECO_START=$(LP_BUILD)/13_route_padding.odb ECO_BUILD=$(LP_BUILD)/close \
-	  ECO_ROUNDS="$(LP_ROUNDS)" FLOW_THREADS=$(LP_CLOSE_THREADS) ECO_FREE_GATES=1 ECO_EDITS="$(LP_CLOSE_EDITS)" \
-	  $(foreach n,$(filter-out 1,$(LP_ROUNDS)),ECO_EDITS_$(n)="$(LP_CLOSE_EDITS_$(n))" ECO_INPUTS_$(n)="$(LP_CLOSE_INPUTS_LATER)" \
-	    $(if $(LP_PREPARE_EDITS_$(n)),ECO_PREPARE_$(n)=$(LP_CLOSE_PREPARE) ECO_PREPARE_EDITS_$(n)="$(LP_PREPARE_EDITS_$(n))"))
+	  ECO_ROUNDS="$(LP_ROUNDS)" FLOW_THREADS=$(LP_CLOSE_THREADS) ECO_FREE_GATES=1
 
 lp-place: $(LP_BUILD)/9_place.odb
 lp-cts: $(LP_BUILD)/10_cts.odb
@@ -141,3 +105,20 @@ signoff-lp: lp
 	$(MAKE) --no-print-directory pin-compare-lp || status=1; \
 	$(MAKE) --no-print-directory scan-view-lp || status=1; \
 	exit $$status
+
+# Switched wire of a placed database: each net's half-perimeter weighted by
+# its source's toggles in a power estimate's SAIF (any estimate of this RTL
+# and workload serves, since repeaters take their source's toggles)
+WIRE_DB ?= $(LP_BUILD)/7_global_place.odb
+WIRE_SAIF ?= build/power/estimate/activity.saif
+WIRE_OUT ?= $(LP_BUILD)/reports/switched_wire.txt
+
+.PHONY: lp-switched-wire
+lp-switched-wire:
+	@test -s "$(WIRE_SAIF)" || { echo "lp-switched-wire: WIRE_SAIF '$(WIRE_SAIF)' is missing"; exit 1; }
+	mkdir -p $(dir $(WIRE_OUT))
+	python3 scripts/saif_toggles.py $(WIRE_SAIF) $(WIRE_OUT).toggles
+	WIRE_DB=$(WIRE_DB) WIRE_TOGGLES=$(WIRE_OUT).toggles $(OPENROAD) -exit -no_init flow/lp/switched_wire.tcl > $(WIRE_OUT).log 2>&1 \
+	  || { tail -n 3 $(WIRE_OUT).log; exit 1; }
+	sed -n '/^database/,$$p' $(WIRE_OUT).log > $(WIRE_OUT)
+	cat $(WIRE_OUT)

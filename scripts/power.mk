@@ -59,3 +59,57 @@ power-baseline:
 # Bad inputs: each case must fail, and the good table must pass
 power-bad:
 	THREADS=$(POWER_THREADS) bash tests/cases/power_bad.sh
+
+# Repeaters by the net they serve, joined with a per-instance power table of
+# the same database: make repeater-table REPEATER_DB=... REPEATER_POWER=...
+# REPEATER_OUT=...
+REPEATER_DB ?= build/lp/close/final/final.odb
+REPEATER_POWER ?= build/signoff/lp/power/instances.tsv
+REPEATER_OUT ?= build/repeaters/signoff
+
+.PHONY: repeater-table repeater-table-bad
+
+repeater-table:
+	@test -s "$(REPEATER_DB)" || { echo "repeater-table: REPEATER_DB '$(REPEATER_DB)' is missing"; exit 1; }
+	@test -s "$(REPEATER_POWER)" || { echo "repeater-table: REPEATER_POWER '$(REPEATER_POWER)' is missing"; exit 1; }
+	mkdir -p $(REPEATER_OUT)
+	REPEATER_DB=$(REPEATER_DB) REPEATER_OUT=$(REPEATER_OUT) THREADS=$(POWER_THREADS) \
+	  $(OPENROAD) -no_splash -no_init -exit flow/lp/repeater_classes.tcl > $(REPEATER_OUT)/classes.log 2>&1 \
+	  || { tail -n 5 $(REPEATER_OUT)/classes.log; exit 1; }
+	@! grep '^Error' $(REPEATER_OUT)/classes.log
+	python3 scripts/repeater_table.py $(REPEATER_OUT)/repeaters.tsv $(REPEATER_POWER) > $(REPEATER_OUT)/table.txt; \
+	  status=$$?; cat $(REPEATER_OUT)/table.txt; exit $$status
+
+# Bad inputs on the class table of an earlier make repeater-table: each
+# case must fail, and the good pair must pass
+REPEATER_BAD = $(REPEATER_OUT)/bad
+
+repeater-table-bad:
+	@test -s $(REPEATER_OUT)/repeaters.tsv || { echo "repeater-table-bad: run make repeater-table first ($(REPEATER_OUT)/repeaters.tsv is missing)"; exit 1; }
+	mkdir -p $(REPEATER_BAD)
+	head -c 4000000 $(REPEATER_POWER) > $(REPEATER_BAD)/power_cut_in_line.tsv
+	head -n 100000 $(REPEATER_POWER) > $(REPEATER_BAD)/power_cut_at_line.tsv
+	awk -F'\t' -v OFS='\t' 'NR == 5 { $$3 = "data" } { print }' $(REPEATER_OUT)/repeaters.tsv > $(REPEATER_BAD)/unknown_class.tsv
+	@missed=0; \
+	for case in "good $(REPEATER_OUT)/repeaters.tsv $(REPEATER_POWER) PASS" \
+	  "power_cut_in_line $(REPEATER_OUT)/repeaters.tsv $(REPEATER_BAD)/power_cut_in_line.tsv FAIL" \
+	  "power_cut_at_line $(REPEATER_OUT)/repeaters.tsv $(REPEATER_BAD)/power_cut_at_line.tsv FAIL" \
+	  "power_missing $(REPEATER_OUT)/repeaters.tsv $(REPEATER_BAD)/no_such.tsv FAIL" \
+	  "unknown_class $(REPEATER_BAD)/unknown_class.tsv $(REPEATER_POWER) FAIL"; do \
+	  set -- $$case; \
+	  python3 scripts/repeater_table.py $$2 $$3 > $(REPEATER_BAD)/$$1.log 2>&1; status=$$?; \
+	  closing=$$(tail -n 1 $(REPEATER_BAD)/$$1.log); \
+	  if [ $$status -eq 0 ]; then result=PASS; else result=FAIL; fi; \
+	  if [ "$$closing" = "repeater table: $$4" ] && [ $$result = $$4 ]; then \
+	    echo "as expected: $$1, $$4$$(grep -m1 '^FAIL' $(REPEATER_BAD)/$$1.log | sed 's/^FAIL  /: /')"; \
+	  else \
+	    echo "not as expected: $$1 (status $$status, last line '$$closing')"; missed=$$((missed + 1)); \
+	  fi; \
+	done; \
+	if $(MAKE) --no-print-directory repeater-table REPEATER_DB=$(REPEATER_BAD)/unknown_class.tsv REPEATER_OUT=$(REPEATER_BAD)/not_a_database \
+	  > $(REPEATER_BAD)/not_a_database.log 2>&1; then \
+	  echo "not as expected: not_a_database passed"; missed=$$((missed + 1)); \
+	else \
+	  echo "as expected: not_a_database, FAIL: $$(grep -m1 '^Error' $(REPEATER_BAD)/not_a_database.log)"; \
+	fi; \
+	echo "repeater-table-bad: $$missed not as expected"; [ $$missed -eq 0 ]

@@ -99,19 +99,3 @@ proc clock_tree_nets {block} {
   }
   return $nets
 }
-
-# Legalizes the cells of a list with every other placed cell held where it
-# is, as the closing rounds' own legalization does with the cells that keep
-# their master
-proc legalize_only {block insts} {
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] ne "PLACED" || $inst in $insts} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-  detailed_placement
-  foreach inst $locked { $inst setPlacementStatus PLACED }
-  check_placement -verbose
-}

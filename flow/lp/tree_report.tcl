@@ -5,6 +5,7 @@
 source flow/config.tcl
 source flow/lp/config.tcl
 source flow/lp/clock.tcl
+source flow/lp/registers.tcl
 set corner $::env(CORNER)
 source flow/load.tcl
 read_db $::env(TREE_DB)
@@ -104,32 +105,19 @@ dict for {group pins} $groups {
 }
 
 # Port registers against the mean of all registers
-# A port register takes its D from an input port, or drives an output port,
-# directly or through one buffer.
-proc port_net? {net} {
-  if {[llength [$net getBTerms]]} { return 1 }
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {![regexp {__(clk)?buf_\d+$} [[$inst getMaster] getName]]} continue
-    set other [$inst findITerm [expr {[$iterm isOutputSignal] ? "A" : "X"}]]
-    if {[$other getNet] ne "NULL" && [llength [[$other getNet] getBTerms]]} { return 1 }
-  }
-  return 0
-}
+# Port registers are found through any depth of logic and hold delay cells
+# (flow/lp/registers.tcl); the line counts the flops among them.
 set all {}
-set ports {}
 foreach inst [$block getInsts] {
   if {![string match sky130_fd_sc_hd__sdf* [[$inst getMaster] getName]]} continue
-  set latency [late_latency [get_pins [$inst getName]/CLK]]
-  lappend all $latency
-  foreach name {D Q} {
-    set net [[$inst findITerm $name] getNet]
-    if {$net ne "NULL" && [port_net? $net]} {
-      lappend ports $latency
-      break
-    }
-  }
+  lappend all [late_latency [get_pins [$inst getName]/CLK]]
 }
+set ports {}
+dict for {name inst} [port_registers] {
+  if {[$inst findITerm CLK] eq "NULL"} continue
+  lappend ports [late_latency [get_pins $name/CLK]]
+}
+if {![llength $ports]} { error "no port registers found" }
 set center [mean $all]
 puts $out [format "\nport registers: %d, latency %.3f to %.3f ns against the mean of all %d registers %.3f ns, largest deviation %.3f ns" \
   [llength $ports] [tcl::mathfunc::min {*}$ports] [tcl::mathfunc::max {*}$ports] [llength $all] $center \
