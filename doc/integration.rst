@@ -375,5 +375,6 @@ Open items
 - The drop along the block's met5 straps has only the estimate above, and needs a flat analysis with the parent's grid.
 - The abstract has not been through a parent's router yet, and its antenna figures leave out the area of the block's own wiring.
 - ``weald_iov_lp`` is not signed off on its power goal: it reads 147.98 mW against 145.0 mW (best of three attempts 147.09 mW). Release 1.1 was built from a clean checkout (``runs/release_1_1.rst``). Its release run ended ``SIGNOFF FAIL`` on that goal alone, since ``--release`` allows nothing open, and the run without the release bars ended ``SIGNOFF OPEN`` on it, 29 passed. The build's sign-off verdicts came from a second ``make signoff-lp`` in the same checkout, which rebuilt nothing, not from the one-piece run.
+- The released port-register search in ``flow/clock_lib.tcl`` takes the kit's hold delay cells for latches. Its ``is_sequential`` matches ``__(sdf|df|dl|sdl|edf|sedf)`` in a cell's name, and ``dl`` also matches ``sky130_fd_sc_hd__dlygate4sd3``, the cell that hold repair puts after the input ports. ``port_registers`` therefore stops at such a cell and does not count the registers behind it as port registers. In release 1.1 the released port-skew edit (``flow/close_edits.tcl``, part ``skew``, in the derivative's first three closing rounds) missed the two ingress units' input registers for this reason, which is why release 1.1's fourth round had a port-early edit of its own (``runs/lp_closing.rst``). Our own clock report (``flow/clock_report.tcl``) builds its port group of the base and the ECO revision with the same search. Sign-off's ``clocks`` check finds port registers without it, and it was the check that flagged the ingress registers in the third round, so sign-off's port checks are unaffected. The released file stays as it is, because a change to it reruns the base's closing stages, whose stamps in ``flow/flow.mk`` include it. The derivative's flow has its own register test and port-register search in ``flow/lp/registers.tcl``, which does not read the released file (``runs/lp_tree_design.rst``).
 - No test generation tool has read the scan chain view yet.
 - The frozen RTL against the netlist rests on simulation, not proof, for 98 of 24,616 compare points (sign-off's ``rtl`` check passes with that note in both revisions).

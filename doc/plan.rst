@@ -246,3 +246,89 @@ The RTL is frozen from the first routed pass ``route_first_pass`` on (the RTL as
 The function, coverage, mutant, equivalence and gate-level checks pass on it, and the sign-off misses of both routed runs are in the layout and the clock tree, so none calls for an RTL change.
 A later RTL change needs a reason from a report, a review or a failing test, and each one is recorded with that reason in the run table.
 The 83.3 MHz revision changes no RTL, since it is a timing ECO on the routed 80 MHz database.
+
+Low-power derivative
+--------------------
+
+``weald_iov_lp`` is the 83.3 MHz grade built afresh at 12.0 ns for the
+power goals of its own sign-off configuration, on the ECO revision's
+outline, pins and SRAM places. Its synthesis adds clock gates on 1,742
+rarely loaded registers, and everything from global placement on is its
+own (``flow/lp``).
+
+Most of its power is in wires that switch with the data, and their ends are
+fixed: the link pins on the south edge, the SRAM pins of each column, the
+read channel between the SRAM rows and the release pins at the east end of
+the south edge. On release 1.1's placement 1.40 m of the 2.21 m of signal
+wire toggled more than 1,000 times in the 5,295-cycle workload. The biggest
+shares are the skid output into the CRC, the read data of bank A to the
+transport register, and bank B's write data, whose pins face north. The
+placement therefore holds the ends of the data flow at their pins and lets
+the rest follow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - anchor
+     - place
+   * - link registers
+     - in rows above their south pins
+   * - skid entries and write register of bit i
+     - above the link registers, at the x of that side's pin for bit i
+   * - SRAM pin drivers
+     - beside their macro pins, one global-route tile clear of the halo
+   * - read capture flops
+     - beside their ``dout1`` pins in the read channel
+   * - compare slices (each cell that a capture drives, its transport register aside)
+     - in the middle of the read channel, at the x of the two captures of that bit
+
+The compare slices matter because both captures of a bit hold the same
+data in lockstep, so the cells that take both have outputs that seldom
+switch. Placed in the south band, as they were in release 1.1, they drew
+every capture's data down a column gap. The descriptor, scheduler and
+readout logic is left to the placer. It is held west of the SRAM span's
+middle by the 135 west ports (AXI4-Lite, resets and scan), and a placement
+without those ports centres it but lengthens the wires that switch
+(``runs/lp_data_flow.rst``), so the ports stay.
+
+The clock tree is built from the floorplan. The clk pin is on the west edge
+at y = 900 um, and 7,614 of the 7,888 registers lie in the south band below
+the lower SRAM row (y under 598.6 um), the rest in the read channel and the
+strips around the SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cells
+     - derived from
+   * - root
+     - one ``clkbuf_16`` 12 um east of the clk pin
+     - the pin
+   * - trunk
+     - a spine to a junction on each side of the lower SRAM row, a chain from the junction to each region, and a short ladder at the region's centre, all ``clkbuf_16``, stages at most 1,600 um apart
+     - a ``clkbuf_16`` stage at ss takes about 0.25 ns, 0.20 ns more for each mm of wire it drives and 0.07 ns times the square of that length for the wire itself (0.58 ns at 1.4 mm, 0.32 ns at 0.3 mm)
+   * - regions
+     - eight in the south band (about 1,000 registers each) and three above it (about 100 each), placed by weighted k-means over the register positions
+     - register density
+   * - taps
+     - a ``clkbuf_16`` for the free-running registers of each region, and gate taps that drive up to ten clock gates each
+     - the delay below each gate, in classes of 0.25 ns
+   * - regional trees
+     - the tree builder below each tap and each clock gate, on ``clkbuf_4`` and ``clkbuf_8``
+     - leaves of up to 20 sinks within 80 um, about 35 fF of clock pins and 30 fF of wire
+   * - leaves
+     - ``clkbuf_4``, or ``clkbuf_8`` where the sinks see more than 0.20 ns at ss on placement estimates
+     - 0.20 ns at ss read about 0.13 ns at tt against the 150 ps clock-pin limit
+
+Each tap hangs on the rung of its region's ladder that brings its
+registers nearest the common arrival, taken as the time by which all but
+the latest 5% of the registers are clocked. Balance thus comes from the
+trunk's stages and where the taps hang, and no cell is added to the tree
+after it is built. Each clock gate stands beside the registers that it
+gates and takes its clock from a gate tap of its region. The trunk nets
+get a non-default rule of double spacing on met3 and met4, and the global
+router keeps every clock net that drives no register on met3 and met4.
+
+The closing round on the routed database repairs setup at ss and hold at
+ff and tt with extracted parasitics, and edits nothing else.

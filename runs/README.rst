@@ -61,17 +61,45 @@ core, SRAMs included. A run that decided something has a record:
      - the derivative's setup margins, placement repair and clock tree, judged by the power estimate at the tree and at global route
    * - ``lp_route_close.rst``
      - the derivative's routing, the tie cells' padding restored after it, and its closing rounds with the ECO round's script, which was shown to rebuild the released ECO round byte for byte
+   * - ``lp_clock_gates.rst``
+     - the derivative's second attempt: synthesis clock gates on 1,742 rarely loaded registers, tree-stage trials against the long clock nets, routing and a closing round, judged by sign-off's power check
+   * - ``lp_closing.rst``
+     - the derivative's third attempt: four closing rounds with the released closing edits at a 20% slew margin, the last with the early port registers found through the hold cells; its whole sign-off open on the power goal alone
+   * - ``release_1_1.rst``
+     - release 1.1: the derivative built by ``make signoff-lp`` from an empty ``build/`` and judged by ``signoff run --release``, with the released files' sums
+   * - ``lp_data_flow.rst``
+     - the derivative's fourth attempt, placement: what holds the logic west (the west ports), the compare slices in the read channel, and the trials judged by the wire that switches with the data
+   * - ``lp_tree_design.rst``
+     - the fourth attempt's clock tree, designed from the floorplan: trials, the build's tree figures and what misses its aims
+   * - ``lp_fourth_attempt.rst``
+     - the fourth attempt from global route to its whole sign-off: the own estimate against sign-off's power on the first routed database, one closing round without edits, and the verdict
    * - ``eco.csv``
      - one row an ECO round (``make eco-table``, ``scripts/eco_table.py``): setup and hold at 12.0 ns by corner and mode, slew and load misses, cells touched, equivalence, DRC and LVS
+
+``history.rst`` follows each revision from its first sign-off run to its
+verdict and through the two releases, in short, with the commit of each run.
 
 The layout pictures are written by ``flow/layout_image.tcl``:
 ``placed.png`` by ``make layout-image`` from the placed database and
 ``routed.png`` by ``make layout-image-routed`` from the final one (cells
 and SRAMs, wiring left out). ``place_anchors.png`` is the global placement
 of the kept trial in ``place_anchors.rst``, drawn by the same script.
+``lp_routed.png`` is the final database of the derivative's fourth attempt,
+drawn by the same script, and ``lp_tree_leaves.png`` its clock tree leaves,
+drawn by ``flow/lp/tree_dump.tcl`` and ``scripts/tree_image.py``
+(``lp_fourth_attempt.rst``). ``lp_tree_report.txt`` is an excerpt of the
+report that ``flow/lp/tree_report.tcl`` wrote on the same database.
+Release 1.1's pictures and tree report are in its commit, 6cbe473.
+``lp_repeaters_release_1_1.txt`` and ``lp_repeaters.txt`` are the repeater
+tables by net class of ``make repeater-table`` on release 1.1 and on the
+fourth attempt.
 
-``signoff.csv`` is written by ``signoff run signoff/weald_iov.toml --record``
-and by ``signoff run signoff/weald_iov_eco.toml --record``, and holds the
-main figures of the last whole run of each revision (rows named
-``weald_iov`` and ``weald_iov_eco``), which the sign-off command's
+``release_1_0_views.sha256`` and ``release_1_1_views.sha256`` hold the sums
+of the hand-off views that each release wrote.
+
+``signoff.csv`` is written by ``signoff run signoff/weald_iov.toml --record``,
+by ``signoff run signoff/weald_iov_eco.toml --record`` and by
+``make signoff-lp SIGNOFF_FLAGS=--record``, and holds the main figures of the
+last recorded whole run of each revision (rows named ``weald_iov``,
+``weald_iov_eco`` and ``weald_iov_lp``), which the sign-off command's
 ``record`` check compares each later run against.

@@ -25,3 +25,6 @@ lp_route_close,NUM_QUEUES 8,sign-off,,,0.270,0.000,0.030,0.0994,0,526260,46.2,55
 lp_clock_gates,NUM_QUEUES 8,closing round 1 (power sign-off),,,-0.23,-0.42,-0.12,0.0998,,,,53088,lp_clock_gates.rst,"weald_iov_lp second attempt: synthesis clock gates on 1,742 registers (17 sdlclkp_4); figures at global route, routed against the flow's rule to measure power; estimate 146.84 mW at global route (first attempt 153.35); root and one leaf clock net over 0.75 ns; closing round 1 setup -0.136 ns on axil_phase; power in sign-off (--only power,goals) 148.19 mW, clock tree 10.07 mW"
 lp_closing,NUM_QUEUES 8,sign-off,,,0.052,0.000,0.051,0.0998,0,551286,46.6,55678,lp_closing.rst,"weald_iov_lp third attempt: the second attempt's build closed by four rounds with the released closing edits and a 20% slew margin; round 1 whole signoff --record: SIGNOFF FAIL, power 147.09 mW (best of three); round 2: SIGNOFF FAIL on setup (-0.174 ns, -0.624 ns on axil_phase), port skew 1.167 ns, clock slew 304 ps, 46 slew pins; round 3 (balance chains out, a slow tree net split, registers on upper tree nets behind their own buffers) and round 4 (early port registers found through hold cells, delay cells ahead of their leaves): whole signoff --record SIGNOFF OPEN on power alone, 28 passed: setup +0.052 ns, hold +0.051 ns, port skew 0.405 ns, clock slew 129.7 ps, power 147.98 mW, clock tree 10.71 mW"
 release_1_1,NUM_QUEUES 8,sign-off (release),,,0.052,0.000,0.051,0.0998,0,551286,46.6,55678,release_1_1.rst,"weald_iov_lp release 1.1: make signoff-lp from an empty build/ at b8dadca (flow 4 h 25 min, DEF, netlists, SPEF and GDS equal to lp_closing); judged at 17b2602: --release SIGNOFF FAIL on the open power goal alone (147.98 mW), 29 passed; make signoff-lp SIGNOFF OPEN, 29 passed, own checks pass"
+lp_data_flow,NUM_QUEUES 8,placement,,,0.37,0.00,,0.0992,,454183,45.1,44248,lp_data_flow.rst,"weald_iov_lp fourth attempt: compare slices anchored in the read channel; placer HPWL 2.311e6 um (release 1.1 2.301e6), 185 nets over 1 mm (199), switched wire 3.642e9 toggle-um (3.687e9), 8,706 buffers at placement (8,725); trials without the west ports centred the logic but raised the switched wire 2.3 to 4.0% and the buffers by 700 to 900; slack with ideal clocks; area without taps and diodes"
+lp_tree_design,NUM_QUEUES 8,global route,,,0.13,0.00,0.11,0.0992,,495878,45.9,47292,lp_tree_design.rst,"weald_iov_lp fourth attempt: designed tree (root, 60-buffer clkbuf_16 trunk, 11 regions, gate taps, builder below taps and gates); 1,764 clock cells, 13 levels, insertion 3.87 to 5.07 ns at ss, port registers within 0.363 ns, 1,180 hold cells at 11_hold; global route overflow 0, 5 nets over the slew limit by up to 0.07 ns; own estimate 145.98 mW (release 1.1 146.84)"
+lp_fourth_attempt,NUM_QUEUES 8,sign-off,,,0.282,0.000,0.046,0.0992,0,512345,46.0,52752,lp_fourth_attempt.rst,"weald_iov_lp fourth attempt: run lp_tree_design routed (47 min at 12 threads) and closed in one round without edits; sign-off power on the first routed database 143.69 mW against the own estimate's 145.98 mW at global route (step -2.29 mW); whole make signoff-lp SIGNOFF_FLAGS=--record: SIGNOFF FAIL, 26 passed: power 144.24 mW (goal met), clock tree 9.78 mW, port skew 0.388 ns, but 196 slew pins at ss (worst 1.175 ns) and 22 clock pins over 150 ps at tt (158.3 ps); goals failed only on the stale pending row; own floorplan check 46 of 47 (three SRAM pin drivers over 30 um)"
