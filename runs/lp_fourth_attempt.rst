@@ -227,6 +227,6 @@ Not done
 - Release 1.2: no build of the fourth attempt signs off yet, so release 1.1
   stands.
 - ``make views-lp`` on this database.
-- CI was not run on this machine on the commit that lands these changes.
-  They touch the derivative's flow, its records and documents, and add
-  targets to ``scripts/power.mk`` and ``flow/lp.mk``.
+
+CI (``bash .ci/run``) ran on a clean clone at 44d9806 with an empty HOME
+and ended ``ci: 7 passed, 0 failed`` in 28 minutes.
