@@ -330,5 +330,36 @@ gates and takes its clock from a gate tap of its region. The trunk nets
 get a non-default rule of double spacing on met3 and met4, and the global
 router keeps every clock net that drives no register on met3 and met4.
 
-The closing round on the routed database repairs setup at ss and hold at
-ff and tt with extracted parasitics, and edits nothing else.
+Two closing rounds follow on the routed database. The first repairs setup
+at ss and hold at ff and tt with extracted parasitics, and edits nothing
+else. Its repair judges each fix by placement estimates, which draw a wire
+straight, while a wire that crosses an SRAM row cannot pass over the macro
+on met1 to met4 and takes a column gap on met1 to met3, often with antenna
+diodes. The second round therefore starts with edits judged on the first
+round's extracted wires (``flow/lp/routed_edits.tcl``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - miss
+     - edit
+     - derived from
+   * - a net over 0.74 ns at ss whose routed wire is 400 um or longer
+     - ``buf_12`` repeaters along the routed wire, one for each 1,000 um to the farthest load and at least one, each at the nearest point of the wire off the SRAM rows and their column gaps, the loads beyond it behind it, and the net's diodes removed
+     - the worst net, 2.15 mm of routed wire for 1.14 mm between its pins under a ``buf_16``, read 1.175 ns against the limit of 0.75 ns
+   * - a shorter net over 0.74 ns at ss
+     - its driver one size up
+     - on such a net the driver, not the wire, sets the slew
+   * - a clock net whose sinks exceed 140 ps at tt (``flow/lp/clock_leaves.tcl``), or any clock net over 0.74 ns at ss
+     - a driver below ``clkbuf_16`` one size up; a ``clkbuf_16`` gets a second ``clkbuf_16`` beside it on its input, which takes the sinks beyond the median along the net's longer extent
+     - the clock-pin limit of 150 ps at tt, with 10 ps for the edits' own rerouting; no level is added, so the balance stays the structure's
+   * - an SRAM pin driver more than 25 um from its pin
+     - moved beside the pin, outside the halo
+     - the floorplan check's 30 um
+
+The edited nets are routed before the round's own extraction, setup repair,
+hold repair and routing. Only nets that miss are edited, and no repeater
+stands in a column gap, because the gaps carry every wire between the
+south band and the read channel and are full: in a first attempt with a
+bar of 0.70 ns, four of the rerouted nets came back slower than they went
+in (``runs/lp_closing_edits.rst``).

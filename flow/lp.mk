@@ -17,8 +17,8 @@ LP_PLACE_THREADS ?= 8
 LP_ROUTE_THREADS ?= 12
 # The closing rounds run alone, at 12 threads
 LP_CLOSE_THREADS ?= 12
-# Closing rounds
-LP_ROUNDS ?= 1
+# Closing rounds: the first without edits of its own, the later ones with them
+LP_ROUNDS ?= 1 2 3
 LP_ENV = FLOW_BUILD=$(LP_BUILD) THREADS=$(LP_PLACE_THREADS) RTL_FILES="$(RTL_FILES)"
 LP_ROUTE_ENV = FLOW_BUILD=$(LP_BUILD) THREADS=$(LP_ROUTE_THREADS) RTL_FILES="$(RTL_FILES)"
 LP_COMMON = flow/config.tcl flow/load.tcl
@@ -77,12 +77,41 @@ $(eval $(call lp_stage,13_route_padding,13_route.odb,13_route_padding.odb,flow/l
 # at ff and tt, and routing of the changed nets, at 12.0 ns with extracted
 # parasitics. The clock gates' cells are left free, since the first round
 # on release 1.1's routed database had to buffer a gate's enable net
-# (RSZ-3006). The tree is not edited: its balance comes from its structure
-# (flow/lp/tree.tcl), so the rounds make no edits of their own.
+# (RSZ-3006). Round 1 makes no edits of its own. Each later round starts
+# with the derivative's own edits on the previous round's routed wires
+# (flow/lp/routed_edits.tcl, as the round's first session): clock leaves
+# that flow/lp/clock_leaves.tcl finds over the clock-pin bar at tt on that
+# database's extraction, long wires over the slew limit at ss, and SRAM pin
+# drivers beyond reach. Their nets are routed before the round's own
+# extraction. The rounds are made one invocation at a time, since each
+# clock list reads the round before it.
+LP_CLOSE = $(LP_BUILD)/close
+LP_EDIT_ROUNDS = $(filter-out 1,$(LP_ROUNDS))
+LP_CLOSE_ARGS = ECO_BASE=$(LP_BUILD) ECO_START=$(LP_BUILD)/13_route_padding.odb ECO_BUILD=$(LP_CLOSE) \
+  FLOW_THREADS=$(LP_CLOSE_THREADS) ECO_FREE_GATES=1 \
+  $(foreach n,$(LP_EDIT_ROUNDS),ECO_PREPARE_$(n)=flow/lp/routed_edits.tcl ECO_INPUTS_$(n)="flow/lp/routed_lib.tcl $(LP_CLOSE)/round_$(n)/0_clock_leaves.txt")
+
 lp-close: $(LP_BUILD)/13_route_padding.odb
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-gds \
-	  ECO_BASE=$(LP_BUILD) ECO_START=$(LP_BUILD)/13_route_padding.odb ECO_BUILD=$(LP_BUILD)/close \
-	  ECO_ROUNDS="$(LP_ROUNDS)" FLOW_THREADS=$(LP_CLOSE_THREADS) ECO_FREE_GATES=1
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-gds $(LP_CLOSE_ARGS) ECO_ROUNDS=1
+	$(foreach n,$(LP_EDIT_ROUNDS),$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(LP_CLOSE)/round_$(n)/0_clock_leaves.txt && \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-gds $(LP_CLOSE_ARGS) ECO_ROUNDS="$(wordlist 1,$(n),$(LP_ROUNDS))" && ) true
+
+# lp_leaves(N, N-1): the clock list of round N, from round N-1's routed
+# database extracted at tt
+define lp_leaves
+$(LP_BUILD)/stamps/close_$(1)_input_tt.hash: $(LP_CLOSE)/round_$(2)/final.odb FORCE
+	$$(call lp_stamp,close_$(1)_input_tt,eco/eco_round.tcl $$<)
+$(LP_CLOSE)/round_$(1)/0_input_tt.spef: $(LP_BUILD)/stamps/close_$(1)_input_tt.hash
+	@mkdir -p $$(@D)/logs
+	FLOW_BUILD=$(LP_BUILD) THREADS=$(LP_CLOSE_THREADS) ECO_STEP=extract ECO_CORNER=tt_025C_1v80 ECO_INPUT=$(LP_CLOSE)/round_$(2)/final.odb ECO_OUTPUT=$$@ \
+	  $(OPENROAD) -exit -no_init -log $$(@D)/logs/0_extract_input_tt.log eco/eco_round.tcl > /dev/null
+$(LP_BUILD)/stamps/close_$(1)_leaves.hash: $(LP_CLOSE)/round_$(1)/0_input_tt.spef FORCE
+	$$(call lp_stamp,close_$(1)_leaves,flow/lp/clock_leaves.tcl flow/lp/routed_lib.tcl $(LP_COMMON) flow/rc.tcl constraints/weald_iov_func.sdc constraints/weald_iov_eco_func.sdc $(LP_CLOSE)/round_$(2)/final.odb $$<)
+$(LP_CLOSE)/round_$(1)/0_clock_leaves.txt: $(LP_BUILD)/stamps/close_$(1)_leaves.hash
+	FLOW_BUILD=$(LP_BUILD) THREADS=$(LP_CLOSE_THREADS) LEAVES_DB=$(LP_CLOSE)/round_$(2)/final.odb LEAVES_SPEF=$(LP_CLOSE)/round_$(1)/0_input_tt.spef LEAVES_OUTPUT=$$@ \
+	  $(OPENROAD) -exit -no_init -log $$(@D)/logs/0_clock_leaves.log flow/lp/clock_leaves.tcl > /dev/null
+endef
+$(foreach n,$(LP_EDIT_ROUNDS),$(eval $(call lp_leaves,$(n),$(shell expr $(n) - 1))))
 
 lp-place: $(LP_BUILD)/9_place.odb
 lp-cts: $(LP_BUILD)/10_cts.odb
