@@ -169,7 +169,7 @@ runs of its fourth attempt at the power goal that cover it.
      - covered by
    * - Q1
      - The clock tree was the builder's, with balance chains, split nets, register buffers and delay cells added in four closing rounds: 2,016 cells over 27 levels, 1,320 ``clkbuf_16``, leaves of 6.5 sinks on average, insertion delay at ss from 4.88 to 8.41 ns, and 2,641 hold delay cells.
-     - ``flow/lp/tree.tcl`` builds the tree from the floorplan, as the plan's derivative section derives it: a root at the pin, a ``clkbuf_16`` trunk to taps in eleven regions placed by register density, gate taps for the clock gates of each region, and the builder only below the taps and gates. The closing round edits nothing in the tree.
+     - ``flow/lp/tree.tcl`` builds the tree from the floorplan, as the plan's derivative section derives it: a root at the pin, a ``clkbuf_16`` trunk to taps in eleven regions placed by register density, gate taps for the clock gates of each region, and the builder only below the taps and gates. The first closing round edits nothing in the tree. The later rounds take a leaf driver one size up, or put a second ``clkbuf_16`` beside a gate tap's on the same input, where the routed clock pins exceed 140 ps at tt (``flow/lp/clock_leaves.tcl``, ``flow/lp/routed_edits.tcl``); they add no level and no delay cell.
      - run ``lp_tree_design``: 1,764 clock cells, 150 of them ``clkbuf_16``, port registers within 0.363 ns of the mean on placement estimates. Run ``lp_fourth_attempt``'s sign-off: clock tree 9.78 mW (10.71), insertion delay at ss 3.72 to 5.19 ns (4.88 to 8.41), port skew 0.388 ns, 1,253 hold cells (2,641), but 22 clock pins over 150 ps at tt. Missed: 13 cells from the pin to the deepest clock pin against 12, leaves of 6.5 sinks against 15 to 25, and 5.19 ns against about 4.5 ns, for the reasons in ``runs/lp_tree_design.rst``. Open.
    * - Q2
      - The logic clumped between about x = 530 and 1,850 um, with a second clump under the release pins and the band under SRAM columns 2 and 3 nearly empty.
