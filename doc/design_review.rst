@@ -170,7 +170,7 @@ runs of its fourth attempt at the power goal that cover it.
    * - Q1
      - The clock tree was the builder's, with balance chains, split nets, register buffers and delay cells added in four closing rounds: 2,016 cells over 27 levels, 1,320 ``clkbuf_16``, leaves of 6.5 sinks on average, insertion delay at ss from 4.88 to 8.41 ns, and 2,641 hold delay cells.
      - ``flow/lp/tree.tcl`` builds the tree from the floorplan, as the plan's derivative section derives it: a root at the pin, a ``clkbuf_16`` trunk to taps in eleven regions placed by register density, gate taps for the clock gates of each region, and the builder only below the taps and gates. The first closing round edits nothing in the tree. The later rounds take a leaf driver one size up, or put a second ``clkbuf_16`` beside a gate tap's on the same input, where the routed clock pins exceed 140 ps at tt (``flow/lp/clock_leaves.tcl``, ``flow/lp/routed_edits.tcl``); they add no level and no delay cell.
-     - run ``lp_tree_design``: 1,764 clock cells, 150 of them ``clkbuf_16``, port registers within 0.363 ns of the mean on placement estimates. Run ``lp_fourth_attempt``'s sign-off: clock tree 9.78 mW (10.71), insertion delay at ss 3.72 to 5.19 ns (4.88 to 8.41), port skew 0.388 ns, 1,253 hold cells (2,641), but 22 clock pins over 150 ps at tt. Missed: 13 cells from the pin to the deepest clock pin against 12, leaves of 6.5 sinks against 15 to 25, and 5.19 ns against about 4.5 ns, for the reasons in ``runs/lp_tree_design.rst``. Open.
+     - run ``lp_tree_design``: 1,764 clock cells, 150 of them ``clkbuf_16``, port registers within 0.363 ns of the mean on placement estimates. Run ``lp_fourth_attempt``'s sign-off: clock tree 9.78 mW (10.71), insertion delay at ss 3.72 to 5.19 ns (4.88 to 8.41), port skew 0.388 ns, 1,253 hold cells (2,641), but 22 clock pins over 150 ps at tt. Run ``lp_closing_edits``, after the third closing round: clock tree 9.82 mW, 1,767 cells, insertion delay at ss 3.72 to 5.09 ns, port skew 0.382 ns, 1,256 hold cells, and no clock pin over 150 ps at tt (worst 140.15 ps). Missed: 13 cells from the pin to the deepest clock pin against 12, leaves of 6.5 sinks against 15 to 25, and 5.09 ns against about 4.5 ns, for the reasons in ``runs/lp_tree_design.rst``. Open.
    * - Q2
      - The logic clumped between about x = 530 and 1,850 um, with a second clump under the release pins and the band under SRAM columns 2 and 3 nearly empty.
      - Trials found the cause: the 135 ports on the west edge (AXI4-Lite, resets, scan) hold the descriptor, scheduler and readout logic west, and a placement without them centres it. Centred, it raised the wire that switches with the data by 2.3% to 4.0% and the buffers by 700 to 900, since the logic that moves seldom switches, so the ports stay and that logic stays west of the middle. The compare slices now stand in the read channel between their captures.
@@ -178,4 +178,4 @@ runs of its fourth attempt at the power goal that cover it.
    * - Q3
      - Release 1.1's derivative carried 9,848 repeaters drawing 27.8 mW, against the ECO revision's 7,858 and 22.8 mW.
      - ``make repeater-table`` classes every repeater by the net it serves and joins it with a power table. On release 1.1 at sign-off the largest classes are the CRC inputs (1,896 repeaters, 7.02 mW), bank B's write data (500, 5.14 mW) and bank A's read data (995, 4.80 mW), all on wires between fixed pins, and the compare slices take part of the read data's wire away.
-     - ``runs/lp_repeaters_release_1_1.txt``, and run ``lp_fourth_attempt``'s tables in ``runs/lp_repeaters.txt``: 8,953 repeaters drawing 25.73 mW at global route (release 1.1 8,949 and 26.51 mW) and 9,038 drawing 25.54 mW at sign-off (9,848 and 27.75 mW). Bank B's read data fell from 152 repeaters and 0.84 mW to 75 and 0.18 mW. Missed: fewer than 7,858 and at most 20 mW. The classes that stay high run between fixed pins: the CRC inputs (7.02 mW, the skid output of every column into one CRC per side), bank A's read data to the transport register beside the release pins (4.67 mW) and bank B's write data to pins that face north (4.63 mW). Open.
+     - ``runs/lp_repeaters_release_1_1.txt``, and run ``lp_fourth_attempt``'s tables in ``runs/lp_repeaters.txt``: 8,953 repeaters drawing 25.73 mW at global route (release 1.1 8,949 and 26.51 mW) and, after the third closing round (run ``lp_closing_edits``), 9,080 drawing 25.67 mW at sign-off (9,848 and 27.75 mW). Bank B's read data fell from 152 repeaters and 0.84 mW to 75 and 0.18 mW. Missed: fewer than 7,858 and at most 20 mW. The classes that stay high run between fixed pins: the CRC inputs (7.02 mW, the skid output of every column into one CRC per side), bank A's read data to the transport register beside the release pins (4.67 mW) and bank B's write data to pins that face north (4.63 mW). Open.

@@ -73,6 +73,8 @@ core, SRAMs included. A run that decided something has a record:
      - the fourth attempt's clock tree, designed from the floorplan: trials, the build's tree figures and what misses its aims
    * - ``lp_fourth_attempt.rst``
      - the fourth attempt from global route to its whole sign-off: the own estimate against sign-off's power on the first routed database, one closing round without edits, and the verdict
+   * - ``lp_closing_edits.rst``
+     - the fourth attempt's closing rounds 2 and 3, which start with edits judged on the routed wires (repeaters along them, clock leaves, SRAM pin drivers), a first attempt that made wires slower, and the whole sign-off of round 3
    * - ``eco.csv``
      - one row an ECO round (``make eco-table``, ``scripts/eco_table.py``): setup and hold at 12.0 ns by corner and mode, slew and load misses, cells touched, equivalence, DRC and LVS
 
@@ -84,10 +86,11 @@ The layout pictures are written by ``flow/layout_image.tcl``:
 ``routed.png`` by ``make layout-image-routed`` from the final one (cells
 and SRAMs, wiring left out). ``place_anchors.png`` is the global placement
 of the kept trial in ``place_anchors.rst``, drawn by the same script.
-``lp_routed.png`` is the final database of the derivative's fourth attempt,
-drawn by the same script, and ``lp_tree_leaves.png`` its clock tree leaves,
-drawn by ``flow/lp/tree_dump.tcl`` and ``scripts/tree_image.py``
-(``lp_fourth_attempt.rst``). ``lp_tree_report.txt`` is an excerpt of the
+``lp_routed.png`` is the final database of the derivative's fourth attempt
+after its third closing round, drawn by the same script, and
+``lp_tree_leaves.png`` its clock tree leaves, drawn by
+``flow/lp/tree_dump.tcl`` and ``scripts/tree_image.py`` and made a PNG by
+``convert`` (``lp_closing_edits.rst``). ``lp_tree_report.txt`` is an excerpt of the
 report that ``flow/lp/tree_report.tcl`` wrote on the same database.
 Release 1.1's pictures and tree report are in its commit, 6cbe473.
 ``lp_repeaters_release_1_1.txt`` and ``lp_repeaters.txt`` are the repeater

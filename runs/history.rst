@@ -140,12 +140,27 @@ and ``make signoff-lp``, which rebuilt nothing, ended ``SIGNOFF OPEN`` with
 29 passed and our own checks passed. ``make views-lp`` wrote the 17 views
 (``release_1_1.rst``).
 
+Fourth attempt at the derivative's power goal
+---------------------------------------------
+
+Runs ``lp_data_flow`` and ``lp_tree_design`` rebuilt the placement and the
+clock tree, and run ``lp_fourth_attempt`` routed them and closed one round
+without edits: its whole recorded sign-off read 144.24 mW, under the goal,
+but failed on 196 slew pins at ss and 22 clock pins at tt. Run
+``lp_closing_edits`` added two rounds that start with edits on the routed
+wires. Its whole recorded sign-off at commit aad7f40's flow ended
+``SIGNOFF OPEN weald_iov_lp (not signed off): 28 passed; open:
+electrical``, on one slew pin at ss (0.7635 ns), at 144.42 mW. No release
+was made from it.
+
 Continuous integration
 ----------------------
 
-On a clean clone at commit 7fc7560, with an empty HOME, ``make ci
-THREADS=3`` took 35 minutes beside a flow run and a DRC run, and ended
-``ci: 7 passed, 0 failed``. The function checks passed (design, bench,
+On a clean clone at commit c997910, with an empty HOME, ``bash .ci/run``
+(``make ci THREADS=8``) took 32 minutes beside a closing round, and ended
+``ci: 7 passed, 0 failed``. Earlier, at commit 7fc7560, ``make ci
+THREADS=3`` took 35 minutes beside a flow run and a DRC run and ended the
+same way. The function checks passed (design, bench,
 mutants and coverage, with two mutant survivors argued unobservable in
 ``doc/verification.rst``), and so did the four-state reset check, the flow
 through detailed placement, the placed-database and floorplan checks and

@@ -31,16 +31,16 @@ weald_iov_eco,timed_endpoints,33898
 weald_iov_eco,wire_length_um,3.46919e+06
 weald_iov_lp,bench_latency_cycles,8
 weald_iov_lp,bench_release_beat_rate_pct,100
-weald_iov_lp,cell_area_um2,512345
+weald_iov_lp,cell_area_um2,513295
 weald_iov_lp,core_area_um2,6.19794e+06
 weald_iov_lp,die_area_um2,6.32079e+06
 weald_iov_lp,excepted_endpoints,24
 weald_iov_lp,exceptions,10
-weald_iov_lp,hold_slack_ns,0.045932
+weald_iov_lp,hold_slack_ns,0.047883
 weald_iov_lp,max_delays_ns,5
 weald_iov_lp,period_ns,12
-weald_iov_lp,power_mw,144.243
-weald_iov_lp,setup_slack_ns,0.282457
+weald_iov_lp,power_mw,144.423
+weald_iov_lp,setup_slack_ns,0.282585
 weald_iov_lp,synth_cells,36489
 weald_iov_lp,timed_endpoints,33932
-weald_iov_lp,wire_length_um,3.40877e+06
+weald_iov_lp,wire_length_um,3.40766e+06

@@ -19,15 +19,15 @@ SRAM rows A and B stand over the south band, where the ingress, scheduler and re
 | `weald_iov`, base | 12.5 ns (80 MHz) | **signed off**, `SIGNOFF PASS weald_iov: 30 passed` in release 1.0's `--release` run, our own checks passed | `close_channel` | a0c1a94, released at 48a3e4b | none in [`signoff/pending`](signoff/pending) |
 | `weald_iov_eco`, ECO revision | 12.0 ns (83.3 MHz) | **signed off**, `SIGNOFF PASS weald_iov_eco: 31 passed` in release 1.0's `--release` run, our own checks passed | `eco_round_1` | a0c1a94, released at 48a3e4b | none in `signoff/pending` |
 | `weald_iov_lp`, derivative, release 1.1 | 12.0 ns (83.3 MHz) | **not signed off**, release 1.1's verdict: `SIGNOFF OPEN` on the power goal alone (29 passed), `SIGNOFF FAIL` under `--release` | `lp_closing`, built again for release 1.1 | b8dadca, judged at 17b2602 | power goal, `weald_iov_lp:goals:power_mw` |
-| `weald_iov_lp`, fourth attempt | 12.0 ns (83.3 MHz) | **not signed off**: `SIGNOFF FAIL` on slew and clock-pin slew, with the power goal met at 144.24 mW (26 passed) | `lp_fourth_attempt` | the commit that adds `runs/lp_fourth_attempt.rst` | slew at ss and tt, clock-pin slew at tt, three SRAM pin drivers over 30 um; not released |
+| `weald_iov_lp`, fourth attempt | 12.0 ns (83.3 MHz) | **not signed off**: `SIGNOFF OPEN` on one slew pin at ss (28 passed), with the power goal met at 144.42 mW | `lp_closing_edits` | the commit that adds `runs/lp_closing_edits.rst` | one slew pin at ss, `weald_iov_lp:electrical:slew/*/ss_100C_1v60`; not released |
 
 `weald_iov_lp` is not signed off.
 Release 1.1 is its released build: it reads 147.98 mW against the power goal of 145.0 mW after three attempts, and every other check of its sign-off passes.
-The fourth attempt rebuilds its placement along the data flow ([`runs/lp_data_flow.rst`](runs/lp_data_flow.rst)) and its clock tree from the floorplan ([`runs/lp_tree_design.rst`](runs/lp_tree_design.rst)), and closes it in one round without edits ([`runs/lp_fourth_attempt.rst`](runs/lp_fourth_attempt.rst)).
-Its whole recorded sign-off reads 144.24 mW, with the clock tree at 9.78 mW, setup +0.282 ns at ss, hold +0.046 ns at ff and port skew 0.388 ns, and DRC, LVS and antennas are clean.
-It still fails on 196 slew pins at ss (worst 1.175 ns, on nine long routed nets) and on 22 clock pins over 150 ps at tt (worst 158.3 ps), which stand in `signoff/pending`, and our own floorplan check finds three SRAM pin drivers over 30 um from their pins.
-The power goal's row has left `signoff/pending`, because the goal passes on this database.
-Closing rounds for the slews come next, and release 1.1 stands until a build of the fourth attempt signs off.
+The fourth attempt rebuilds its placement along the data flow ([`runs/lp_data_flow.rst`](runs/lp_data_flow.rst)) and its clock tree from the floorplan ([`runs/lp_tree_design.rst`](runs/lp_tree_design.rst)).
+It closes in three rounds: one without edits ([`runs/lp_fourth_attempt.rst`](runs/lp_fourth_attempt.rst)), then two that start with edits judged on the routed wires, namely repeaters along long wires, clock leaves up a size or doubled, and SRAM pin drivers moved back ([`runs/lp_closing_edits.rst`](runs/lp_closing_edits.rst)).
+Its whole recorded sign-off reads 144.42 mW, with the clock tree at 9.82 mW, setup +0.283 ns at ss, hold +0.048 ns, port skew 0.382 ns and clock pins at most 140.15 ps at tt; DRC, LVS and antennas are clean, and our own checks pass.
+One slew pin at ss is still over: 0.7635 ns against 0.75 ns, on a net whose wire lies wholly in an SRAM row's band, where the edits place no repeater.
+It stands in `signoff/pending`, so the verdict is `SIGNOFF OPEN` on that pin and not on the power goal alone, and release 1.1 stands until a build of the fourth attempt signs off.
 
 Every figure that rests on SRAM timing or power uses the kit's typical-only Liberty with the plan's derate, and is an estimate.
 How each verdict was reached is summarized in [`runs/history.rst`](runs/history.rst), and [`runs/README.rst`](runs/README.rst) lists the run table and every run record.
@@ -114,7 +114,7 @@ It runs the sign-off command's function checks (lock, design, bench, mutants and
 | `make eco` | the 83.3 MHz revision's ECO rounds on the routed base (`ECO_ROUNDS`, one round unless set), with their check against the base (`make eco-check`, and `make eco-check-bad` showing it failing on three bad databases) |
 | `make signoff-eco` | the ECO revision's part of `make signoff` alone, building the base's final database first if needed |
 | `make eco-paths`, `make eco-table` | each round's setup paths at 12.0 ns before and after it, and `runs/eco.csv` from each round's check and sign-off runs |
-| `make lp`, `make lp-place`, `make lp-cts`, `make lp-global-route`, `make lp-route` | the derivative in `build/lp`: the released synthesis with the clock gates of `flow/lp/clock_gates.txt`, the released stages 2 to 6, its own placement (anchors of `flow/lp/anchors.tcl`), designed clock tree (`flow/lp/tree.tcl`), hold and global route at 12.0 ns, routing, and one closing round with the ECO round's script (`LP_ROUNDS`) |
+| `make lp`, `make lp-place`, `make lp-cts`, `make lp-global-route`, `make lp-route` | the derivative in `build/lp`: the released synthesis with the clock gates of `flow/lp/clock_gates.txt`, the released stages 2 to 6, its own placement (anchors of `flow/lp/anchors.tcl`), designed clock tree (`flow/lp/tree.tcl`), hold and global route at 12.0 ns, routing, and three closing rounds with the ECO round's script (`LP_ROUNDS`), the later two starting with the edits of `flow/lp/routed_edits.tcl` on the clock list of `flow/lp/clock_leaves.tcl` |
 | `make signoff-lp` | the derivative's sign-off: `signoff run signoff/weald_iov_lp.toml`, our own checks, the floorplan view check and its scan chain view |
 | `make views-lp` | the derivative's hand-off views, as `make views` |
 | `make power-estimate` | power of a stage database on the workload's simulated activity (`POWER_DB`, `POWER_RC` placement or global_route, `POWER_OUT`) |
@@ -160,5 +160,5 @@ The SDC sets no transition limit on clock paths alone, so there is no clock-path
 ## Continuous integration
 
 CI runs `bash .ci/run` on a clean clone, which calls `make ci THREADS=8`, and `make ci` runs `scripts/ci.sh`.
-The last recorded CI run, on a clean clone at commit 7fc7560, took 35 minutes at `THREADS=3` beside other runs and ended `ci: 7 passed, 0 failed` ([`runs/history.rst`](runs/history.rst)).
+The last recorded CI run, `bash .ci/run` on a clean clone at commit c997910 with an empty HOME, took 32 minutes beside a closing round and ended `ci: 7 passed, 0 failed` ([`runs/history.rst`](runs/history.rst)).
 Gate-level simulation and everything after placement stay outside CI, in `make signoff`.
