@@ -159,7 +159,7 @@ edge, 1,065 um of wire within row B's band, and the edits leave a net with
 no point off the band. The edit that they lack is the driver one size up
 for such a net, which a change to ``flow/lp/routed_edits.tcl`` would make;
 since every later round's stamp hashes that script, it would rerun rounds
-2 and 3 as well, and that was not run in this session.
+2 and 3 as well, and that was not run.
 
 Our own floorplan check on round 3's database: 47 of 47, with no SRAM pin
 driver over 30 um (worst 28.1 um).
