@@ -163,6 +163,7 @@ Back-pressure
 ~~~~~~~~~~~~~
 
 ``a_ready`` and ``b_ready`` are register outputs.
+They rise on the first ``clk`` edge after the core domain leaves reset.
 Ingress admits a transaction into its queue only when the queue's ring has room for all its beats and the queue has a free descriptor entry on that side.
 Otherwise it holds the header, and ready falls once its two-entry skid buffer is full.
 A side is therefore held back only by its own queue's room, which frees as paired transactions leave.
@@ -224,7 +225,7 @@ While frozen:
 - no further transaction is chosen for release,
 - the transaction with the failing header, and every transaction behind it that has not yet passed its header compare, is never released,
 - a transaction whose header passed the compare before the freeze completes on the release link, every beat of it,
-- both banks keep every transaction that was not released, for readout.
+- both banks keep every transaction that ingress admitted and that was not released, for readout. A transaction that ingress still holds for want of room in its queue may be missing from its bank, whole or in part.
 
 A transaction never leaves cut short, except by ``rst_n``.
 If a data beat differs between the banks after its header passed, that beat and every later beat of the transaction leave with all 16 parity bits inverted, so the port block rejects them, and the block freezes with cause 5 once the transaction's last beat has been compared.
@@ -281,7 +282,7 @@ Only ``SKEW_LIMIT`` can be written.
      - FAIL_A_SLOT
      - RO
      - 0
-     - side A's failing descriptor: [8:0] start slot, [18:16] length, [24] format error flag
+     - side A's failing descriptor: [8:0] start slot, [18:16] length, [24] reads 0
    * - 0x0024
      - FAIL_A_CRC
      - RO
@@ -349,6 +350,7 @@ Responses
 The slave serves one access at a time.
 It accepts a write when ``awvalid`` and ``wvalid`` are both high, raising ``awready`` and ``wready`` together, and a master may present the address and data in either order.
 When a write and a read are both waiting, the write is taken first, so a read of the register just written returns the new value.
+The slave chooses when it is idle, and a read whose ``arready`` is already high goes before a write that arrives later.
 The response stays valid until the master takes it.
 A register access completes within eight ``axil_clk`` cycles.
 A bank readout waits for a cycle in which the bank's read port is not needed for a release, since release reads go first.
@@ -403,7 +405,7 @@ Where requests meet
    * - requests
      - outcome
    * - AXI4-Lite write and read waiting in the same cycle
-     - write first, then read
+     - write first, then read, at an idle slave
    * - release read and bank readout on a bank's read port
      - release read first, readout in the next cycle without one
    * - ``SKEW_LIMIT`` write and a running skew check
