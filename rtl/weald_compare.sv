@@ -292,16 +292,13 @@ module weald_compare (
   assign freeze = freeze_q;
 
   // status for the register file
+  // Bit 31 is the core domain's synchronized reset itself, so it is high from
+  // the edge on which the domain leaves reset and low from the edge on which
+  // it enters it.
   logic core_active;
   logic cause_has_desc;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      core_active <= 1'b0;
-    end else begin
-      core_active <= 1'b1;
-    end
-  end
+  assign core_active = rst_n;
 
   assign cause_has_desc = cause_code == CAUSE_HEADER || cause_code == CAUSE_CRC || cause_code == CAUSE_DATA;
   assign fail_desc      = {txn_desc_a, txn_desc_b} & {122{cause_has_desc}};

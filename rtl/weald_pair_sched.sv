@@ -288,7 +288,12 @@ module weald_pair_sched #(
   end
 
   // skew check, stage 2
+  // Among the queues over the limit, those led by side A rank first and those
+  // led by side B only when no A-led queue is over; within a side the lowest
+  // queue ranks first.
   logic [NUM_QUEUES-1:0] skew_over;
+  logic [NUM_QUEUES-1:0] skew_over_a;
+  logic [NUM_QUEUES-1:0] skew_over_side;
   logic [NUM_QUEUES-1:0] skew_over_below;
   logic [NUM_QUEUES-1:0] skew_first;
   logic [3:0]            skew_first_queue;
@@ -298,15 +303,16 @@ module weald_pair_sched #(
     for (int q = 0; q < NUM_QUEUES; q++) begin
       skew_over[q] = skew_pending[q] & (skew_age[q] >= skew_limit);
     end
+    skew_over_a = skew_over & ~skew_leader_b;
+    skew_first_side = ~|skew_over_a;
+    skew_over_side = skew_first_side ? skew_over : skew_over_a;
     for (int q = 0; q < NUM_QUEUES; q++) begin
-      skew_over_below[q] = |(skew_over & below(q));
+      skew_over_below[q] = |(skew_over_side & below(q));
     end
-    skew_first = skew_over & ~skew_over_below;
+    skew_first = skew_over_side & ~skew_over_below;
     skew_first_queue = '0;
-    skew_first_side = 1'b0;
     for (int q = 0; q < NUM_QUEUES; q++) begin
       skew_first_queue = skew_first_queue | (4'(q) & {4{skew_first[q]}});
-      skew_first_side = skew_first_side | (skew_leader_b[q] & skew_first[q]);
     end
   end
 

@@ -1260,6 +1260,19 @@ module weald_iov_tb;
     end
     flush_senders();
 
+    // Two skew causes in one cycle, side A leading on the last queue and side
+    // B on queue 0: side A comes before side B, whatever the queue numbers.
+    start_clean();
+    set_limit(10);
+    begin
+      longint start = cycle + 3;
+      send(SIDE_A, new_txn(num_queues - 1, 0, 1), start);
+      send(SIDE_B, new_txn(0, 0, 1), start);
+      wait_freeze(60, seen);
+      check_frozen_outcome(CAUSE_SKEW, SIDE_A, num_queues - 1);
+    end
+    flush_senders();
+
     // limit 0 with one side a cycle ahead
     start_clean();
     set_limit(0);
@@ -1386,6 +1399,36 @@ module weald_iov_tb;
     read_expect(REG_STATUS, 32'h8000_0000, OKAY);
     read_expect(REG_SKEW_LIMIT, 32'h400, OKAY);
     wait_drained(200);
+
+    // A STATUS read and a SKEW_LIMIT write whose handshake falls on the first
+    // axil_clk edge after the core leaves reset. The access and the rise of
+    // rst_n come in a clk cycle that ends with an axil_clk edge, so the slave
+    // raises its ready there and takes the access two clk edges later.
+    for (int kind = 0; kind < 2; kind++) begin
+      @(negedge clk);
+      rst_n = 1'b0;
+      wait_cycles(6);
+      @(negedge clk);
+      while (axil_phase !== 1'b0) @(negedge clk);
+      done = 0;
+      fork
+        if (kind == 0) axil_read(REG_STATUS, data, response, done);
+        else axil_write(REG_SKEW_LIMIT, 32'h0000_0123, 4'b1111, response, done);
+      join_none
+      @(negedge clk);
+      rst_n = 1'b1;
+      wait_cycles(20);
+      if (!done) fail("access around the end of the core reset not answered");
+      else if (kind == 0 && (response !== OKAY || data !== 32'h8000_0000))
+        fail($sformatf("STATUS read on the first axil_clk edge after the core reset answered %b with %h, expected OKAY with 80000000", response, data));
+      else if (kind == 1 && response !== OKAY)
+        fail($sformatf("SKEW_LIMIT write on the first axil_clk edge after the core reset answered %b, expected OKAY", response));
+      if (kind == 1) begin
+        read_expect(REG_SKEW_LIMIT, 32'h123, OKAY);
+        set_limit(1024);
+      end
+      model.set_limit(1024);
+    end
 
     // rst_n in mid-traffic with AXI4-Lite reads running
     for (int i = 0; i < 4; i++) begin
