@@ -1,6 +1,12 @@
 # Weald-IOV scan shift mode
 source /opt/signoff/sdc.tcl
 
+# Reset assertion paths
+# The timer's clear and preset arcs are timed, as in functional mode. In this
+# mode both resets are held inactive and pass the synchronizers' bypass, so
+# no path runs through those arcs.
+set sta_preset_clear_arcs_enabled 1
+
 # clk
 create_clock -name clk -period 40.0 [get_ports clk]
 set_clock_uncertainty -setup 1.2 [get_clocks clk]

@@ -219,7 +219,8 @@ signoff-eco: $(ECO_LAST)/check.txt $(ECO_LAST)/final.gds
 	status=0; \
 	signoff run $(ECO_CONFIG) --out $(SIGNOFF_ECO_OUT) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory signoff-own SIGNOFF_ODB=$(ECO_LAST)/final.odb SIGNOFF_OUT=$(SIGNOFF_ECO_OUT) \
-	  SIGNOFF_OWN_DIR=$(ECO_LAST) SIGNOFF_OWN_12NS=0 SIGNOFF_SCAN_SIM=build/scan_sim_eco || status=1; \
+	  SIGNOFF_OWN_DIR=$(ECO_LAST) SIGNOFF_OWN_12NS=0 SIGNOFF_SCAN_SIM=build/scan_sim_eco \
+	  SIGNOFF_RESET_PERIOD=12.0 SIGNOFF_RESET_SDCS=constraints/weald_iov_eco_func.sdc || status=1; \
 	exit $$status
 
 # Setup at 12.0 ns at ss in func mode with the revision's SDCs, before and

@@ -157,3 +157,43 @@ set slice_rows [pack_rows $slice [expr {$bottom_row + $rows * $row_height}] 1]
 puts "anchors: [llength $slice] skid and write register flops in $slice_rows rows above them"
 if {[llength $slice] != 768} { error "expected 768 skid and write register flops, found [llength $slice]" }
 lappend anchored {*}[lmap entry $slice {lindex $entry 0}]
+
+# AXI4-Lite reset beside axil_phase
+# When the AXI4-Lite reset asserts, axil_phase falls through its register's
+# clear, which the port's 10 ns budget leaves about 2 ns for. The register
+# that drives the pin, the cell that takes the synchronizer's output onto the
+# reset net (its scan bypass) and the synchronizer's two stages stand in one
+# row beside the pin, in that order going east.
+set phase_pin [$block findBTerm axil_phase]
+if {$phase_pin eq "NULL"} { error "anchors: no axil_phase pin" }
+set phase_y [lindex [pin_center [$phase_pin getBBox]] 1]
+set phase_cells {}
+foreach iterm [[$phase_pin getNet] getITerms] {
+  if {[$iterm isOutputSignal]} { lappend phase_cells [$iterm getInst] }
+}
+set sync_stages [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^u_axil_rst_sync\.(stage[12])_n} [$inst getName] -> stage]} { dict set sync_stages $stage $inst }
+}
+if {[llength $phase_cells] != 1 || [dict size $sync_stages] != 2} {
+  error "anchors: expected one axil_phase register and two AXI4-Lite reset stages, found [llength $phase_cells] and [dict size $sync_stages]"
+}
+set stage2 [dict get $sync_stages stage2]
+set bypass {}
+foreach iterm [$stage2 getITerms] {
+  if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+  foreach load [[$iterm getNet] getITerms] {
+    if {[$load getInst] ne $stage2 && [$load isInputSignal] && ![flop? [$load getInst]]} { lappend bypass [$load getInst] }
+  }
+}
+if {[llength $bypass] != 1} { error "anchors: expected one cell between the AXI4-Lite reset's second stage and its reset net, found [llength $bypass]" }
+lappend phase_cells [lindex $bypass 0] $stage2 [dict get $sync_stages stage1]
+set x [expr {[$core xMin] + 2 * $site_width}]
+set y [expr {[$core yMin] + round(double($phase_y - $row_height / 2 - [$core yMin]) / $row_height) * $row_height}]
+foreach inst $phase_cells {
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  set x [expr {$x + [[$inst getMaster] getWidth] + $site_width}]
+}
+puts "anchors: axil_phase register, AXI4-Lite reset bypass and both stages beside the axil_phase pin"
+lappend anchored {*}$phase_cells

@@ -243,6 +243,70 @@ for {set round 1} {$round <= 3} {incr round} {
   if {!$changed} break
 }
 
+# Reset second stages on an earlier tap
+# A reset's assertion reaches axil_phase, a_ready, b_ready, freeze and
+# rel_valid through the registers' clear arcs, and those paths count from the
+# second stage's clock edge against the registers' mean arrival, which the
+# leaves put the stages 0.36 ns behind in the first tree with these paths
+# timed. Each synchronizer's second stage is tried on the net of every clock
+# buffer above its leaf, and takes the one that clocks it earliest while it
+# stays no more than 0.4 ns before the free-running flops' mean, inside the
+# 0.5 ns that sign-off allows a register on a port path; the wire to a far
+# buffer can make a higher tap later, not earlier. A stage that no tap makes
+# at least 50 ps earlier stays on its leaf.
+set reset_tap_lead 0.4
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
+}
+proc stage_latency {stage} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  return [late_latency [sta::find_pin "[$stage getName]/CLK"]]
+}
+foreach sync {u_axil_rst_sync u_core_rst_sync} {
+  set stage ""
+  foreach inst [$block getInsts] {
+    if {[regexp "^${sync}\\.stage2_n" [$inst getName]]} { set stage $inst }
+  }
+  if {$stage eq ""} { error "cts: no second stage of $sync" }
+  set clock_iterm [$stage findITerm CLK]
+  set leaf_net [$clock_iterm getNet]
+  set before [stage_latency $stage]
+  set target [mean [lmap pin $free_pins {late_latency $pin}]]
+  set candidates {}
+  set net $leaf_net
+  while {1} {
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match sky130_fd_sc_hd__clkbuf_* [[$driver getMaster] getName]]} break
+    set net [[$driver findITerm A] getNet]
+    set parent [net_driver $net]
+    if {$parent eq "" || ![string match sky130_fd_sc_hd__clkbuf_* [[$parent getMaster] getName]]} break
+    lappend candidates $net
+  }
+  set best $leaf_net
+  set best_time $before
+  foreach net $candidates {
+    $clock_iterm disconnect
+    $clock_iterm connect $net
+    set time [stage_latency $stage]
+    if {$time >= $target - $reset_tap_lead && $time < $best_time} {
+      set best $net
+      set best_time $time
+    }
+  }
+  if {$best_time > $before - 0.05} {
+    set best $leaf_net
+    set best_time $before
+  }
+  $clock_iterm disconnect
+  $clock_iterm connect $best
+  set after [stage_latency $stage]
+  puts [format "reset tap: %s second stage from %.3f ns to %.3f ns on %s, mean %.3f ns, %d tap(s) tried" $sync $before $after [$best getName] $target [llength $candidates]]
+}
+
 # Timing with the tree
 # The port budgets count from the registers' mean clock arrival, which
 # exists only now, so the constraints are read again. Setup is repaired in

@@ -130,7 +130,8 @@ signoff-lp: lp
 	status=0; \
 	signoff run signoff/weald_iov_lp.toml --out $(SIGNOFF_LP_OUT) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory signoff-own FLOW_BUILD=$(LP_BUILD) SIGNOFF_ODB=$(LP_FINAL)/final.odb SIGNOFF_OUT=$(SIGNOFF_LP_OUT) \
-	  SIGNOFF_OWN_DIR=$(LP_FINAL) SIGNOFF_OWN_12NS=0 SIGNOFF_SCAN_SIM=build/scan_sim_lp || status=1; \
+	  SIGNOFF_OWN_DIR=$(LP_FINAL) SIGNOFF_OWN_12NS=0 SIGNOFF_SCAN_SIM=build/scan_sim_lp \
+	  SIGNOFF_RESET_PERIOD=12.0 SIGNOFF_RESET_SDCS=constraints/weald_iov_eco_func.sdc || status=1; \
 	$(MAKE) --no-print-directory pin-compare-lp || status=1; \
 	$(MAKE) --no-print-directory scan-view-lp || status=1; \
 	exit $$status

@@ -32,6 +32,81 @@ foreach inst [$block getInsts] {
 }
 puts "place: $gates clock gates at the centre of their flops"
 
+# Core reset source at the centre of its registers
+# When rst_n asserts, the registers that the core synchronizer clears reach
+# a_ready, b_ready, freeze and rel_valid, the clock gates' enables and the
+# registers without reset through their clear arcs, so the reset net's delay
+# counts into those paths. Global placement left the second stage beside the
+# west pins, 1.8 mm and more from most of the core's registers, with a chain
+# of buffers along the way. Those buffers are taken out, and the second
+# stage, its scan bypass cell and the inverters on the reset net move to the
+# median of the registers that it clears or presets, so that repair buffers
+# the net afresh from there. The first stage stays by the rst_n pin.
+proc sequential? {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] in {CLK GATE clk0 clk1}} { return 1 }
+  }
+  return 0
+}
+set core_stage ""
+foreach inst [$block getInsts] {
+  if {[regexp {^u_core_rst_sync\.stage2_n} [$inst getName]]} { set core_stage $inst }
+}
+if {$core_stage eq ""} { error "place: no second stage of the core reset synchronizer" }
+set moved [list $core_stage]
+set reset_buffers {}
+set frontier [list $core_stage]
+set cleared_xs {}
+set cleared_ys {}
+set seen [dict create]
+set depth 0
+while {[llength $frontier]} {
+  set next {}
+  foreach inst $frontier {
+    foreach out [$inst getITerms] {
+      if {![$out isOutputSignal] || [$out getNet] eq "NULL"} continue
+      foreach load [[$out getNet] getITerms] {
+        if {![$load isInputSignal]} continue
+        set cell [$load getInst]
+        set master [[$cell getMaster] getName]
+        if {[[$load getMTerm] getName] in {RESET_B SET_B}} {
+          lassign [$cell getLocation] x y
+          lappend cleared_xs $x
+          lappend cleared_ys $y
+        } elseif {[dict exists $seen [$cell getName]] || [sequential? $cell]} {
+          continue
+        } elseif {$depth == 0 || [regexp {__(clk)?(buf|inv)_} $master]} {
+          # the bypass cell after the second stage, then the net's buffers and inverters
+          dict set seen [$cell getName] 1
+          lappend next $cell
+          if {[regexp {__(clk)?buf_} $master]} {
+            lappend reset_buffers [$cell getName]
+          } else {
+            lappend moved $cell
+          }
+        }
+      }
+    }
+  }
+  set frontier $next
+  incr depth
+}
+if {[llength $cleared_xs] < 100} { error "place: the core reset reaches [llength $cleared_xs] clear and preset pins" }
+set median_x [lindex [lsort -integer $cleared_xs] [expr {[llength $cleared_xs] / 2}]]
+set median_y [lindex [lsort -integer $cleared_ys] [expr {[llength $cleared_ys] / 2}]]
+if {[llength $reset_buffers]} {
+  # remove_buffers with no instance takes out every buffer, so the count is held
+  set before [llength [$block getInsts]]
+  remove_buffers {*}[lmap name $reset_buffers {get_cells [string map {[ \\[ ] \\]} $name]}]
+  set taken [expr {$before - [llength [$block getInsts]]}]
+  if {$taken != [llength $reset_buffers]} { error "place: $taken buffers taken out of the core reset net, expected [llength $reset_buffers]" }
+}
+foreach inst $moved {
+  $inst setLocation $median_x $median_y
+}
+puts [format "place: core reset second stage, its bypass and %d inverter(s) moved to (%.1f, %.1f) um, the median of %d cleared registers; %d buffers taken out" \
+  [expr {[llength $moved] - 2}] [expr {$median_x / double($dbu)}] [expr {$median_y / double($dbu)}] [llength $cleared_xs] [llength $reset_buffers]]
+
 # Repair
 estimate_parasitics -placement
 buffer_ports -buffer_cell sky130_fd_sc_hd__buf_4

@@ -75,5 +75,14 @@ if {$view eq "liberty"} {
   write_timing_model -library_name $::env(VIEWS_LIBRARY)_$corner -cell_name $design $output
 } else {
   write_sdc -no_timestamp -digits 4 $output
+  # write_sdc leaves out the timer variable that the constraints set, so that
+  # the paths through clear and preset arcs are timed; the view starts with it.
+  set stream [open $output r]
+  set written [read $stream]
+  close $stream
+  set stream [open $output w]
+  puts $stream "# Paths through the registers' clear and preset arcs are timed.\nset sta_preset_clear_arcs_enabled 1"
+  puts -nonewline $stream $written
+  close $stream
 }
 if {![file exists $output] || [file size $output] == 0} { error "views: $output was not written" }

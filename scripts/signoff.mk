@@ -11,6 +11,9 @@ SIGNOFF_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 SIGNOFF_OWN_DIR ?= $(FLOW_BUILD)
 SIGNOFF_OWN_12NS ?= 1
 SIGNOFF_SCAN_SIM ?= build/scan_sim_final
+# Period and SDCs after the functional one for the reset assertion report
+SIGNOFF_RESET_PERIOD ?= 12.5
+SIGNOFF_RESET_SDCS ?=
 # Extra options of the sign-off command, for example --release or --record
 SIGNOFF_FLAGS ?=
 
@@ -36,8 +39,9 @@ signoff-base: $(FLOW_BUILD)/final.gds
 	exit $$status
 
 # Floorplan and scan targets, clock insertion delay and skew with the
-# extracted parasitics, setup at the ECO revision's 12.0 ns (a figure, not a
-# check), scan shift through every chain, four-state reset
+# extracted parasitics, the reset assertion paths' worst slack at ss and ff
+# (a figure; sign-off's slack check times them), setup at the ECO
+# revision's 12.0 ns (a figure, not a check), scan shift through every chain, four-state reset
 signoff-own: $(SIGNOFF_ODB)
 	mkdir -p $(SIGNOFF_OWN_DIR)/reports $(SIGNOFF_OWN_DIR)/logs
 	status=0; \
@@ -56,6 +60,13 @@ signoff-own: $(SIGNOFF_ODB)
 	    $(FLOW_ENV) $(OPENROAD) -exit -no_init flow/timing_report.tcl > $(SIGNOFF_OWN_DIR)/logs/final_setup_12.0ns.log 2>&1 || status=1; \
 	  head -n 4 $(SIGNOFF_OWN_DIR)/reports/final_setup_12.0ns.txt; \
 	fi; \
+	for corner in ss_100C_1v60 ff_n40C_1v95; do \
+	  spef=$(SIGNOFF_OUT)/parasitics/$$corner.spef; \
+	  test -s $$spef || { echo "no parasitics for $$corner: $$spef"; status=1; continue; }; \
+	  CORNER=$$corner CLK_PERIOD=$(SIGNOFF_RESET_PERIOD) RESET_SDCS="$(SIGNOFF_RESET_SDCS)" RESET_ODB=$(SIGNOFF_ODB) RESET_SPEF=$$spef \
+	    RESET_REPORT=$(SIGNOFF_OWN_DIR)/reports/final_reset_paths_$$corner.txt \
+	    $(FLOW_ENV) $(OPENROAD) -exit -no_init flow/reset_paths.tcl > $(SIGNOFF_OWN_DIR)/logs/final_reset_paths_$$corner.log 2>&1 || status=1; \
+	done; \
 	$(MAKE) --no-print-directory scan-sim SCAN_SIM_DB=$(SIGNOFF_ODB) SCAN_SIM_REPORT=$(FLOW_BUILD)/reports/scan_chains.txt SCAN_SIM_BUILD=$(SIGNOFF_SCAN_SIM) || status=1; \
 	$(MAKE) --no-print-directory sim4 || status=1; \
 	exit $$status
