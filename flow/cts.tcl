@@ -305,6 +305,24 @@ foreach sync {u_axil_rst_sync u_core_rst_sync} {
   $clock_iterm connect $best
   set after [stage_latency $stage]
   puts [format "reset tap: %s second stage from %.3f ns to %.3f ns on %s, mean %.3f ns, %d tap(s) tried" $sync $before $after [$best getName] $target [llength $candidates]]
+  # The axil_phase register, which the AXI4-Lite stage clears through its
+  # bypass alone, goes onto the same tap. On its leaf, its clock edge came
+  # after the clear's release from the earlier stage: removal missed by
+  # 0.107 ns at ss on the routed database of the first run with the tap.
+  if {$sync eq "u_axil_rst_sync" && $best ne $leaf_net} {
+    set net [[$block findBTerm axil_phase] getNet]
+    set phase [net_driver $net]
+    while {$phase ne "" && [regexp {__(clk)?buf_} [[$phase getMaster] getName]]} {
+      set phase [net_driver [[$phase findITerm A] getNet]]
+    }
+    if {$phase eq "" || [$phase findITerm RESET_B] eq "NULL"} { error "cts: no cleared register drives axil_phase" }
+    set phase_before [late_latency [sta::find_pin "[$phase getName]/CLK"]]
+    set phase_clock [$phase findITerm CLK]
+    $phase_clock disconnect
+    $phase_clock connect $best
+    set phase_after [stage_latency $phase]
+    puts [format "reset tap: %s from %.3f ns to %.3f ns on %s" [$phase getName] $phase_before $phase_after [$best getName]]
+  }
 }
 
 # Timing with the tree
