@@ -384,6 +384,7 @@ If they resume at different transactions, the pairs differ and the block freezes
 After ``rst_n`` ends, each ingress waits for a beat with ``first`` high, so a payload beat left over from before the reset is never taken as a header.
 
 While the AXI4-Lite domain is in reset, ``axil_clk`` is stopped, ``axil_phase`` is low, and ``awready``, ``wready``, ``arready``, ``bvalid`` and ``rvalid`` are low.
+In the ``clk`` cycle in which a domain enters reset, ``rel_valid`` or ``axil_phase`` is low within its port budget, while ``rel_first``, ``rel_data`` and ``rel_parity``, or the AXI4-Lite outputs, may take their reset values later than theirs.
 An access in progress when ``axil_rst_n`` asserts is abandoned with no response, and a ``SKEW_LIMIT`` write in progress either takes effect whole or not at all.
 The core's freeze, cause and ``SKEW_LIMIT`` are kept.
 The first ``axil_clk`` edge after the domain leaves reset follows within two ``clk`` cycles, and an access presented from the first cycle after reset is served normally.

@@ -75,6 +75,8 @@ core, SRAMs included. A run that decided something has a record:
      - the fourth attempt from global route to its whole sign-off: the own estimate against sign-off's power on the first routed database, one closing round without edits, and the verdict
    * - ``lp_closing_edits.rst``
      - the fourth attempt's closing rounds 2 and 3, which start with edits judged on the routed wires (repeaters along them, clock leaves, SRAM pin drivers), a first attempt that made wires slower, and the whole sign-off of round 3
+   * - ``reset_arcs.rst``
+     - the mended RTL with reset assertion paths timed: three starts of the base's flow, the reset sources' placement and clock taps, and the paths still missing at the closing stage; not signed off
    * - ``eco.csv``
      - one row an ECO round (``make eco-table``, ``scripts/eco_table.py``): setup and hold at 12.0 ns by corner and mode, slew and load misses, cells touched, equivalence, DRC and LVS
 
