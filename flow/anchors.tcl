@@ -187,7 +187,51 @@ foreach iterm [$stage2 getITerms] {
   }
 }
 if {[llength $bypass] != 1} { error "anchors: expected one cell between the AXI4-Lite reset's second stage and its reset net, found [llength $bypass]" }
-lappend phase_cells [lindex $bypass 0] $stage2 [dict get $sync_stages stage1]
+set bypass [lindex $bypass 0]
+
+# axil_phase's clear on a bypass of its own
+# Hold repair delays the AXI4-Lite reset net for the removal checks at the
+# registers on axil_clk, which the second stage's earlier tap brings closer.
+# On the shared net a 1.3 ns delay cell stood ahead of axil_phase's clear as
+# well (seen on the tree of the first run with repeaters to the tap). A
+# separate bypass, on the same inputs, drives that clear alone. It is built
+# from two levels of NAND gates with scan_mode inverted on the side, since
+# the mux2 took 0.52 ns of the 1.6 ns that the port's budget leaves at
+# 12.0 ns and the NAND levels about half of that.
+if {![string match sky130_fd_sc_hd__mux2_* [[$bypass getMaster] getName]]} {
+  error "anchors: the AXI4-Lite reset bypass is [[$bypass getMaster] getName], expected a mux2"
+}
+set bypass_nets [dict create]
+foreach name {A0 A1 S} {
+  set net [[$bypass findITerm $name] getNet]
+  if {$net eq "NULL"} { error "anchors: the AXI4-Lite reset bypass has no net on $name" }
+  dict set bypass_nets $name $net
+}
+if {[dict get $bypass_nets A0] ne [[$stage2 findITerm Q] getNet]} {
+  error "anchors: the AXI4-Lite reset bypass does not take the second stage on A0"
+}
+set phase_register [lindex $phase_cells 0]
+set db [ord::get_db]
+proc gate {name master inputs output} {
+  global block db
+  set inst [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__$master] $name]
+  foreach {pin net} $inputs { [$inst findITerm $pin] connect $net }
+  [$inst findITerm Y] connect $output
+  return $inst
+}
+set mode_n [odb::dbNet_create $block axil_phase_reset_mode_n]
+set running [odb::dbNet_create $block axil_phase_reset_running_n]
+set raw [odb::dbNet_create $block axil_phase_reset_raw_n]
+set phase_reset [odb::dbNet_create $block axil_phase_reset_n]
+set mode_inverter [gate axil_phase_reset_mode_inverter inv_1 [list A [dict get $bypass_nets S]] $mode_n]
+set running_gate [gate axil_phase_reset_running nand2_2 [list A [dict get $bypass_nets A0] B $mode_n] $running]
+set raw_gate [gate axil_phase_reset_raw nand2_1 [list A [dict get $bypass_nets A1] B [dict get $bypass_nets S]] $raw]
+set phase_bypass [gate axil_phase_reset_bypass nand2_2 [list A $running B $raw] $phase_reset]
+set phase_clear [$phase_register findITerm RESET_B]
+if {$phase_clear eq "NULL"} { error "anchors: the axil_phase register has no clear" }
+$phase_clear disconnect
+$phase_clear connect $phase_reset
+lappend phase_cells $phase_bypass $running_gate $mode_inverter $raw_gate $bypass $stage2 [dict get $sync_stages stage1]
 set x [expr {[$core xMin] + 2 * $site_width}]
 set y [expr {[$core yMin] + round(double($phase_y - $row_height / 2 - [$core yMin]) / $row_height) * $row_height}]
 foreach inst $phase_cells {
@@ -195,5 +239,5 @@ foreach inst $phase_cells {
   $inst setPlacementStatus FIRM
   set x [expr {$x + [[$inst getMaster] getWidth] + $site_width}]
 }
-puts "anchors: axil_phase register, AXI4-Lite reset bypass and both stages beside the axil_phase pin"
+puts "anchors: axil_phase register, its own bypass, the AXI4-Lite reset bypass and both stages beside the axil_phase pin"
 lappend anchored {*}$phase_cells

@@ -249,22 +249,84 @@ for {set round 1} {$round <= 3} {incr round} {
 # second stage's clock edge against the registers' mean arrival, which the
 # leaves put the stages 0.36 ns behind in the first tree with these paths
 # timed. Each synchronizer's second stage is tried on the net of every clock
-# buffer above its leaf, and takes the one that clocks it earliest while it
-# stays no more than 0.4 ns before the free-running flops' mean, inside the
-# 0.5 ns that sign-off allows a register on a port path; the wire to a far
-# buffer can make a higher tap later, not earlier. A stage that no tap makes
-# at least 50 ps earlier stays on its leaf.
+# buffer above its leaf, and takes the one that gives its output the earliest
+# arrival while its clock stays no more than 0.4 ns before the free-running
+# flops' mean, inside the 0.5 ns that sign-off allows a register on a port
+# path. A stage that no tap makes at least 50 ps earlier stays on its leaf.
+#
+# A tap is reached through clkbuf_8 repeaters spaced evenly along the way,
+# at most 450 um apart, and each tap is tried with that fewest count and
+# with one and two more. Hung straight on a buffer 810 um off, the AXI4-Lite
+# stage saw 1.0 ns of clock slew after routing, which cost 0.3 ns of
+# clock-to-output, and the closing stage's slew repair then split the tap's
+# net and made it later than its leaf (run reset_arcs).
 set reset_tap_lead 0.4
+set reset_tap_reach 450.0
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} { return [$iterm getInst] }
   }
   return ""
 }
-proc stage_latency {stage} {
+proc late_arrival {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set found {}
+  foreach edge {rise fall} {
+    set paths [$vertex path_iterator $edge max]
+    while {[$paths has_next]} {
+      lappend found [sta::time_sta_ui [[$paths next] arrival]]
+    }
+    $paths finish
+  }
+  if {![llength $found]} { error "no arrival at [get_full_name $pin]" }
+  return [tcl::mathfunc::max {*}$found]
+}
+proc stage_times {stage} {
   estimate_parasitics -placement
   sta::worst_slack_cmd max
-  return [late_latency [sta::find_pin "[$stage getName]/CLK"]]
+  return [list [late_latency [sta::find_pin "[$stage getName]/CLK"]] [late_arrival [sta::find_pin "[$stage getName]/Q"]]]
+}
+set repeater_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
+set tap_repeaters 0
+proc fewest_repeaters {net stage} {
+  global block reset_tap_reach
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [[net_driver $net] getLocation] dx dy
+  lassign [$stage getLocation] sx sy
+  set distance [expr {(abs($sx - $dx) + abs($sy - $dy)) / double($dbu)}]
+  return [expr {max(0, int(ceil($distance / $reset_tap_reach)) - 1)}]
+}
+# Hangs the clock pins on a net through a count of repeaters and returns
+# them, for the caller to keep or take out.
+proc hang_on_tap {clock_iterms net stage count} {
+  global block repeater_master tap_repeaters
+  lassign [[net_driver $net] getLocation] dx dy
+  lassign [$stage getLocation] sx sy
+  set repeaters {}
+  for {set step 1} {$step <= $count} {incr step} {
+    set fraction [expr {$step / double($count + 1)}]
+    set repeater [odb::dbInst_create $block $repeater_master reset_tap_[incr tap_repeaters]]
+    $repeater setLocation [expr {round($dx + ($sx - $dx) * $fraction)}] [expr {round($dy + ($sy - $dy) * $fraction)}]
+    $repeater setPlacementStatus PLACED
+    set out [odb::dbNet_create $block reset_tap_net_$tap_repeaters]
+    $out setSigType CLOCK
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm X] connect $out
+    set net $out
+    lappend repeaters $repeater
+  }
+  foreach iterm $clock_iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  return $repeaters
+}
+proc take_out {repeaters} {
+  foreach repeater [lreverse $repeaters] {
+    set out [[$repeater findITerm X] getNet]
+    odb::dbInst_destroy $repeater
+    odb::dbNet_destroy $out
+  }
 }
 foreach sync {u_axil_rst_sync u_core_rst_sync} {
   set stage ""
@@ -272,9 +334,22 @@ foreach sync {u_axil_rst_sync u_core_rst_sync} {
     if {[regexp "^${sync}\\.stage2_n" [$inst getName]]} { set stage $inst }
   }
   if {$stage eq ""} { error "cts: no second stage of $sync" }
-  set clock_iterm [$stage findITerm CLK]
-  set leaf_net [$clock_iterm getNet]
-  set before [stage_latency $stage]
+  set clock_iterms [list [$stage findITerm CLK]]
+  # The axil_phase register, which the AXI4-Lite stage clears through its
+  # bypass alone, goes onto the same tap. On its leaf, its clock edge came
+  # after the clear's release from the earlier stage: removal missed by
+  # 0.107 ns at ss on the routed database of the first run with the tap.
+  set phase ""
+  if {$sync eq "u_axil_rst_sync"} {
+    set phase [net_driver [[$block findBTerm axil_phase] getNet]]
+    while {$phase ne "" && [regexp {__(clk)?buf_} [[$phase getMaster] getName]]} {
+      set phase [net_driver [[$phase findITerm A] getNet]]
+    }
+    if {$phase eq "" || [$phase findITerm RESET_B] eq "NULL"} { error "cts: no cleared register drives axil_phase" }
+    lappend clock_iterms [$phase findITerm CLK]
+  }
+  set leaf_net [[$stage findITerm CLK] getNet]
+  lassign [stage_times $stage] before_clock before_output
   set target [mean [lmap pin $free_pins {late_latency $pin}]]
   set candidates {}
   set net $leaf_net
@@ -287,41 +362,36 @@ foreach sync {u_axil_rst_sync u_core_rst_sync} {
     lappend candidates $net
   }
   set best $leaf_net
-  set best_time $before
+  set best_count 0
+  set best_output $before_output
   foreach net $candidates {
-    $clock_iterm disconnect
-    $clock_iterm connect $net
-    set time [stage_latency $stage]
-    if {$time >= $target - $reset_tap_lead && $time < $best_time} {
-      set best $net
-      set best_time $time
+    set fewest [fewest_repeaters $net $stage]
+    for {set count $fewest} {$count <= $fewest + 2} {incr count} {
+      set repeaters [hang_on_tap $clock_iterms $net $stage $count]
+      lassign [stage_times $stage] clock output
+      take_out $repeaters
+      if {$clock >= $target - $reset_tap_lead && $output < $best_output} {
+        set best $net
+        set best_count $count
+        set best_output $output
+      }
     }
   }
-  if {$best_time > $before - 0.05} {
+  set repeaters {}
+  if {$best_output > $before_output - 0.05} {
     set best $leaf_net
-    set best_time $before
-  }
-  $clock_iterm disconnect
-  $clock_iterm connect $best
-  set after [stage_latency $stage]
-  puts [format "reset tap: %s second stage from %.3f ns to %.3f ns on %s, mean %.3f ns, %d tap(s) tried" $sync $before $after [$best getName] $target [llength $candidates]]
-  # The axil_phase register, which the AXI4-Lite stage clears through its
-  # bypass alone, goes onto the same tap. On its leaf, its clock edge came
-  # after the clear's release from the earlier stage: removal missed by
-  # 0.107 ns at ss on the routed database of the first run with the tap.
-  if {$sync eq "u_axil_rst_sync" && $best ne $leaf_net} {
-    set net [[$block findBTerm axil_phase] getNet]
-    set phase [net_driver $net]
-    while {$phase ne "" && [regexp {__(clk)?buf_} [[$phase getMaster] getName]]} {
-      set phase [net_driver [[$phase findITerm A] getNet]]
+    foreach iterm $clock_iterms {
+      $iterm disconnect
+      $iterm connect $leaf_net
     }
-    if {$phase eq "" || [$phase findITerm RESET_B] eq "NULL"} { error "cts: no cleared register drives axil_phase" }
-    set phase_before [late_latency [sta::find_pin "[$phase getName]/CLK"]]
-    set phase_clock [$phase findITerm CLK]
-    $phase_clock disconnect
-    $phase_clock connect $best
-    set phase_after [stage_latency $phase]
-    puts [format "reset tap: %s from %.3f ns to %.3f ns on %s" [$phase getName] $phase_before $phase_after [$best getName]]
+  } else {
+    set repeaters [hang_on_tap $clock_iterms $best $stage $best_count]
+  }
+  lassign [stage_times $stage] after_clock after_output
+  puts [format "reset tap: %s second stage clock from %.3f to %.3f ns, output from %.3f to %.3f ns, on %s through %d repeater(s), mean %.3f ns, %d tap(s) tried" \
+    $sync $before_clock $after_clock $before_output $after_output [$best getName] [llength $repeaters] $target [llength $candidates]]
+  if {$phase ne ""} {
+    puts [format "reset tap: %s clocked at %.3f ns" [$phase getName] [late_latency [sta::find_pin "[$phase getName]/CLK"]]]
   }
 }
 

@@ -56,7 +56,7 @@ $(FLOW_BUILD)/stamps/pdn.hash: $(FLOW_BUILD)/4_tap.odb FORCE
 $(FLOW_BUILD)/stamps/scan_replace.hash: $(FLOW_BUILD)/5_pdn.odb FORCE
 	$(call stamp,scan_replace,flow/scan_replace.tcl $(FLOW_COMMON) $<)
 $(FLOW_BUILD)/stamps/global_place.hash: $(FLOW_BUILD)/6_scan.odb FORCE
-	$(call stamp,global_place,flow/global_place.tcl $(FLOW_SDC) $(FLOW_COMMON) $<)
+	$(call stamp,global_place,flow/global_place.tcl flow/anchors.tcl $(FLOW_SDC) $(FLOW_COMMON) $<)
 $(FLOW_BUILD)/stamps/scan_stitch.hash: $(FLOW_BUILD)/7_global_place.odb FORCE
 	$(call stamp,scan_stitch,flow/scan_stitch.tcl $(FLOW_COMMON) $<)
 $(FLOW_BUILD)/stamps/place.hash: $(FLOW_BUILD)/8_scan_stitch.odb FORCE

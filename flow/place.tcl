@@ -107,6 +107,44 @@ foreach inst $moved {
 puts [format "place: core reset second stage, its bypass and %d inverter(s) moved to (%.1f, %.1f) um, the median of %d cleared registers; %d buffers taken out" \
   [expr {[llength $moved] - 2}] [expr {$median_x / double($dbu)}] [expr {$median_y / double($dbu)}] [llength $cleared_xs] [llength $reset_buffers]]
 
+# Freeze register beside the core's second stage
+# The core reset clears freeze, and freeze drives a_ready, b_ready and the
+# STATUS read mux, so its clear lies on the longest assertion paths. Under its
+# own pin at the east end of the south edge it stood 1.4 mm from the second
+# stage, with five buffers on the reset net ahead of its clear and three on
+# its output ahead of a_ready (-0.444 ns at ss in run reset_arcs). It moves
+# beside the second stage, near a_ready and b_ready, and repair buffers its
+# output to the freeze pin, which has 6 ns of budget to spare for the wire.
+set freeze_register ""
+foreach inst [$block getInsts] {
+  if {[regexp {^freeze\$} [$inst getName]]} { set freeze_register $inst }
+}
+if {$freeze_register eq ""} { error "place: no freeze register" }
+set freeze_buffers {}
+set frontier [list [[$freeze_register findITerm Q] getNet]]
+while {[llength $frontier]} {
+  set next {}
+  foreach net $frontier {
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} continue
+      set cell [$load getInst]
+      if {![regexp {__(clk)?buf_} [[$cell getMaster] getName]]} continue
+      lappend freeze_buffers [$cell getName]
+      lappend next [[$cell findITerm X] getNet]
+    }
+  }
+  set frontier $next
+}
+if {[llength $freeze_buffers]} {
+  set before [llength [$block getInsts]]
+  remove_buffers {*}[lmap name $freeze_buffers {get_cells [string map {[ \\[ ] \\]} $name]}]
+  set taken [expr {$before - [llength [$block getInsts]]}]
+  if {$taken != [llength $freeze_buffers]} { error "place: $taken buffers taken out of the freeze net, expected [llength $freeze_buffers]" }
+}
+$freeze_register setLocation $median_x $median_y
+$freeze_register setPlacementStatus PLACED
+puts [format "place: %s moved beside the core reset second stage; %d buffers taken out of its output" [$freeze_register getName] [llength $freeze_buffers]]
+
 # Repair
 estimate_parasitics -placement
 buffer_ports -buffer_cell sky130_fd_sc_hd__buf_4
