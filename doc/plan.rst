@@ -153,7 +153,7 @@ An asynchronous assertion of one reset would change the other domain's inputs at
 With both edges on ``clk``, every such change is a timed path that starts at a synchronizer's second stage.
 A reset's assertion reaches other registers through the clear and preset arcs of the registers it clears, so the constraints set the timer to time those arcs.
 They leave out only the paths that end at a register the same second stage clears, and those to the AXI4-Lite outputs and the release payload, which the outside takes only with ``axil_phase`` or ``rel_valid`` high; the SDC gives the reasons.
-The AXI4-Lite reset's second stage and bypass stand beside the ``axil_phase`` pin with the phase register, the core's at the median of the registers it clears, and each takes its clock from a buffer above its leaf, within 0.4 ns of the mean arrival, since these paths count from its clock edge.
+The AXI4-Lite reset's second stage and bypass stand beside the ``axil_phase`` pin with the phase register, whose clear has a bypass of its own so that hold repair on the shared reset net does not delay it. The core's second stage stands at the median of the registers it clears, with the freeze register beside it. Each stage takes its clock from a buffer above its leaf, through repeaters at most 450 um apart and within 0.4 ns of the mean arrival, since these paths count from its clock edge.
 In scan mode (``scan_mode`` high) the synchronizers are bypassed.
 
 The modes are ``func`` and ``shift`` (scan shift, ``scan_en`` and ``scan_mode`` high, 25 MHz, eight chains).

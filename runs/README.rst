@@ -77,6 +77,8 @@ core, SRAMs included. A run that decided something has a record:
      - the fourth attempt's closing rounds 2 and 3, which start with edits judged on the routed wires (repeaters along them, clock leaves, SRAM pin drivers), a first attempt that made wires slower, and the whole sign-off of round 3
    * - ``reset_arcs.rst``
      - the mended RTL with reset assertion paths timed: three starts of the base's flow, the reset sources' placement and clock taps, and the paths still missing at the closing stage; not signed off
+   * - ``reset_closure.rst``
+     - the freeze register beside the core reset's second stage, a bypass of its own for ``axil_phase``'s clear and the reset taps through repeaters; the assertion paths met at 12.5 ns after the first closing stage, and the fast-corner closing stage stopped on congestion; not signed off
    * - ``eco.csv``
      - one row an ECO round (``make eco-table``, ``scripts/eco_table.py``): setup and hold at 12.0 ns by corner and mode, slew and load misses, cells touched, equivalence, DRC and LVS
 

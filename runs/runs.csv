@@ -30,3 +30,4 @@ lp_tree_design,NUM_QUEUES 8,global route,,,0.13,0.00,0.11,0.0992,,495878,45.9,47
 lp_fourth_attempt,NUM_QUEUES 8,sign-off,,,0.282,0.000,0.046,0.0992,0,512345,46.0,52752,lp_fourth_attempt.rst,"weald_iov_lp fourth attempt: run lp_tree_design routed (47 min at 12 threads) and closed in one round without edits; sign-off power on the first routed database 143.69 mW against the own estimate's 145.98 mW at global route (step -2.29 mW); whole make signoff-lp SIGNOFF_FLAGS=--record: SIGNOFF FAIL, 26 passed: power 144.24 mW (goal met), clock tree 9.78 mW, port skew 0.388 ns, but 196 slew pins at ss (worst 1.175 ns) and 22 clock pins over 150 ps at tt (158.3 ps); goals failed only on the stale pending row; own floorplan check 46 of 47 (three SRAM pin drivers over 30 um)"
 lp_closing_edits,NUM_QUEUES 8,sign-off,,,0.283,0.000,0.048,0.0992,0,513295,46.0,52663,lp_closing_edits.rst,"weald_iov_lp fourth attempt: closing rounds 2 and 3 start with edits on the routed wires (flow/lp/routed_edits.tcl: repeaters along wires over 0.74 ns at ss kept off the SRAM rows and gaps, clock leaves over 140 ps at tt up a size or doubled, SRAM pin drivers moved back); a first attempt at a 0.70 ns bar made four nets slower (up to 3.30 ns) and was stopped; whole make signoff-lp SIGNOFF_FLAGS=--record on round 3: SIGNOFF OPEN, 28 passed, open electrical on one slew pin at ss (0.7635 ns, net22689); power 144.42 mW, clock tree 9.82 mW, clock pins at most 140.15 ps at tt, port skew 0.382 ns; own checks passed (floorplan 47 of 47)"
 reset_arcs,NUM_QUEUES 8 mended (45ead10),closing stages (21_close_wires; no GDS),,,,,,,,,,,reset_arcs.rst,reset assertion paths timed; at 20_close_final ss 12.5 ns a_ready -0.444 and axil_phase -0.327 on those paths (flow/reset_paths.tcl); not signed off
+reset_closure,NUM_QUEUES 8 mended (45ead10),closing stages (18_close_fast stopped on congestion; no GDS),,,,,,,,,,,reset_closure.rst,"freeze beside the core reset stage, axil_phase on a NAND bypass of its own, reset taps through repeaters; at 17_close_slow ss (flow/reset_paths.tcl) core reset +0.604 ns at 12.5 and +0.104 ns at 12.0, axil_phase +0.404 and -0.096 ns; not signed off"

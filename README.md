@@ -18,14 +18,17 @@ SRAM rows A and B stand over the south band, where the ingress, scheduler and re
 |---|---|---|---|---|---|
 | `weald_iov`, base, release 1.0 | 12.5 ns (80 MHz) | **signed off** on the earlier RTL, `SIGNOFF PASS weald_iov: 30 passed` in release 1.0's `--release` run, our own checks passed | `close_channel` | a0c1a94, released at 48a3e4b | carries the two RTL faults and the untimed reset assertion paths below |
 | `weald_iov_eco`, ECO revision, release 1.0 | 12.0 ns (83.3 MHz) | **signed off** on the earlier RTL, `SIGNOFF PASS weald_iov_eco: 31 passed` in release 1.0's `--release` run, our own checks passed | `eco_round_1` | a0c1a94, released at 48a3e4b | as the base |
-| `weald_iov` and `weald_iov_eco`, current RTL and constraints | 12.5 ns, 12.0 ns | **not signed off**: the base's flow has been run to its closing stages on the current RTL (run `reset_arcs`), with no sign-off run; the ECO round has not been run | `reset_arcs` | this commit's parent chain from 45ead10 | layout, ECO round and both sign-offs to run |
+| `weald_iov` and `weald_iov_eco`, current RTL and constraints | 12.5 ns, 12.0 ns | **not signed off**: the base's flow ran through routing and the first closing stage on the current RTL (run `reset_closure`), and its fast-corner closing stage stopped on congestion; no GDS, no ECO round, no sign-off run | `reset_closure` | fe9b270 | the closing round, the ECO round and both sign-offs |
 | `weald_iov_lp`, derivative, release 1.1 | 12.0 ns (83.3 MHz) | **not signed off**, release 1.1's verdict: `SIGNOFF OPEN` on the power goal alone (29 passed), `SIGNOFF FAIL` under `--release` | `lp_closing`, built again for release 1.1 | b8dadca, judged at 17b2602 | power goal, `weald_iov_lp:goals:power_mw` |
 | `weald_iov_lp`, fourth attempt | 12.0 ns (83.3 MHz) | **not signed off**: `SIGNOFF OPEN` on one slew pin at ss (28 passed), with the power goal met at 144.42 mW | `lp_closing_edits` | the commit that adds `runs/lp_closing_edits.rst` | one slew pin at ss, `weald_iov_lp:electrical:slew/*/ss_100C_1v60`; not released |
 
 The RTL was mended after release 1.0 in two places: two skew timeouts in one cycle are now ranked side A before side B, as the specification ranks causes, and STATUS bit 31, which gates every core-register access, now rises on the edge on which the core domain leaves reset rather than one `clk` edge later.
 The constraints now also time a reset's assertion through the registers' clear and preset arcs, which the timer had left out of every check, so sign-off had not timed the paths from one domain's reset into the other's registers.
 Release 1.0's two revisions, release 1.1 and every run of `weald_iov_lp` carry the earlier RTL with both faults and were judged without those paths.
-The current RTL is laid out by `make signoff` as it stands; run `reset_arcs` ([`runs/reset_arcs.rst`](runs/reset_arcs.rst)) took the base through placement, the clock tree, routing and the closing stages, and neither revision has been signed off on it yet.
+The current RTL is laid out by `make signoff` as it stands, and neither revision has been signed off on it yet.
+Run `reset_arcs` ([`runs/reset_arcs.rst`](runs/reset_arcs.rst)) missed the new paths to `a_ready` and `axil_phase`.
+Run `reset_closure` ([`runs/reset_closure.rst`](runs/reset_closure.rst)) placed the freeze register beside the core reset's second stage, gave `axil_phase`'s clear a bypass of its own and reached the earlier clock taps through repeaters.
+After its first closing stage our own report reads +0.604 ns for the core reset and +0.404 ns for `axil_phase` at ss and 12.5 ns, and +0.104 ns and -0.096 ns at 12.0 ns; its fast-corner closing stage then stopped in global routing on congestion from about 225 hold buffers.
 
 `weald_iov_lp` is not signed off.
 Release 1.1 is its released build: it reads 147.98 mW against the power goal of 145.0 mW after three attempts, and every other check of its sign-off passes.
