@@ -103,9 +103,17 @@ own sign-off checks and the hand-off views. The figures above are our own
 report, not sign-off's ``slack`` check. A try of the fast-corner stage in a
 scratch session, with smaller global-route adjustments (met1 0.15, met2
 0.05, met3 and met4 0 in place of 0.35, 0.2, 0.1 and 0.05), stopped with the
-same GRT-0116, so the overflow is not a margin of a few tracks. Neither
-failing session wrote a congestion report, so where it lies has not been
-read. That is the next step: end the incremental route with
-``-allow_congestion -verbose`` in a scratch session, read the overflow, and
-then decide whether the hold buffers, the two clock splits behind them, or
-both need to change.
+same GRT-0116. A third scratch session ended the incremental route with
+``-allow_congestion -verbose``: it rerouted 531 nets and left an overflow of
+only three (two on met1, one on met3), and 200 congestion iterations left
+the same three. No session wrote a congestion report, since the incremental
+route writes none, so the three places have not been read. The next step is
+to find them and move the hold buffers there, or to keep the slow stage's
+clock splits from causing the hold misses at all.
+
+::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   met1            590290           936            0.16%             1 /  0 /  2
+   met3            581722           257            0.04%             1 /  0 /  1
+   Total          2207881          3279            0.15%             2 /  0 /  3
