@@ -107,9 +107,18 @@ same GRT-0116. A third scratch session ended the incremental route with
 ``-allow_congestion -verbose``: it rerouted 531 nets and left an overflow of
 only three (two on met1, one on met3), and 200 congestion iterations left
 the same three. No session wrote a congestion report, since the incremental
-route writes none, so the three places have not been read. The next step is
-to find them and move the hold buffers there, or to keep the slow stage's
-clock splits from causing the hold misses at all.
+route writes none, so the three places have not been read.
+
+A fourth scratch session gave ``-allow_congestion`` to both the start and
+the end of the incremental route. Detailed routing then ran and reached 0
+violations, but the routed nets broke the antenna rule on 100 nets, and the
+detailed route after ``repair_antennas`` stopped again with ``DRT-0352``.
+The diode repair's own rerouting marks the guides as congested once more.
+The next step is either to find the three places and move the hold buffers
+there, or to keep the slow stage's clock splits from causing the hold
+misses at all. Allowing congestion would also have to cover the antenna
+repair, and the 100 antenna nets show that the rerouted wires took long
+detours.
 
 ::
 
