@@ -323,20 +323,21 @@ if {[part paths]} {
 # branches' first buffer (delaybuf_23_clk) and 1.7 mm to the free-running
 # registers' first buffer (clkbuf_regs_0_clk), whose input had 1.11 ns of
 # slew at ss in run route_closure. A clkbuf_16 halfway along such a leg cuts
-# its slew (about 0.31 ns). It makes that leg about 0.14 ns later and, with
-# the net lighter, the other legs about 0.24 ns earlier, so each other clock
-# buffer on the net gets three clkbuf_2 ahead of it, which bring its leg to
-# +0.15 ns. The tree then keeps its balance and moves about 0.14 ns later as
-# a whole. These figures were measured at ss with placement estimates on
-# the final database of run route_closure, for one to three buffers; the
-# edits of 1. to 3. stand below this net and do not change them.
+# its slew (about 0.31 ns). It makes that leg later and, with the net
+# lighter, the other legs earlier, so each other clock buffer on the net
+# gets a clkbuf_16 halfway along its own leg as well. Every leg then has the
+# same cell at the same share of its wire, and the balance holds at each
+# corner. Three clkbuf_2 ahead of each other buffer, as in run
+# reset_closure, balanced the legs at ss alone: at ff the registers' leg
+# came out about 0.29 ns later than the gated branches' (0.55 ns for the
+# three, 0.26 ns for the clkbuf_16), and 389 scan shift and crossing paths
+# missed hold there. The edits of 1. to 3. stand below these nets.
 if {[part tree]} {
-  set balance_buffers 3
   set handled [dict create]
   foreach entry [lsort -real -decreasing -index 1 $slow_tree_pins] {
     lassign $entry name slew
     if {[dict exists $handled $name]} {
-      edit_note [format "tree slew: %s/A at %.3f ns at ss, driven now by its own clkbuf_2" $name $slew]
+      edit_note [format "tree slew: %s/A at %.3f ns at ss, driven now by its own clkbuf_16" $name $slew]
       continue
     }
     set inst [$block findInst $name]
@@ -362,15 +363,11 @@ if {[part tree]} {
       -location [list [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]] -buffer_name $buffer -net_name ${buffer}_net
     edit_note [format "tree slew: %s/A at %.3f ns at ss, a clkbuf_16 halfway from %s" $name $slew [$driver getName]]
     foreach other $others {
-      set load [$other findITerm A]
       lassign [$other getLocation] x y
-      for {set k 1} {$k <= $balance_buffers} {incr k} {
-        set buffer clock_even_[incr evens]
-        insert_buffer -buffer_cell [lib_cell clkbuf_2] -load_pins [get_pins [[$load getInst] getName]/A] \
-          -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name $buffer -net_name ${buffer}_net
-        set load [[pin_driver $load] findITerm A]
-      }
-      edit_note "tree slew: [$other getName] on the same net, $balance_buffers clkbuf_2 ahead of it"
+      set buffer clock_even_[incr evens]
+      insert_buffer -buffer_cell [lib_cell clkbuf_16] -load_pins [get_pins [$other getName]/A] \
+        -location [list [expr {($x0 + $x) / 2.0 / $dbu}] [expr {($y0 + $y) / 2.0 / $dbu}]] -buffer_name $buffer -net_name ${buffer}_net
+      edit_note "tree slew: [$other getName] on the same net, a clkbuf_16 halfway along its own leg"
     }
   }
   edit_note "tree slew: [llength $slow_tree_pins] clock buffer input(s) over $tree_slew_limit ns at ss"

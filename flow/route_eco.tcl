@@ -21,7 +21,6 @@ read_db $build/$input
 source flow/rc.tcl
 set clk_period $base_period
 set ::clock_tree_built 1
-read_sdc $func_sdc
 set_dont_use $hold_dont_use
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -45,6 +44,12 @@ puts $file "write_spef $spef"
 close $file
 exec openroad -exit -no_init -threads $threads $extract_script > $build/logs/eco_${tag}_extract.log 2>@1
 read_spef $spef
+# The constraints come after the parasitics: the port budgets count from the
+# register nearest the mean clock arrival, which the SDC picks as it is read.
+# Read before the parasitics, it picked a register by the estimated wires:
+# at ff that register was 0.22 ns early against the extracted mean, and the
+# scan_in hold checks showed -0.27 ns where -0.15 ns was the true figure.
+read_sdc $func_sdc
 report_worst_slack -max
 report_tns
 report_worst_slack -min
