@@ -263,6 +263,7 @@ if {[part paths]} {
   set swapped 0
   set ladder {clkdlybuf4s25_1 clkdlybuf4s18_1 clkdlybuf4s15_1 clkbuf_2}
   set guard_file [open $build/reports/close_guard.txt w]
+  set budget_file [open $build/reports/close_guard_setup.txt w]
   proc port_slack {port} {
     return [get_property [lindex [find_timing_paths -from $port -path_delay max -group_path_count 1] 0] slack]
   }
@@ -313,8 +314,10 @@ if {[part paths]} {
       }
       puts $guard_file [$net getName]
     }
+    puts $budget_file [list $name [format %.3f [port_slack $port]]]
   }
   close $guard_file
+  close $budget_file
   edit_note "port path: $swapped hold cell(s) resized"
 }
 
@@ -410,6 +413,71 @@ if {[part guard]} {
   }
   close $file
   edit_note "guard: $held port-path nets held from hold repair"
+}
+
+# Port paths at ff
+# Held from hold repair, the scan_in paths still missed hold at ff in run
+# leg_balance, down to -0.082 ns (scan_in[2] at u_compare.capture_a[4]), with
+# 0.22 to 0.40 ns of setup left at ss. The ss session writes each port's
+# setup slack to reports/close_guard_setup.txt, and here each hold cell on a
+# port's worst hold path goes one step up the ladder at a time while hold is
+# under the margin and the step's cost at ss stays within that slack, less
+# 0.05 ns. The cost at ss is the step's delay at ff times 3.3: these cells
+# measured 3.0 (clkbuf_2) to 3.2 (clkdlybuf4s25_1) times their ff delay at
+# ss in that run. The last slow session and sign-off time the result at ss.
+if {[part guard] && $role eq "fast"} {
+  set hold_aim 0.03
+  set ss_ratio 3.3
+  set ss_reserve 0.05
+  set ladder_up {clkbuf_2 clkdlybuf4s15_1 clkdlybuf4s18_1 clkdlybuf4s25_1 clkdlybuf4s50_1}
+  set file [open $build/reports/close_guard_setup.txt]
+  set budgets [dict create]
+  foreach line [split [string trim [read $file]] "\n"] {
+    if {[llength $line] != 2} { error "close edits: unreadable line in close_guard_setup.txt: $line" }
+    dict set budgets {*}$line
+  }
+  close $file
+  proc port_hold {port} {
+    return [get_property [lindex [find_timing_paths -from $port -path_delay min -group_path_count 1] 0] slack]
+  }
+  set stepped 0
+  foreach port [get_ports -filter "direction == input"] {
+    set name [get_full_name $port]
+    if {![dict exists $budgets $name]} continue
+    set budget [expr {[dict get $budgets $name] - $ss_reserve}]
+    set spent 0.0
+    set start [port_hold $port]
+    set slack $start
+    set path [lindex [find_timing_paths -from $port -path_delay min -group_path_count 1] 0]
+    set cells {}
+    foreach point [get_property $path points] {
+      if {[regexp {^(hold[0-9]+)/X$} [get_property [get_property $point pin] full_name] -> cell]} { lappend cells $cell }
+    }
+    set open $cells
+    while {$slack < $hold_aim && [llength $open]} {
+      set next {}
+      foreach cell $open {
+        if {$slack >= $hold_aim} break
+        set master [string map {sky130_fd_sc_hd__ {}} [get_property [get_cells $cell] ref_name]]
+        set at [lsearch -exact $ladder_up $master]
+        if {$at < 0 || $at == [llength $ladder_up] - 1} continue
+        replace_cell [get_cells $cell] [lib_cell [lindex $ladder_up [expr {$at + 1}]]]
+        set after [port_hold $port]
+        set cost [expr {($after - $slack) * $ss_ratio}]
+        if {$after <= $slack || $spent + $cost > $budget} {
+          replace_cell [get_cells $cell] [lib_cell $master]
+          continue
+        }
+        set spent [expr {$spent + $cost}]
+        set slack $after
+        incr stepped
+        lappend next $cell
+      }
+      set open $next
+    }
+    edit_note [format "port hold: %s, %.3f -> %.3f ns at ff, about %.3f of %.3f ns spent at ss" $name $start $slack $spent $budget]
+  }
+  edit_note "port hold: $stepped step(s) up the ladder"
 }
 
 close $edit_log
