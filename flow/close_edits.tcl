@@ -420,16 +420,18 @@ if {[part guard]} {
 # leg_balance, down to -0.082 ns (scan_in[2] at u_compare.capture_a[4]), with
 # 0.22 to 0.40 ns of setup left at ss. The ss session writes each port's
 # setup slack to reports/close_guard_setup.txt, and here each hold cell on a
-# port's worst hold path goes one step up the ladder at a time while hold is
-# under the margin and the step's cost at ss stays within that slack, less
-# 0.05 ns. The cost at ss is the step's delay at ff times 3.3: these cells
-# measured 3.0 (clkbuf_2) to 3.2 (clkdlybuf4s25_1) times their ff delay at
-# ss in that run. The last slow session and sign-off time the result at ss.
+# port's worst hold path takes the next cell up the ladder that adds hold and
+# whose cost at ss stays within that slack, less 0.05 ns, one step at a time
+# while hold is under the margin. The ladder has both drive strengths of the
+# delay buffers, since steps of one strength alone left scan_in[1] at
+# -0.003 ns with 0.084 ns of that slack unspent. The cost at ss is the
+# step's delay at ff times 3.3: these cells measured 3.0 (clkbuf_2) to 3.2
+# (clkdlybuf4s25_1) times their ff delay at ss in that run. The last slow session and sign-off time the result at ss.
 if {[part guard] && $role eq "fast"} {
   set hold_aim 0.03
   set ss_ratio 3.3
   set ss_reserve 0.05
-  set ladder_up {clkbuf_2 clkdlybuf4s15_1 clkdlybuf4s18_1 clkdlybuf4s25_1 clkdlybuf4s50_1}
+  set ladder_up {clkbuf_2 clkdlybuf4s15_2 clkdlybuf4s15_1 clkdlybuf4s18_2 clkdlybuf4s18_1 clkdlybuf4s25_2 clkdlybuf4s25_1 clkdlybuf4s50_2 clkdlybuf4s50_1}
   set file [open $build/reports/close_guard_setup.txt]
   set budgets [dict create]
   foreach line [split [string trim [read $file]] "\n"] {
@@ -460,11 +462,18 @@ if {[part guard] && $role eq "fast"} {
         if {$slack >= $hold_aim} break
         set master [string map {sky130_fd_sc_hd__ {}} [get_property [get_cells $cell] ref_name]]
         set at [lsearch -exact $ladder_up $master]
-        if {$at < 0 || $at == [llength $ladder_up] - 1} continue
-        replace_cell [get_cells $cell] [lib_cell [lindex $ladder_up [expr {$at + 1}]]]
-        set after [port_hold $port]
-        set cost [expr {($after - $slack) * $ss_ratio}]
-        if {$after <= $slack || $spent + $cost > $budget} {
+        if {$at < 0} continue
+        set taken 0
+        foreach candidate [lrange $ladder_up [expr {$at + 1}] end] {
+          replace_cell [get_cells $cell] [lib_cell $candidate]
+          set after [port_hold $port]
+          set cost [expr {($after - $slack) * $ss_ratio}]
+          if {$after > $slack && $spent + $cost <= $budget} {
+            set taken 1
+            break
+          }
+        }
+        if {!$taken} {
           replace_cell [get_cells $cell] [lib_cell $master]
           continue
         }
