@@ -22,10 +22,13 @@ proc latency {pin} {
 # reach one, through any depth of logic. The clock, reset and test ports are
 # left out, since they carry no data in functional mode.
 set port_skip_inputs {clk scan_en scan_mode rst_n axil_rst_n}
+# Flops (sdf, df, edf, sedf), latches and clock gates (dl, sdl), but not the
+# delay cells (dlygate, dlymetal): taken for registers, a hold cell on a
+# scan_in path hid the chain's first flop from the port registers.
 proc is_sequential {inst} {
   set master [$inst getMaster]
   if {[$master isBlock]} { return 1 }
-  return [regexp {__(sdf|df|dl|sdl|edf|sedf)} [$master getName]]
+  return [regexp {__(sdf|df|dl(?!y)|sdl|edf|sedf)} [$master getName]]
 }
 proc port_registers {block} {
   set found [dict create]

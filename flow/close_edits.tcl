@@ -376,6 +376,100 @@ if {[part tree]} {
   edit_note "tree slew: [llength $slow_tree_pins] clock buffer input(s) over $tree_slew_limit ns at ss"
 }
 
+# 4b. Port registers clocked late
+# After the tree's legs were balanced with clkbuf_16s in run leg_balance,
+# the read channel's chain ends sat on leaves 0.57 ns (u_compare.capture_a,
+# leaf 53) and 0.64 ns (capture_b, leaf 55) after clk's mean arrival at ss,
+# past sign-off's 0.5 ns, and scan_out[6] and [7] missed setup by 0.15 ns;
+# a leaf of the same tree 83 to 182 um off (leaf 52) was at +0.26 ns. Each
+# port register more than the aim (0.35 ns) after its clock's mean moves to
+# the nearest leaf of its own tree (same clock, same gate) within 400 um
+# whose output is at most 0.3 ns after the mean, and the leaf nets that it
+# leaves and joins lose their wires to be routed again. The arrivals are
+# read on the extracted wires with placement estimates on the nets that the
+# edits above made, which read about 0.1 ns early on those leaves against
+# the routed figure. The ff and tt sessions repair the hold that the earlier
+# clock moves.
+if {[part skew]} {
+  set late_aim $port_skew_aim
+  set leaf_aim 0.3
+  set late_reach_um 400.0
+  estimate_parasitics -placement
+  read_spef $spef
+  sta::worst_slack_cmd max
+  set late_means [dict create]
+  foreach clock [dict keys $port_limits] { dict set late_means $clock [mean_clock_arrival $clock] }
+  proc nominal_arrival {pin} {
+    set times [latency $pin]
+    if {![llength $times]} { return "" }
+    lassign $times low high
+    return [expr {($low + $high) / 2.0}]
+  }
+  # Leaf buffers of the tree builder by clock and tree, with their output's
+  # arrival
+  set late_leaves {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^clkbuf_leaf_[0-9]+_(.*)$} [$inst getName] -> tree]} continue
+    set pin [get_pins [$inst getName]/X]
+    set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
+    if {[llength $clocks] != 1} continue
+    set time [nominal_arrival $pin]
+    if {$time eq ""} continue
+    lassign [$inst getLocation] x y
+    lappend late_leaves [list $inst [lindex $clocks 0] $tree $time $x $y]
+  }
+  set moved_late 0
+  set rerouted [dict create]
+  dict for {name inst} $port_insts {
+    set clock_iterm [$inst findITerm CLK]
+    if {$clock_iterm eq "NULL"} continue
+    set pin [get_pins $name/CLK]
+    set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
+    if {[llength $clocks] != 1 || ![dict exists $late_means [lindex $clocks 0]]} continue
+    set clock [lindex $clocks 0]
+    set mean [dict get $late_means $clock]
+    set time [nominal_arrival $pin]
+    if {$time eq "" || $time - $mean <= $late_aim} continue
+    set leaf [pin_driver $clock_iterm]
+    if {$leaf eq "" || ![regexp {^clkbuf_leaf_[0-9]+_(.*)$} [$leaf getName] -> tree]} {
+      edit_note [format "late port: %s at %+.3f ns, not on a leaf of the tree builder; left as it is" $name [expr {$time - $mean}]]
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set best ""
+    set best_um 1e9
+    foreach entry $late_leaves {
+      lassign $entry other other_clock other_tree other_time ox oy
+      if {$other_clock ne $clock || $other_tree ne $tree || $other_time - $mean > $leaf_aim} continue
+      set um [expr {(abs($ox - $x) + abs($oy - $y)) / double($dbu)}]
+      if {$um <= $late_reach_um && $um < $best_um} {
+        set best $entry
+        set best_um $um
+      }
+    }
+    if {$best eq ""} {
+      edit_note [format "late port: %s at %+.3f ns on %s, no leaf of its tree within %.0f um at most %.1f ns after the mean; left as it is" \
+        $name [expr {$time - $mean}] [$leaf getName] $late_reach_um $leaf_aim]
+      continue
+    }
+    lassign $best target - - target_time
+    set old_net [$clock_iterm getNet]
+    set new_net [[$target findITerm X] getNet]
+    $clock_iterm disconnect
+    $clock_iterm connect $new_net
+    dict set rerouted [$old_net getName] $old_net
+    dict set rerouted [$new_net getName] $new_net
+    incr moved_late
+    edit_note [format "late port: %s at %+.3f ns on %s, moved to %s (%+.3f ns at its output, %.0f um off)" \
+      $name [expr {$time - $mean}] [$leaf getName] [$target getName] [expr {$target_time - $mean}] $best_um]
+  }
+  dict for {net_name net} $rerouted {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  edit_note "late port: $moved_late port register(s) moved to earlier leaves; [dict size $rerouted] leaf net(s) to be routed again"
+}
+
 # 5. Slew and load on the routed wires
 # The routed-database repair timed the nets that it created with no wire at
 # all (EST-0027), so its repeaters were sized for their pins alone: in run
