@@ -36,7 +36,7 @@ set port_skew_aim 0.35
 set setup_aim 0.2
 
 # Clock tree buffers whose input is slower than the SDC's 0.75 ns limit at
-# ss, read before any edit changes the parasitics (see 4.)
+# ss, read before any edit changes the parasitics (see 3.)
 if {[part tree]} {
   set tree_slew_limit 0.75
   set slow_tree_pins {}
@@ -246,82 +246,7 @@ if {[part skew]} {
   edit_note "port skew: $delayed delay buffer(s) ahead of early leaves"
 }
 
-# 3. Port paths through hold delay cells
-# Hold repair at ff, which cannot see ss setup, put a dlygate4sd3 (1.21 ns at
-# ss) on each path from scan_in[k] to its chain's first SCD pin: -0.524 ns at
-# ss in run route_closure. Measured on that database, clkdlybuf4s25_1 gives
-# about 0.5 ns at ss and still meets hold at ff (+0.035 to +0.053 ns) and tt
-# (+0.12 ns); a smaller cell is taken only where setup still misses the aim.
-# With that alone, the first closing round's ff session saw two of the paths
-# under its 0.03 ns margin and put a dlygate4sd3 on them again (-0.96 ns at ss
-# at sign-off). So the path's other hold cells (clkbuf_2) then become
-# clkdlybuf4s15_1 where setup keeps the aim, which adds about 0.055 ns at ff
-# for 0.175 ns at ss, and the nets of these paths are written to
-# reports/close_guard.txt, which the ff and tt sessions hold from hold repair
-# (part guard).
-if {[part paths]} {
-  set swapped 0
-  set ladder {clkdlybuf4s25_1 clkdlybuf4s18_1 clkdlybuf4s15_1 clkbuf_2}
-  set guard_file [open $build/reports/close_guard.txt w]
-  set budget_file [open $build/reports/close_guard_setup.txt w]
-  proc port_slack {port} {
-    return [get_property [lindex [find_timing_paths -from $port -path_delay max -group_path_count 1] 0] slack]
-  }
-  foreach port [get_ports -filter "direction == input"] {
-    set name [get_full_name $port]
-    if {$name in $port_skip_inputs} continue
-    set path [lindex [find_timing_paths -from $port -path_delay max -group_path_count 1] 0]
-    if {$path eq "" || [get_property $path slack] >= $setup_aim} continue
-    set cells {}
-    foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      if {[regexp {^(.*)/X$} [get_property $pin full_name] -> cell]} { lappend cells $cell }
-    }
-    foreach cell $cells {
-      set master [get_property [get_cells $cell] ref_name]
-      if {![string match sky130_fd_sc_hd__dlygate* $master]} continue
-      set slack_before [port_slack $port]
-      foreach candidate $ladder {
-        replace_cell [get_cells $cell] [lib_cell $candidate]
-        set after [port_slack $port]
-        if {$after >= $setup_aim} break
-      }
-      incr swapped
-      edit_note [format "port path: %s, %s %s -> %s, slack %.3f -> %.3f ns at ss" $name $cell $master $candidate $slack_before $after]
-    }
-    foreach cell $cells {
-      if {![string match hold* $cell]} continue
-      set master [get_property [get_cells $cell] ref_name]
-      if {$master ne "sky130_fd_sc_hd__clkbuf_2"} continue
-      set slack_before [port_slack $port]
-      replace_cell [get_cells $cell] [lib_cell clkdlybuf4s15_1]
-      set after [port_slack $port]
-      if {$after < $setup_aim} {
-        replace_cell [get_cells $cell] [get_lib_cells */$master]
-        edit_note [format "port path: %s, %s stays %s (%.3f ns at ss with clkdlybuf4s15_1)" $name $cell $master $after]
-      } else {
-        incr swapped
-        edit_note [format "port path: %s, %s %s -> clkdlybuf4s15_1, slack %.3f -> %.3f ns at ss" $name $cell $master $slack_before $after]
-      }
-    }
-    set path [lindex [find_timing_paths -from $port -path_delay max -group_path_count 1] 0]
-    foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      if {[$pin is_top_level_port]} {
-        set net [[$block findBTerm [get_full_name $pin]] getNet]
-      } else {
-        set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
-      }
-      puts $guard_file [$net getName]
-    }
-    puts $budget_file [list $name [format %.3f [port_slack $port]]]
-  }
-  close $guard_file
-  close $budget_file
-  edit_note "port path: $swapped hold cell(s) resized"
-}
-
-# 4. Long legs of the tree's upper nets
+# 3. Long legs of the tree's upper nets
 # The root buffer at the clk pin drives two legs: about 700 um to the gated
 # branches' first buffer (delaybuf_23_clk) and 1.7 mm to the free-running
 # registers' first buffer (clkbuf_regs_0_clk), whose input had 1.11 ns of
@@ -334,7 +259,7 @@ if {[part paths]} {
 # reset_closure, balanced the legs at ss alone: at ff the registers' leg
 # came out about 0.29 ns later than the gated branches' (0.55 ns for the
 # three, 0.26 ns for the clkbuf_16), and 389 scan shift and crossing paths
-# missed hold there. The edits of 1. to 3. stand below these nets.
+# missed hold there. The edits of 1. and 2. stand below these nets.
 if {[part tree]} {
   set handled [dict create]
   foreach entry [lsort -real -decreasing -index 1 $slow_tree_pins] {
@@ -376,7 +301,7 @@ if {[part tree]} {
   edit_note "tree slew: [llength $slow_tree_pins] clock buffer input(s) over $tree_slew_limit ns at ss"
 }
 
-# 4b. Port registers clocked late
+# 4. Port registers clocked late
 # After the tree's legs were balanced with clkbuf_16s in run leg_balance,
 # the read channel's chain ends sat on leaves 0.57 ns (u_compare.capture_a,
 # leaf 53) and 0.64 ns (capture_b, leaf 55) after clk's mean arrival at ss,
@@ -470,7 +395,88 @@ if {[part skew]} {
   edit_note "late port: $moved_late port register(s) moved to earlier leaves; [dict size $rerouted] leaf net(s) to be routed again"
 }
 
-# 5. Slew and load on the routed wires
+# 5. Port paths through hold delay cells
+# Hold repair at ff, which cannot see ss setup, put a dlygate4sd3 (1.21 ns at
+# ss) on each path from scan_in[k] to its chain's first SCD pin: -0.524 ns at
+# ss in run route_closure. Measured on that database, clkdlybuf4s25_1 gives
+# about 0.5 ns at ss and still meets hold at ff (+0.035 to +0.053 ns) and tt
+# (+0.12 ns); a smaller cell is taken only where setup still misses the aim.
+# With that alone, the first closing round's ff session saw two of the paths
+# under its 0.03 ns margin and put a dlygate4sd3 on them again (-0.96 ns at ss
+# at sign-off). So the path's other hold cells (clkbuf_2) then become
+# clkdlybuf4s15_1 where setup keeps the aim, which adds about 0.055 ns at ff
+# for 0.175 ns at ss, and the nets of these paths are written to
+# reports/close_guard.txt, which the ff and tt sessions hold from hold repair
+# (part guard). This part comes after the tree and late-register edits, on
+# parasitics read again, since those move the chain's first flops: run
+# late_ports had it ahead of them, and the setup it wrote for the ff session
+# was about 0.3 ns too high once u_compare.capture_a had moved to an earlier
+# leaf.
+if {[part paths]} {
+  estimate_parasitics -placement
+  read_spef $spef
+  set swapped 0
+  set ladder {clkdlybuf4s25_1 clkdlybuf4s18_1 clkdlybuf4s15_1 clkbuf_2}
+  set guard_file [open $build/reports/close_guard.txt w]
+  set budget_file [open $build/reports/close_guard_setup.txt w]
+  proc port_slack {port} {
+    return [get_property [lindex [find_timing_paths -from $port -path_delay max -group_path_count 1] 0] slack]
+  }
+  foreach port [get_ports -filter "direction == input"] {
+    set name [get_full_name $port]
+    if {$name in $port_skip_inputs} continue
+    set path [lindex [find_timing_paths -from $port -path_delay max -group_path_count 1] 0]
+    if {$path eq "" || [get_property $path slack] >= $setup_aim} continue
+    set cells {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[regexp {^(.*)/X$} [get_property $pin full_name] -> cell]} { lappend cells $cell }
+    }
+    foreach cell $cells {
+      set master [get_property [get_cells $cell] ref_name]
+      if {![string match sky130_fd_sc_hd__dlygate* $master]} continue
+      set slack_before [port_slack $port]
+      foreach candidate $ladder {
+        replace_cell [get_cells $cell] [lib_cell $candidate]
+        set after [port_slack $port]
+        if {$after >= $setup_aim} break
+      }
+      incr swapped
+      edit_note [format "port path: %s, %s %s -> %s, slack %.3f -> %.3f ns at ss" $name $cell $master $candidate $slack_before $after]
+    }
+    foreach cell $cells {
+      if {![string match hold* $cell]} continue
+      set master [get_property [get_cells $cell] ref_name]
+      if {$master ne "sky130_fd_sc_hd__clkbuf_2"} continue
+      set slack_before [port_slack $port]
+      replace_cell [get_cells $cell] [lib_cell clkdlybuf4s15_1]
+      set after [port_slack $port]
+      if {$after < $setup_aim} {
+        replace_cell [get_cells $cell] [get_lib_cells */$master]
+        edit_note [format "port path: %s, %s stays %s (%.3f ns at ss with clkdlybuf4s15_1)" $name $cell $master $after]
+      } else {
+        incr swapped
+        edit_note [format "port path: %s, %s %s -> clkdlybuf4s15_1, slack %.3f -> %.3f ns at ss" $name $cell $master $slack_before $after]
+      }
+    }
+    set path [lindex [find_timing_paths -from $port -path_delay max -group_path_count 1] 0]
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[$pin is_top_level_port]} {
+        set net [[$block findBTerm [get_full_name $pin]] getNet]
+      } else {
+        set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+      }
+      puts $guard_file [$net getName]
+    }
+    puts $budget_file [list $name [format %.3f [port_slack $port]]]
+  }
+  close $guard_file
+  close $budget_file
+  edit_note "port path: $swapped hold cell(s) resized"
+}
+
+# 6. Slew and load on the routed wires
 # The routed-database repair timed the nets that it created with no wire at
 # all (EST-0027), so its repeaters were sized for their pins alone: in run
 # route_closure wire20607 drove 214 fF, and the first closing round's own
@@ -492,7 +498,7 @@ if {[part repair]} {
 }
 
 # Guard (ff and tt sessions)
-# The nets of the port paths that part ports resized are held from hold
+# The nets of the port paths that part paths resized are held from hold
 # repair, so that a session that cannot see ss setup does not lengthen them
 # again. Their hold at ff and tt is what sign-off then reports.
 if {[part guard]} {
