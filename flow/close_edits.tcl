@@ -248,24 +248,27 @@ if {[part skew]} {
 
 # 3. Long legs of the tree's upper nets
 # The root buffer at the clk pin drives two legs: about 700 um to the gated
-# branches' first buffer (delaybuf_23_clk) and 1.7 mm to the free-running
+# branches' first buffer (delaybuf_32_clk) and 1.7 mm to the free-running
 # registers' first buffer (clkbuf_regs_0_clk), whose input had 1.11 ns of
-# slew at ss in run route_closure. A clkbuf_16 halfway along such a leg cuts
-# its slew (about 0.31 ns). It makes that leg later and, with the net
-# lighter, the other legs earlier, so each other clock buffer on the net
-# gets a clkbuf_16 halfway along its own leg as well. Every leg then has the
-# same cell at the same share of its wire, and the balance holds at each
+# slew at ss in run route_closure. Each leg of such a net gets the same
+# number of clkbuf_16s, evenly spaced along it, so that every leg has the
+# same cells at the same shares of its wire and the balance holds at each
 # corner. Three clkbuf_2 ahead of each other buffer, as in run
 # reset_closure, balanced the legs at ss alone: at ff the registers' leg
 # came out about 0.29 ns later than the gated branches' (0.55 ns for the
 # three, 0.26 ns for the clkbuf_16), and 389 scan shift and crossing paths
-# missed hold there. The edits of 1. and 2. stand below these nets.
+# missed hold there. One clkbuf_16 halfway along each leg (run leg_balance)
+# left the root net with 850 um to the registers' leg's buffer, whose input
+# sign-off then read at 0.83 ns at ss. So the count is set by the longest
+# leg, one buffer for every 600 um of it less one, and at least one. The
+# edits of 1. and 2. stand below these nets.
 if {[part tree]} {
+  set tree_segment_um 600.0
   set handled [dict create]
   foreach entry [lsort -real -decreasing -index 1 $slow_tree_pins] {
     lassign $entry name slew
     if {[dict exists $handled $name]} {
-      edit_note [format "tree slew: %s/A at %.3f ns at ss, driven now by its own clkbuf_16" $name $slew]
+      edit_note [format "tree slew: %s/A at %.3f ns at ss, driven now along its own leg" $name $slew]
       continue
     }
     set inst [$block findInst $name]
@@ -276,27 +279,39 @@ if {[part tree]} {
     }
     if {$driver eq ""} { error "close edits: clock net [$net getName] has no driving cell" }
     lassign [$driver getLocation] x0 y0
-    lassign [$inst getLocation] x1 y1
-    set others {}
+    set legs_here [list [list $inst clock_leg]]
     foreach iterm [$net getITerms] {
       set other [$iterm getInst]
       if {[$iterm isOutputSignal] || $other eq $inst} continue
       if {[string match sky130_fd_sc_hd__clkbuf_* [[$other getMaster] getName]]} {
-        lappend others $other
+        lappend legs_here [list $other clock_even]
         dict set handled [$other getName] 1
       }
     }
-    set buffer clock_leg_[incr legs]
-    insert_buffer -buffer_cell [lib_cell clkbuf_16] -load_pins [get_pins $name/A] \
-      -location [list [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]] -buffer_name $buffer -net_name ${buffer}_net
-    edit_note [format "tree slew: %s/A at %.3f ns at ss, a clkbuf_16 halfway from %s" $name $slew [$driver getName]]
-    foreach other $others {
-      lassign [$other getLocation] x y
-      set buffer clock_even_[incr evens]
-      insert_buffer -buffer_cell [lib_cell clkbuf_16] -load_pins [get_pins [$other getName]/A] \
-        -location [list [expr {($x0 + $x) / 2.0 / $dbu}] [expr {($y0 + $y) / 2.0 / $dbu}]] -buffer_name $buffer -net_name ${buffer}_net
-      edit_note "tree slew: [$other getName] on the same net, a clkbuf_16 halfway along its own leg"
+    set longest 0.0
+    foreach leg $legs_here {
+      lassign [[lindex $leg 0] getLocation] x y
+      set longest [expr {max($longest, (abs($x - $x0) + abs($y - $y0)) / double($dbu))}]
     }
+    set count [expr {max(1, int(ceil($longest / $tree_segment_um)) - 1)}]
+    foreach leg $legs_here {
+      lassign $leg load prefix
+      lassign [$load getLocation] x y
+      set load_iterm [$load findITerm A]
+      # From the load back to the driver, so that each buffer drives the
+      # next one down the leg. insert_buffer adds a number to the name, so
+      # each new buffer is found as the driver of the pin it took over.
+      for {set k $count} {$k >= 1} {incr k -1} {
+        set share [expr {double($k) / ($count + 1)}]
+        set buffer [expr {$prefix eq "clock_leg" ? "clock_leg_[incr legs]" : "clock_even_[incr evens]"}]
+        insert_buffer -buffer_cell [lib_cell clkbuf_16] -load_pins [get_pins [[$load_iterm getInst] getName]/A] \
+          -location [list [expr {($x0 + $share * ($x - $x0)) / $dbu}] [expr {($y0 + $share * ($y - $y0)) / $dbu}]] \
+          -buffer_name $buffer -net_name ${buffer}_net
+        set load_iterm [[pin_driver $load_iterm] findITerm A]
+      }
+    }
+    edit_note [format "tree slew: %s/A at %.3f ns at ss; %d leg(s) of %s, longest %.0f um, %d clkbuf_16 evenly along each" \
+      $name $slew [llength $legs_here] [$driver getName] $longest $count]
   }
   edit_note "tree slew: [llength $slow_tree_pins] clock buffer input(s) over $tree_slew_limit ns at ss"
 }
@@ -587,6 +602,94 @@ if {[part guard] && $role eq "fast"} {
     edit_note [format "port hold: %s, %.3f -> %.3f ns at ff, about %.3f of %.3f ns spent at ss" $name $start $slack $spent $budget]
   }
   edit_note "port hold: $stepped step(s) up the ladder"
+}
+
+# AXI4-Lite inputs in shift mode, at ff and tt
+# These sessions time func mode alone, and sign-off of run leg_balance found
+# axil_rready to u_regs.state[0] at -0.053 ns at ff and -0.032 ns at tt in
+# shift mode while func mode met hold on it (+0.033 ns at ff). The shift SDC
+# counts these inputs from clk's register nearest the mean, not axil_clk's
+# (0.074 ns later at ff), and its case analysis opens a path 0.16 ns
+# shorter. So the database is written, a session of its own times the
+# AXI4-Lite inputs' hold in shift mode on these parasitics, and each input
+# under the margin gets a delay cell on the net after its input buffer,
+# up the dlygate ladder until func mode shows the delay that shift mode
+# lacked. Setup has room: these inputs' budget is 10 ns of axil_clk's
+# 25 ns in func and of 40 ns in shift.
+if {[part guard] && $role ne "slow"} {
+  proc port_hold {port} {
+    return [get_property [lindex [find_timing_paths -from $port -path_delay min -group_path_count 1] 0] slack]
+  }
+  set shift_aim 0.03
+  set shift_db $build/reports/shift_hold_$tag.odb
+  set shift_script $build/reports/shift_hold_$tag.tcl
+  write_db $shift_db
+  set file [open $shift_script w]
+  puts $file "source flow/config.tcl"
+  puts $file "set corner $corner"
+  puts $file "source flow/load.tcl"
+  puts $file "read_db $shift_db"
+  puts $file "source flow/rc.tcl"
+  puts $file "set ::clock_tree_built 1"
+  puts $file "estimate_parasitics -placement"
+  puts $file "read_spef $spef"
+  puts $file "read_sdc constraints/weald_iov_shift.sdc"
+  puts $file {foreach port [get_ports -filter "direction == input"] {
+  set name [get_full_name $port]
+  if {![string match axil_* $name] || $name eq "axil_rst_n"} continue
+  set path [lindex [find_timing_paths -from $port -path_delay min -group_path_count 1] 0]
+  if {$path eq ""} continue
+  puts "shift hold: [list $name [get_property $path slack]]"
+}}
+  close $file
+  exec openroad -exit -no_init -threads $threads $shift_script > $build/logs/shift_hold_$tag.log 2>@1
+  set shift_slacks [dict create]
+  set file [open $build/logs/shift_hold_$tag.log]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^shift hold: (.*)$} $line -> entry]} { dict set shift_slacks {*}$entry }
+  }
+  close $file
+  if {![dict size $shift_slacks]} { error "close edits: the shift-mode session timed no AXI4-Lite input (see $build/logs/shift_hold_$tag.log)" }
+  file delete $shift_db
+  set shift_ladder {dlygate4sd1_1 dlygate4sd2_1 dlygate4sd3_1}
+  set shift_delayed 0
+  foreach port [get_ports -filter "direction == input"] {
+    set name [get_full_name $port]
+    if {![dict exists $shift_slacks $name]} continue
+    set shift [dict get $shift_slacks $name]
+    if {$shift >= $shift_aim} continue
+    set need [expr {$shift_aim - $shift}]
+    set before [port_hold $port]
+    set bterm [$block findBTerm $name]
+    set first ""
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[$iterm isInputSignal]} { set first [$iterm getInst] }
+    }
+    if {$first eq ""} { error "close edits: no input buffer on $name" }
+    set out ""
+    foreach iterm [$first getITerms] {
+      if {[$iterm isOutputSignal]} { set out [$iterm getNet] }
+    }
+    if {$out eq "" || $out eq "NULL"} { error "close edits: the input buffer of $name drives no net" }
+    set loads {}
+    foreach iterm [$out getITerms] {
+      if {[$iterm isInputSignal]} { lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] }
+    }
+    lassign [$first getLocation] x y
+    set buffer shift_hold_[incr shift_delayed]
+    set load_iterm [lindex [lmap iterm [$out getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+    insert_buffer -buffer_cell [lib_cell [lindex $shift_ladder 0]] -net [get_nets [$out getName]] -load_pins $loads \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name $buffer -net_name ${buffer}_net
+    set buffer [[pin_driver $load_iterm] getName]
+    foreach candidate $shift_ladder {
+      replace_cell [get_cells $buffer] [lib_cell $candidate]
+      set after [port_hold $port]
+      if {$after - $before >= $need} break
+    }
+    edit_note [format "shift hold: %s, %.3f ns in shift at %s; %s (%s) after its input buffer adds %.3f ns" \
+      $name $shift $corner $buffer $candidate [expr {$after - $before}]]
+  }
+  edit_note "shift hold: $shift_delayed delay cell(s) on AXI4-Lite inputs"
 }
 
 close $edit_log
