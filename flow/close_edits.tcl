@@ -22,6 +22,10 @@ set close_parts [expr {[info exists ::env(CLOSE_PARTS)] ? $::env(CLOSE_PARTS) : 
 proc part {name} {
   return [expr {$name in $::close_parts}]
 }
+# The corner's role in flow/route_eco.tcl's sessions; the ECO round of
+# flow/lp.mk sources the edits without one, and the ff and tt steps below
+# are left out there
+set close_role [expr {[info exists role] ? $role : ""}]
 
 # Limits and guards
 # Sign-off holds clock-pin slew to 150 ps at tt; at ss the same pins measured
@@ -36,7 +40,7 @@ set port_skew_aim 0.35
 set setup_aim 0.2
 
 # Clock tree buffers whose input is slower than the SDC's 0.75 ns limit at
-# ss, read before any edit changes the parasitics (see 3.)
+# ss, read before any edit changes the parasitics (see 2.)
 if {[part tree]} {
   set tree_slew_limit 0.75
   set slow_tree_pins {}
@@ -190,63 +194,7 @@ if {[part clock]} {
   edit_note "clock slew: [dict size $slow_nets] net(s) over $clock_slew_limit ns at the slow corner"
 }
 
-# 2. Port registers clocked early
-# The release unit's registers sat on leaves 0.55 ns before the mean arrival
-# at ss (215 of 1510 port registers beyond 0.5 ns in run route_closure, none
-# late). Each leaf buffer that clocks an early port register gets a clkbuf_2
-# ahead of it, as often as its earliest port register needs, while its latest
-# stays within the aim.
-if {[part skew]} {
-  sta::worst_slack_cmd max
-  set mean [mean_clock_arrival clk]
-  set leaves [dict create]
-  dict for {name inst} $port_insts {
-    set clock_iterm [$inst findITerm CLK]
-    if {$clock_iterm eq "NULL"} continue
-    set pin [get_pins $name/CLK]
-    if {"clk" ni [lmap clock [get_property $pin clocks] {get_name $clock}]} continue
-    set leaf [pin_driver $clock_iterm]
-    if {$leaf eq ""} continue
-    dict lappend leaves [$leaf getName] $pin
-  }
-  # Sign-off compares arrivals without derates, and the SDC's early and late
-  # derates are both 5%, so the arrival is the middle of the early and late
-  # latencies.
-  proc leaf_spread {pins} {
-    sta::worst_slack_cmd max
-    set arrivals {}
-    foreach pin $pins {
-      lassign [latency $pin] low high
-      lappend arrivals [expr {($low + $high) / 2.0}]
-    }
-    return [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
-  }
-  set delayed 0
-  dict for {leaf pins} $leaves {
-    lassign [leaf_spread $pins] earliest latest
-    if {$earliest >= $mean - $port_skew_aim} continue
-    set start $earliest
-    set added 0
-    while {$earliest < $mean - $port_skew_aim && $added < 3} {
-      set leaf_inst [$block findInst $leaf]
-      lassign [$leaf_inst getLocation] x y
-      set buffer clock_delay_[incr delayed]
-      insert_buffer -buffer_cell [lib_cell clkbuf_2] -load_pins [get_pins $leaf/A] \
-        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name $buffer -net_name ${buffer}_net
-      incr added
-      lassign [leaf_spread $pins] earliest latest
-      if {$latest > $mean + $port_skew_aim} {
-        edit_note "port skew: $leaf would clock a port register at [format %.3f $latest] ns, past the aim; its last delay buffer stays"
-        break
-      }
-    }
-    edit_note [format "port skew: %s, %d port register(s), earliest %.3f -> %.3f ns, latest %.3f ns, %d clkbuf_2 ahead (mean %.3f ns)" \
-      $leaf [llength $pins] $start $earliest $latest $added $mean]
-  }
-  edit_note "port skew: $delayed delay buffer(s) ahead of early leaves"
-}
-
-# 3. Long legs of the tree's upper nets
+# 2. Long legs of the tree's upper nets
 # The root buffer at the clk pin drives two legs: about 700 um to the gated
 # branches' first buffer (delaybuf_32_clk) and 1.7 mm to the free-running
 # registers' first buffer (clkbuf_regs_0_clk), whose input had 1.11 ns of
@@ -261,7 +209,7 @@ if {[part skew]} {
 # left the root net with 850 um to the registers' leg's buffer, whose input
 # sign-off then read at 0.83 ns at ss. So the count is set by the longest
 # leg, one buffer for every 600 um of it less one, and at least one. The
-# edits of 1. and 2. stand below these nets.
+# edits of 1. stand below these nets.
 if {[part tree]} {
   set tree_segment_um 600.0
   set handled [dict create]
@@ -314,6 +262,67 @@ if {[part tree]} {
       $name $slew [llength $legs_here] [$driver getName] $longest $count]
   }
   edit_note "tree slew: [llength $slow_tree_pins] clock buffer input(s) over $tree_slew_limit ns at ss"
+}
+
+# 3. Port registers clocked early
+# The release unit's registers sat on leaves 0.55 ns before the mean arrival
+# at ss (215 of 1510 port registers beyond 0.5 ns in run route_closure, none
+# late). Each leaf buffer that clocks an early port register gets a clkbuf_2
+# ahead of it, as often as its earliest port register needs, while its latest
+# stays within the aim. This part comes after the tree's legs, on parasitics
+# read again: ahead of them in run leg_balance it left nothing early, and
+# sign-off then found 156 of 1510 port registers more than 0.5 ns from the
+# mean once the legs had moved the registers' tree later.
+if {[part skew]} {
+  estimate_parasitics -placement
+  read_spef $spef
+  sta::worst_slack_cmd max
+  set mean [mean_clock_arrival clk]
+  set leaves [dict create]
+  dict for {name inst} $port_insts {
+    set clock_iterm [$inst findITerm CLK]
+    if {$clock_iterm eq "NULL"} continue
+    set pin [get_pins $name/CLK]
+    if {"clk" ni [lmap clock [get_property $pin clocks] {get_name $clock}]} continue
+    set leaf [pin_driver $clock_iterm]
+    if {$leaf eq ""} continue
+    dict lappend leaves [$leaf getName] $pin
+  }
+  # Sign-off compares arrivals without derates, and the SDC's early and late
+  # derates are both 5%, so the arrival is the middle of the early and late
+  # latencies.
+  proc leaf_spread {pins} {
+    sta::worst_slack_cmd max
+    set arrivals {}
+    foreach pin $pins {
+      lassign [latency $pin] low high
+      lappend arrivals [expr {($low + $high) / 2.0}]
+    }
+    return [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+  }
+  set delayed 0
+  dict for {leaf pins} $leaves {
+    lassign [leaf_spread $pins] earliest latest
+    if {$earliest >= $mean - $port_skew_aim} continue
+    set start $earliest
+    set added 0
+    while {$earliest < $mean - $port_skew_aim && $added < 3} {
+      set leaf_inst [$block findInst $leaf]
+      lassign [$leaf_inst getLocation] x y
+      set buffer clock_delay_[incr delayed]
+      insert_buffer -buffer_cell [lib_cell clkbuf_2] -load_pins [get_pins $leaf/A] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name $buffer -net_name ${buffer}_net
+      incr added
+      lassign [leaf_spread $pins] earliest latest
+      if {$latest > $mean + $port_skew_aim} {
+        edit_note "port skew: $leaf would clock a port register at [format %.3f $latest] ns, past the aim; its last delay buffer stays"
+        break
+      }
+    }
+    edit_note [format "port skew: %s, %d port register(s), earliest %.3f -> %.3f ns, latest %.3f ns, %d clkbuf_2 ahead (mean %.3f ns)" \
+      $leaf [llength $pins] $start $earliest $latest $added $mean]
+  }
+  edit_note "port skew: $delayed delay buffer(s) ahead of early leaves"
 }
 
 # 4. Port registers clocked late
@@ -542,7 +551,7 @@ if {[part guard]} {
 # -0.003 ns with 0.084 ns of that slack unspent. The cost at ss is the
 # step's delay at ff times 3.3: these cells measured 3.0 (clkbuf_2) to 3.2
 # (clkdlybuf4s25_1) times their ff delay at ss in that run. The last slow session and sign-off time the result at ss.
-if {[part guard] && $role eq "fast"} {
+if {[part guard] && $close_role eq "fast"} {
   set hold_aim 0.03
   set ss_ratio 3.3
   set ss_reserve 0.05
@@ -616,7 +625,7 @@ if {[part guard] && $role eq "fast"} {
 # up the dlygate ladder until func mode shows the delay that shift mode
 # lacked. Setup has room: these inputs' budget is 10 ns of axil_clk's
 # 25 ns in func and of 40 ns in shift.
-if {[part guard] && $role ne "slow"} {
+if {[part guard] && $close_role in {fast typical}} {
   proc port_hold {port} {
     return [get_property [lindex [find_timing_paths -from $port -path_delay min -group_path_count 1] 0] slack]
   }
