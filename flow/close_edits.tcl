@@ -187,7 +187,25 @@ if {[part clock]} {
         replace_cell [get_cells [$driver_inst getName]] [lib_cell $larger]
         edit_note "clock slew: $name, driver [$driver_inst getName] $master resized to $larger"
       } else {
-        edit_note "clock slew: $name, driver [$driver_inst getName] $master has no larger size and no far load; left as it is"
+        # The tree builder's dummy loads (clkload*) only balance the tree.
+        # On such a net sign-off of run leg_balance read 153.7 ps at tt
+        # against 150 ps (clknet_3_2_0 of u_queue_b.g_queue[1].g_entry[3],
+        # 0.14 pF with a clkinv_4 dummy load), so they go down to clkinv_1.
+        set shrunk {}
+        foreach iterm [$net getITerms] {
+          set load [$iterm getInst]
+          set load_master [[$load getMaster] getName]
+          if {[string match clkload* [$load getName]] && [string match sky130_fd_sc_hd__clkinv_* $load_master] \
+              && $load_master ne "sky130_fd_sc_hd__clkinv_1"} {
+            replace_cell [get_cells [$load getName]] [lib_cell clkinv_1]
+            lappend shrunk [$load getName]
+          }
+        }
+        if {[llength $shrunk]} {
+          edit_note "clock slew: $name, driver [$driver_inst getName] $master has no larger size and no far load; dummy load(s) [join $shrunk {, }] to clkinv_1"
+        } else {
+          edit_note "clock slew: $name, driver [$driver_inst getName] $master has no larger size, no far load and no dummy load; left as it is"
+        }
       }
     }
   }
