@@ -4,6 +4,11 @@
 # route_closure left open. The slow session makes them, the fast and typical
 # sessions repair the hold that they move, and a last slow session repairs
 # slew and load on the rerouted wires.
+# The file runs in route_eco's own scope: its names must not reuse that
+# script's (before, changed, locked, touched and the rest). The shift-hold
+# step once set 'before' to a slack, every cell then counted as moved, and
+# the fast session's incremental route lost the wires of 54,711 nets and
+# stopped on congestion (GRT-0232, run closing_order).
 source flow/clock_lib.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -686,7 +691,7 @@ if {[part guard] && $close_role in {fast typical}} {
     set shift [dict get $shift_slacks $name]
     if {$shift >= $shift_aim} continue
     set need [expr {$shift_aim - $shift}]
-    set before [port_hold $port]
+    set shift_before [port_hold $port]
     set bterm [$block findBTerm $name]
     set first ""
     foreach iterm [[$bterm getNet] getITerms] {
@@ -710,11 +715,11 @@ if {[part guard] && $close_role in {fast typical}} {
     set buffer [[pin_driver $load_iterm] getName]
     foreach candidate $shift_ladder {
       replace_cell [get_cells $buffer] [lib_cell $candidate]
-      set after [port_hold $port]
-      if {$after - $before >= $need} break
+      set shift_after [port_hold $port]
+      if {$shift_after - $shift_before >= $need} break
     }
     edit_note [format "shift hold: %s, %.3f ns in shift at %s; %s (%s) after its input buffer adds %.3f ns" \
-      $name $shift $corner $buffer $candidate [expr {$after - $before}]]
+      $name $shift $corner $buffer $candidate [expr {$shift_after - $shift_before}]]
   }
   edit_note "shift hold: $shift_delayed delay cell(s) on AXI4-Lite inputs"
 }
