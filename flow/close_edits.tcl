@@ -21,8 +21,8 @@ proc lib_cell {name} {
   return [get_lib_cells */sky130_fd_sc_hd__$name]
 }
 
-# Parts (CLOSE_PARTS): clock, skew, paths, tree and repair at ss, guard in
-# the ff and tt sessions
+# Parts (CLOSE_PARTS): clock, skew, paths, tree, repair and macro at ss,
+# guard in the ff and tt sessions
 set close_parts [expr {[info exists ::env(CLOSE_PARTS)] ? $::env(CLOSE_PARTS) : "clock skew paths tree repair"}]
 proc part {name} {
   return [expr {$name in $::close_parts}]
@@ -265,6 +265,12 @@ if {[part tree]} {
       set longest [expr {max($longest, (abs($x - $x0) + abs($y - $y0)) / double($dbu))}]
     }
     set count [expr {max(1, int(ceil($longest / $tree_segment_um)) - 1)}]
+    # Antenna diodes on the split net, each with the pin that it sits
+    # nearest, among the driver and the legs' loads
+    set diodes {}
+    foreach iterm [$net getITerms] {
+      if {[string match sky130_fd_sc_hd__diode_* [[[$iterm getInst] getMaster] getName]]} { lappend diodes $iterm }
+    }
     foreach leg $legs_here {
       lassign $leg load prefix
       lassign [$load getLocation] x y
@@ -281,8 +287,28 @@ if {[part tree]} {
         set load_iterm [[pin_driver $load_iterm] findITerm A]
       }
     }
-    edit_note [format "tree slew: %s/A at %.3f ns at ss; %d leg(s) of %s, longest %.0f um, %d clkbuf_16 evenly along each" \
-      $name $slew [llength $legs_here] [$driver getName] $longest $count]
+    # A diode that protected a leg's load stays beside it, so it goes to the
+    # net that now reaches that load. Left on the driver's net, the diodes
+    # of delaybuf_32_clk kept clk_root30719 running 1,650 um to them, and
+    # sign-off read 0.845 ns of slew at ss on them (run closing_order).
+    set diodes_moved 0
+    foreach diode $diodes {
+      lassign [[$diode getInst] getLocation] dx dy
+      set nearest_um [expr {(abs($dx - $x0) + abs($dy - $y0)) / double($dbu)}]
+      set nearest ""
+      foreach leg $legs_here {
+        set load [lindex $leg 0]
+        lassign [$load getLocation] x y
+        set um [expr {(abs($dx - $x) + abs($dy - $y)) / double($dbu)}]
+        if {$um < $nearest_um} { set nearest_um $um; set nearest $load }
+      }
+      if {$nearest eq ""} continue
+      $diode disconnect
+      $diode connect [[$nearest findITerm A] getNet]
+      incr diodes_moved
+    }
+    edit_note [format "tree slew: %s/A at %.3f ns at ss; %d leg(s) of %s, longest %.0f um, %d clkbuf_16 evenly along each; %d of %d antenna diode(s) moved to their load's net" \
+      $name $slew [llength $legs_here] [$driver getName] $longest $count $diodes_moved [llength $diodes]]
   }
   edit_note "tree slew: [llength $slow_tree_pins] clock buffer input(s) over $tree_slew_limit ns at ss"
 }
@@ -356,8 +382,9 @@ if {[part skew]} {
 # a leaf of the same tree 83 to 182 um off (leaf 52) was at +0.26 ns. Each
 # port register more than the aim (0.35 ns) after its clock's mean moves to
 # the nearest leaf of its own tree (same clock, same gate) within 400 um
-# whose output is at most 0.3 ns after the mean, and the leaf nets that it
-# leaves and joins lose their wires to be routed again. The arrivals are
+# whose output is at most 0.3 ns after the mean, through a copy of that
+# leaf buffer placed among the moved registers (below), and the nets that
+# change lose their wires to be routed again. The arrivals are
 # read on the extracted wires with placement estimates on the nets that the
 # edits above made, which read about 0.1 ns early on those leaves against
 # the routed figure. The ff and tt sessions repair the hold that the earlier
@@ -391,6 +418,7 @@ if {[part skew]} {
     lappend late_leaves [list $inst [lindex $clocks 0] $tree $time $x $y]
   }
   set moved_late 0
+  set late_groups [dict create]
   set rerouted [dict create]
   dict for {name inst} $port_insts {
     set clock_iterm [$inst findITerm CLK]
@@ -425,21 +453,53 @@ if {[part skew]} {
       continue
     }
     lassign $best target - - target_time
-    set old_net [$clock_iterm getNet]
-    set new_net [[$target findITerm X] getNet]
-    $clock_iterm disconnect
-    $clock_iterm connect $new_net
-    dict set rerouted [$old_net getName] $old_net
-    dict set rerouted [$new_net getName] $new_net
+    dict lappend late_groups "[$target getName] [$leaf getName]" $clock_iterm
     incr moved_late
-    edit_note [format "late port: %s at %+.3f ns on %s, moved to %s (%+.3f ns at its output, %.0f um off)" \
+    edit_note [format "late port: %s at %+.3f ns on %s, to a copy of %s (%+.3f ns at its output, %.0f um off)" \
       $name [expr {$time - $mean}] [$leaf getName] [$target getName] [expr {$target_time - $mean}] $best_um]
+  }
+  # Hung straight on the earlier leaf's net, run closing_order's registers
+  # drew that net up to 332 um out, and sign-off read 229.5 ps of clock-pin
+  # slew at tt and the moved registers 0.51 ns late. So the late registers
+  # of one leaf get a copy of the earlier leaf buffer among them, fed from
+  # that buffer's own input net: they take its arrival without loading its
+  # output.
+  set late_copies 0
+  dict for {key clock_iterms} $late_groups {
+    lassign $key target_name leaf_name
+    set target [$block findInst $target_name]
+    set sx 0
+    set sy 0
+    foreach clock_iterm $clock_iterms {
+      lassign [[$clock_iterm getInst] getLocation] x y
+      incr sx $x
+      incr sy $y
+    }
+    set count [llength $clock_iterms]
+    set copy_name clock_copy_[incr late_copies]
+    set copy [odb::dbInst_create $block [$target getMaster] $copy_name]
+    $copy setLocation [expr {$sx / $count}] [expr {$sy / $count}]
+    $copy setPlacementStatus PLACED
+    set parent [[$target findITerm A] getNet]
+    [$copy findITerm A] connect $parent
+    set copy_net [odb::dbNet_create $block ${copy_name}_net]
+    $copy_net setSigType CLOCK
+    [$copy findITerm X] connect $copy_net
+    foreach clock_iterm $clock_iterms {
+      set old_net [$clock_iterm getNet]
+      $clock_iterm disconnect
+      $clock_iterm connect $copy_net
+      dict set rerouted [$old_net getName] $old_net
+    }
+    dict set rerouted [$parent getName] $parent
+    edit_note [format "late port: %s, a copy of %s (%s) on its input net, clocks %d register(s) of %s" \
+      $copy_name $target_name [[$target getMaster] getName] $count $leaf_name]
   }
   dict for {net_name net} $rerouted {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   }
-  edit_note "late port: $moved_late port register(s) moved to earlier leaves; [dict size $rerouted] leaf net(s) to be routed again"
+  edit_note "late port: $moved_late port register(s) moved to $late_copies copies of earlier leaves; [dict size $rerouted] net(s) to be routed again"
 }
 
 # 5. Port paths through hold delay cells
@@ -542,6 +602,65 @@ if {[part repair]} {
   set_case_analysis 0 [get_ports scan_en]
   unset_dont_use [get_lib_cells sky130_fd_sc_hd__dlygate*]
   edit_note "repair: slew and load repaired with 20% margins on extracted wires and placement estimates"
+}
+
+# 7. SRAM outputs routed the long way
+# OpenSTA takes no limit from the SRAM view's bus-level max_capacitance
+# (27.56 fF on dout0 and dout1), so repair never sees these nets, while
+# sign-off holds each pin to it. The first detailed route took
+# u_queue_a.u_sram0.read_data[0] 66 um west on met3 and back on met1 to a
+# flop 15 um above its pin (29.4 fF extracted at ss before the closing
+# round), and every reroute of that net alone found a detour again
+# (27.91 fF at sign-off of run closing_order), since the nets around its
+# pin kept their wires. A net driven by an SRAM output whose extracted load
+# passes 80% of the limit loses its wires, with the wires of every net of
+# the cells within 6 um of the box from its pin to its loads, so that the
+# router lays them out together.
+if {[part macro]} {
+  set macro_cap_limit 27.56e-15
+  set macro_reach [expr {round(6.0 * $dbu)}]
+  set macro_long 0
+  set macro_cleared [dict create]
+  set scene [sta::cmd_scene]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      set sta_net [get_nets -of_objects [get_pins [$inst getName]/[[$iterm getMTerm] getName]]]
+      set load [$sta_net capacitance $scene max]
+      if {$load <= 0.8 * $macro_cap_limit} continue
+      incr macro_long
+      set box [$iterm getBBox]
+      set x1 [$box xMin]; set y1 [$box yMin]; set x2 [$box xMax]; set y2 [$box yMax]
+      foreach other [$net getITerms] {
+        lassign [[$other getInst] getLocation] x y
+        set x1 [expr {min($x1, $x)}]; set y1 [expr {min($y1, $y)}]
+        set x2 [expr {max($x2, $x)}]; set y2 [expr {max($y2, $y)}]
+      }
+      set x1 [expr {$x1 - $macro_reach}]; set y1 [expr {$y1 - $macro_reach}]
+      set x2 [expr {$x2 + $macro_reach}]; set y2 [expr {$y2 + $macro_reach}]
+      set nets_here [dict create [$net getName] $net]
+      foreach cell [$block getInsts] {
+        if {[[$cell getMaster] isBlock]} continue
+        set cbox [$cell getBBox]
+        if {[$cbox xMax] < $x1 || [$cbox xMin] > $x2 || [$cbox yMax] < $y1 || [$cbox yMin] > $y2} continue
+        foreach cell_iterm [$cell getITerms] {
+          set cell_net [$cell_iterm getNet]
+          if {$cell_net ne "NULL" && [$cell_net getSigType] ni {POWER GROUND}} { dict set nets_here [$cell_net getName] $cell_net }
+        }
+      }
+      dict for {net_name cleared_net} $nets_here {
+        set wire [$cleared_net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        dict set macro_cleared $net_name 1
+      }
+      edit_note [format "macro output: %s/%s drives %.2f fF (limit %.2f fF); %d net(s) around it to be routed again" \
+        [$inst getName] [[$iterm getMTerm] getName] [expr {$load * 1e15}] [expr {$macro_cap_limit * 1e15}] [dict size $nets_here]]
+    }
+  }
+  edit_note "macro output: $macro_long SRAM output net(s) over 80% of the pin's load limit; [dict size $macro_cleared] net(s) to be routed again"
 }
 
 # Guard (ff and tt sessions)
