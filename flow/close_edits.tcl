@@ -22,6 +22,7 @@ proc lib_cell {name} {
 }
 
 # Parts (CLOSE_PARTS): clock, skew, paths, tree, repair and macro at ss,
+# reset and leafsplit in the last slow session,
 # guard in the ff and tt sessions
 set close_parts [expr {[info exists ::env(CLOSE_PARTS)] ? $::env(CLOSE_PARTS) : "clock skew paths tree repair"}]
 proc part {name} {
@@ -500,6 +501,252 @@ if {[part skew]} {
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   }
   edit_note "late port: $moved_late port register(s) moved to $late_copies copies of earlier leaves; [dict size $rerouted] net(s) to be routed again"
+}
+
+# 4b. Reset synchronizers' second stages (last slow session)
+# The tree stage hangs each second stage on an earlier tap (flow/cts.tcl),
+# on placement estimates. On the extracted wires of the closing round's
+# last slow session, after the tree part's legs, they sit later: 0.105 ns
+# (AXI4-Lite) and 0.323 ns (core) after clk's mean at ss in run
+# closing_copies, and at the ECO revision's 12.0 ns the reset assertion
+# paths then missed in run closing_order: -0.144 ns at axil_phase and
+# -0.237 ns into u_ingress_b.crc_state through skid_read_ptr's clear. The
+# part runs in the last slow session (20_close_final), since the tree
+# part's new legs read about 0.5 ns early on placement estimates in the
+# first one. Each stage later than its aim has its tap chain built again
+# from the net that it hangs on or a clock buffer net above it, with
+# clkbuf_8 repeaters evenly along the way, the fewest count and up to two
+# more, and keeps, among those at least 50 ps earlier than the present one
+# and no more than 0.3 ns before the mean, the chain whose clock comes
+# nearest the aim. Chains are compared on placement estimates, as
+# shifts from the present chain's estimate added to its extracted arrival.
+# The aims follow the removal checks that an earlier edge shortens, which
+# no later ff session repairs: the core stage's reached 0.168 ns at ff in
+# run closing_order's sign-off, about a third of an ss shift, so it aims at
+# the mean; the AXI4-Lite stage's tap also clocks axil_phase, whose clear
+# the stage reaches through a bypass of two gates, so that check moves
+# with it, and its other removal checks had 0.44 ns at ff: it aims at
+# 0.15 ns before the mean.
+if {[part reset]} {
+  set reset_aims [dict create u_axil_rst_sync 0.15 u_core_rst_sync 0.0]
+  set reset_lead 0.3
+  set reset_reach_um 450.0
+  set reset_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
+  estimate_parasitics -placement
+  read_spef $spef
+  sta::worst_slack_cmd max
+  set mean [mean_clock_arrival clk]
+  proc reset_stage_clock {stage} {
+    sta::worst_slack_cmd max
+    set times [latency [get_pins [$stage getName]/CLK]]
+    if {![llength $times]} { error "close edits: no clock arrival at [$stage getName]/CLK" }
+    lassign $times low high
+    return [expr {($low + $high) / 2.0}]
+  }
+  # A chain of count repeaters from net's driver to the stage, ending on the
+  # sinks; returns the repeaters
+  proc reset_chain {net stage sinks count prefix} {
+    global block reset_master
+    set driver [pin_driver_of_net $net]
+    lassign [$driver getLocation] dx dy
+    lassign [$stage getLocation] sx sy
+    set repeaters {}
+    for {set step 1} {$step <= $count} {incr step} {
+      set fraction [expr {$step / double($count + 1)}]
+      set repeater [odb::dbInst_create $block $reset_master ${prefix}_$step]
+      $repeater setLocation [expr {round($dx + ($sx - $dx) * $fraction)}] [expr {round($dy + ($sy - $dy) * $fraction)}]
+      $repeater setPlacementStatus PLACED
+      set out [odb::dbNet_create $block ${prefix}_${step}_net]
+      $out setSigType CLOCK
+      [$repeater findITerm A] connect $net
+      [$repeater findITerm X] connect $out
+      set net $out
+      lappend repeaters $repeater
+    }
+    foreach iterm $sinks {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    return $repeaters
+  }
+  proc pin_driver_of_net {net} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    error "close edits: clock net [$net getName] has no driving cell"
+  }
+  proc reset_drop {repeaters} {
+    foreach repeater [lreverse $repeaters] {
+      set out [[$repeater findITerm X] getNet]
+      odb::dbInst_destroy $repeater
+      odb::dbNet_destroy $out
+    }
+  }
+  set reset_rerouted [dict create]
+  set reset_chains 0
+  foreach sync {u_axil_rst_sync u_core_rst_sync} {
+    set stage ""
+    foreach inst [$block getInsts] {
+      if {[regexp "^${sync}\\.stage2_n" [$inst getName]]} { set stage $inst }
+    }
+    if {$stage eq ""} { error "close edits: no second stage of $sync" }
+    set reset_aim [dict get $reset_aims $sync]
+    set now [reset_stage_clock $stage]
+    if {$now <= $mean - $reset_aim + 0.05} {
+      edit_note [format "reset tap: %s second stage at %+.3f ns from the mean; left as it is" $sync [expr {$now - $mean}]]
+      continue
+    }
+    # The present chain: the reset_tap repeaters from the stage's clock net up
+    set tap_net [[$stage findITerm CLK] getNet]
+    set sinks [lmap iterm [$tap_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set old_chain {}
+    set source $tap_net
+    while {1} {
+      set driver [pin_driver_of_net $source]
+      if {![string match reset_tap_* [$driver getName]]} break
+      set old_chain [linsert $old_chain 0 $driver]
+      set source [[$driver findITerm A] getNet]
+    }
+    # Candidate taps: the chain's source and the clock buffer nets above it
+    set candidates [list $source]
+    set net $source
+    for {set level 0} {$level < 4} {incr level} {
+      set driver [pin_driver_of_net $net]
+      if {![string match sky130_fd_sc_hd__clkbuf_* [[$driver getMaster] getName]]} break
+      set net [[$driver findITerm A] getNet]
+      set parent [pin_driver_of_net $net]
+      if {![string match sky130_fd_sc_hd__clkbuf_* [[$parent getMaster] getName]]} break
+      lappend candidates $net
+    }
+    estimate_parasitics -placement
+    set base_estimate [reset_stage_clock $stage]
+    set best ""
+    set best_miss 1e9
+    set tried 0
+    set reset_seen {}
+    foreach net $candidates {
+      lassign [[pin_driver_of_net $net] getLocation] dx dy
+      lassign [$stage getLocation] sx sy
+      set fewest [expr {max(0, int(ceil((abs($sx - $dx) + abs($sy - $dy)) / double($dbu) / $reset_reach_um)) - 1)}]
+      for {set count $fewest} {$count <= $fewest + 2} {incr count} {
+        set trial [reset_chain $net $stage $sinks $count reset_trial]
+        estimate_parasitics -placement
+        set predicted [expr {$now + [reset_stage_clock $stage] - $base_estimate}]
+        reset_drop $trial
+        foreach iterm $sinks {
+          $iterm disconnect
+          $iterm connect $tap_net
+        }
+        incr tried
+        lappend reset_seen [format "%s/%d:%+.3f" [$net getName] $count [expr {$predicted - $mean}]]
+        if {$predicted < $mean - $reset_lead || $predicted > $now - 0.05} continue
+        set miss [expr {abs($predicted - ($mean - $reset_aim))}]
+        if {$miss < $best_miss} {
+          set best [list $net $count $predicted]
+          set best_miss $miss
+        }
+      }
+    }
+    if {![llength $old_chain]} {
+      edit_note "reset tap: $sync second stage is on no tap chain of the tree stage; left as it is"
+      continue
+    }
+    if {$best eq "" || [lindex $best 2] > $now - 0.05} {
+      edit_note [format "reset tap: %s second stage at %+.3f ns from the mean; no chain of %d tried is 50 ps earlier within %.2f ns before the mean (%s); left as it is" \
+        $sync [expr {$now - $mean}] $tried $reset_lead [join $reset_seen {, }]]
+      continue
+    }
+    lassign $best net count predicted
+    set old_source [[[lindex $old_chain 0] findITerm A] getNet]
+    dict set reset_rerouted [$old_source getName] $old_source
+    set chain [reset_chain $net $stage $sinks $count reset_close_[incr reset_chains]]
+    foreach repeater [lreverse $old_chain] {
+      set out [[$repeater findITerm X] getNet]
+      odb::dbInst_destroy $repeater
+      if {![llength [$out getITerms]]} { odb::dbNet_destroy $out }
+    }
+    dict set reset_rerouted [$net getName] $net
+    edit_note [format "reset tap: %s second stage and %d clock pin(s) from %+.3f to about %+.3f ns from the mean at ss, on %s through %d clkbuf_8 (%d chain(s) tried; %d old repeater(s) taken out)" \
+      $sync [llength $sinks] [expr {$now - $mean}] [expr {$predicted - $mean}] [$net getName] $count $tried [llength $old_chain]]
+  }
+  dict for {net_name net} $reset_rerouted {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+}
+
+# 4c. Slow leaf nets behind the largest clock buffer (last slow session)
+# Sign-off of run closing_copies read 150.8 ps at tt against 150 ps on
+# three clock pins of u_queue_b.g_queue[1].entry[79]'s net (0.241 ns at
+# ss), behind a clkbuf_16 with a far-sink buffer and an inv_6 dummy load,
+# with every other check of the base passing. A clock net over the clock
+# part's 0.2 ns at ss behind a clkbuf_16 is therefore split. Such a net's clock pins are split in two halves along the
+# longer side of their box, and the second half goes onto a copy of the
+# driver fed from the driver's own input net and placed at that half's
+# centre. Both halves then carry about half the load, so their edges come
+# a little earlier and faster. It runs in the last slow session, on the
+# extracted wires, so that the tt slew it answers is the routed one.
+if {[part leafsplit]} {
+  proc pin_driver_of_net {net} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    error "close edits: clock net [$net getName] has no driving cell"
+  }
+  estimate_parasitics -placement
+  read_spef $spef
+  sta::worst_slack_cmd max
+  set split_nets [dict create]
+  foreach pin [get_pins -hierarchical */CLK] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $clock_slew_limit} continue
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net ne "NULL"} { dict set split_nets [$net getName] $net }
+  }
+  set split_count 0
+  dict for {name net} $split_nets {
+    set driver [pin_driver_of_net $net]
+    if {[[$driver getMaster] getName] ne "sky130_fd_sc_hd__clkbuf_16"} continue
+    # The tree builder's dummy loads stay with the driver
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [string match clkload* [[$iterm getInst] getName]]} continue
+      lappend sinks $iterm
+    }
+    if {[llength $sinks] < 4} continue
+    set xs [lmap iterm $sinks {lindex [[$iterm getInst] getLocation] 0}]
+    set ys [lmap iterm $sinks {lindex [[$iterm getInst] getLocation] 1}]
+    set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 0 : 1}]
+    set ordered [lsort -integer -index 0 [lmap iterm $sinks {list [lindex [[$iterm getInst] getLocation] $axis] $iterm}]]
+    set half [lrange $ordered [expr {[llength $ordered] / 2}] end]
+    set sx 0
+    set sy 0
+    foreach entry $half {
+      lassign [[[lindex $entry 1] getInst] getLocation] x y
+      incr sx $x
+      incr sy $y
+    }
+    set copy [odb::dbInst_create $block [$driver getMaster] clock_half_[incr split_count]]
+    $copy setLocation [expr {$sx / [llength $half]}] [expr {$sy / [llength $half]}]
+    $copy setPlacementStatus PLACED
+    set input [[$driver findITerm A] getNet]
+    [$copy findITerm A] connect $input
+    set copy_net [odb::dbNet_create $block clock_half_${split_count}_net]
+    $copy_net setSigType CLOCK
+    [$copy findITerm X] connect $copy_net
+    foreach entry $half {
+      set iterm [lindex $entry 1]
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    foreach rerouted [list $net $input] {
+      set wire [$rerouted getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    edit_note [format "leaf split: %s, %d clock pin(s) behind %s (clkbuf_16); %d of them onto clock_half_%d, a copy on its input net" \
+      $name [llength $sinks] [$driver getName] [llength $half] $split_count]
+  }
+  edit_note "leaf split: $split_count slow leaf net(s) behind a clkbuf_16 split in two"
 }
 
 # 5. Port paths through hold delay cells
