@@ -22,7 +22,7 @@ proc lib_cell {name} {
 }
 
 # Parts (CLOSE_PARTS): clock, skew, paths, tree, repair and macro at ss,
-# reset and leafsplit in the last slow session,
+# macrodiodes and leafsplit in the last slow session (reset in none),
 # guard in the ff and tt sessions
 set close_parts [expr {[info exists ::env(CLOSE_PARTS)] ? $::env(CLOSE_PARTS) : "clock skew paths tree repair"}]
 proc part {name} {
@@ -527,6 +527,10 @@ if {[part skew]} {
 # the stage reaches through a bypass of two gates, so that check moves
 # with it, and its other removal checks had 0.44 ns at ff: it aims at
 # 0.15 ns before the mean.
+# No session lists this part since run reset_taps: there the AXI4-Lite
+# stage's new chain hung on clknet_2_1_0_clk_regs, high in the registers'
+# tree, made that subtree later, and sign-off read port skew 0.526 ns at ss
+# (31 of 1,510 port registers over, against 0.475 ns without the part).
 if {[part reset]} {
   set reset_aims [dict create u_axil_rst_sync 0.15 u_core_rst_sync 0.0]
   set reset_lead 0.3
@@ -862,7 +866,10 @@ if {[part repair]} {
 # pin kept their wires. A net driven by an SRAM output whose extracted load
 # passes 80% of the limit loses its wires, with the wires of every net of
 # the cells within 6 um of the box from its pin to its loads, so that the
-# router lays them out together.
+# router lays them out together. That did not remove the detour: sign-off
+# read 27.45 fF (run closing_copies) and 27.85 fF (run reset_taps) after
+# the last slow session's reroute. So that session (part macrodiodes) also
+# takes the net's antenna diodes off, about 1 fF each.
 if {[part macro]} {
   set macro_cap_limit 27.56e-15
   set macro_reach [expr {round(6.0 * $dbu)}]
@@ -888,6 +895,19 @@ if {[part macro]} {
       }
       set x1 [expr {$x1 - $macro_reach}]; set y1 [expr {$y1 - $macro_reach}]
       set x2 [expr {$x2 + $macro_reach}]; set y2 [expr {$y2 + $macro_reach}]
+      # In the last slow session the net's antenna diodes go too: each
+      # adds about 1 fF at the pin, and the route step's antenna repair
+      # puts one back where the rerouted wire breaks the rule
+      set diodes_removed 0
+      if {[part macrodiodes]} {
+        foreach other [$net getITerms] {
+          set cell [$other getInst]
+          if {[string match sky130_fd_sc_hd__diode_* [[$cell getMaster] getName]]} {
+            odb::dbInst_destroy $cell
+            incr diodes_removed
+          }
+        }
+      }
       set nets_here [dict create [$net getName] $net]
       foreach cell [$block getInsts] {
         if {[[$cell getMaster] isBlock]} continue
@@ -903,8 +923,8 @@ if {[part macro]} {
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
         dict set macro_cleared $net_name 1
       }
-      edit_note [format "macro output: %s/%s drives %.2f fF (limit %.2f fF); %d net(s) around it to be routed again" \
-        [$inst getName] [[$iterm getMTerm] getName] [expr {$load * 1e15}] [expr {$macro_cap_limit * 1e15}] [dict size $nets_here]]
+      edit_note [format "macro output: %s/%s drives %.2f fF (limit %.2f fF); %d antenna diode(s) removed, %d net(s) around it to be routed again" \
+        [$inst getName] [[$iterm getMTerm] getName] [expr {$load * 1e15}] [expr {$macro_cap_limit * 1e15}] $diodes_removed [dict size $nets_here]]
     }
   }
   edit_note "macro output: $macro_long SRAM output net(s) over 80% of the pin's load limit; [dict size $macro_cleared] net(s) to be routed again"
