@@ -22,7 +22,7 @@ proc lib_cell {name} {
 }
 
 # Parts (CLOSE_PARTS): clock, skew, paths, tree, repair and macro at ss,
-# macrodiodes and leafsplit in the last slow session (reset in none),
+# macrodiodes, reset and leafsplit in the last slow session,
 # guard in the ff and tt sessions
 set close_parts [expr {[info exists ::env(CLOSE_PARTS)] ? $::env(CLOSE_PARTS) : "clock skew paths tree repair"}]
 proc part {name} {
@@ -527,14 +527,22 @@ if {[part skew]} {
 # the stage reaches through a bypass of two gates, so that check moves
 # with it, and its other removal checks had 0.44 ns at ff: it aims at
 # 0.15 ns before the mean.
-# No session lists this part since run reset_taps: there the AXI4-Lite
-# stage's new chain hung on clknet_2_1_0_clk_regs, high in the registers'
-# tree, made that subtree later, and sign-off read port skew 0.526 ns at ss
-# (31 of 1,510 port registers over, against 0.475 ns without the part).
+# In run reset_taps the AXI4-Lite stage's new chain hung on
+# clknet_2_1_0_clk_regs, high in the registers' tree, with its first
+# repeater a third of the way to the stage, so that net carried about
+# 300 um more wire; the subtree came later, and sign-off read port skew
+# 0.526 ns at ss (31 of 1,510 port registers over, against 0.475 ns without
+# the part). So the tapped net now gains only a clkbuf_8 input: the new
+# chain's first repeater stands at the net's driver and the others evenly
+# from there to the stage. The old chain's first repeater stays on its net
+# as a dummy load, so that net keeps its load and its wire, and the rest of
+# the old chain goes. A chain that makes any other load of the tapped net
+# more than reset_disturb later on the estimates is not taken.
 if {[part reset]} {
   set reset_aims [dict create u_axil_rst_sync 0.15 u_core_rst_sync 0.0]
   set reset_lead 0.3
   set reset_reach_um 450.0
+  set reset_disturb 0.010
   set reset_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
   estimate_parasitics -placement
   read_spef $spef
@@ -547,8 +555,9 @@ if {[part reset]} {
     lassign $times low high
     return [expr {($low + $high) / 2.0}]
   }
-  # A chain of count repeaters from net's driver to the stage, ending on the
-  # sinks; returns the repeaters
+  # A chain of count repeaters (at least one) from net's driver to the
+  # stage, ending on the sinks, the first at the driver; returns the
+  # repeaters
   proc reset_chain {net stage sinks count prefix} {
     global block reset_master
     set driver [pin_driver_of_net $net]
@@ -556,7 +565,7 @@ if {[part reset]} {
     lassign [$stage getLocation] sx sy
     set repeaters {}
     for {set step 1} {$step <= $count} {incr step} {
-      set fraction [expr {$step / double($count + 1)}]
+      set fraction [expr {($step - 1) / double($count)}]
       set repeater [odb::dbInst_create $block $reset_master ${prefix}_$step]
       $repeater setLocation [expr {round($dx + ($sx - $dx) * $fraction)}] [expr {round($dy + ($sy - $dy) * $fraction)}]
       $repeater setPlacementStatus PLACED
@@ -631,18 +640,34 @@ if {[part reset]} {
     foreach net $candidates {
       lassign [[pin_driver_of_net $net] getLocation] dx dy
       lassign [$stage getLocation] sx sy
-      set fewest [expr {max(0, int(ceil((abs($sx - $dx) + abs($sy - $dy)) / double($dbu) / $reset_reach_um)) - 1)}]
+      set fewest [expr {max(1, int(ceil((abs($sx - $dx) + abs($sy - $dy)) / double($dbu) / $reset_reach_um)))}]
+      # The net's other loads, and their clock arrivals before the trial
+      estimate_parasitics -placement
+      set loads_before [dict create]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set load [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set times [latency $load]
+        if {[llength $times]} { dict set loads_before $load [lindex $times 1] }
+      }
       for {set count $fewest} {$count <= $fewest + 2} {incr count} {
         set trial [reset_chain $net $stage $sinks $count reset_trial]
         estimate_parasitics -placement
         set predicted [expr {$now + [reset_stage_clock $stage] - $base_estimate}]
+        set disturb 0.0
+        dict for {load before} $loads_before {
+          set times [latency $load]
+          if {![llength $times]} { error "close edits: no clock arrival at [get_full_name $load] in a reset tap trial" }
+          set disturb [expr {max($disturb, [lindex $times 1] - $before)}]
+        }
         reset_drop $trial
         foreach iterm $sinks {
           $iterm disconnect
           $iterm connect $tap_net
         }
         incr tried
-        lappend reset_seen [format "%s/%d:%+.3f" [$net getName] $count [expr {$predicted - $mean}]]
+        lappend reset_seen [format "%s/%d:%+.3f (others %+.3f)" [$net getName] $count [expr {$predicted - $mean}] $disturb]
+        if {$disturb > $reset_disturb} continue
         if {$predicted < $mean - $reset_lead || $predicted > $now - 0.05} continue
         set miss [expr {abs($predicted - ($mean - $reset_aim))}]
         if {$miss < $best_miss} {
@@ -661,22 +686,30 @@ if {[part reset]} {
       continue
     }
     lassign $best net count predicted
-    set old_source [[[lindex $old_chain 0] findITerm A] getNet]
-    dict set reset_rerouted [$old_source getName] $old_source
     set chain [reset_chain $net $stage $sinks $count reset_close_[incr reset_chains]]
-    foreach repeater [lreverse $old_chain] {
+    # The old chain's first repeater stays as its net's dummy load; the
+    # rest goes, with the nets that no longer join two pins
+    set dummy [lindex $old_chain 0]
+    foreach repeater [lreverse [lrange $old_chain 1 end]] {
       set out [[$repeater findITerm X] getNet]
       odb::dbInst_destroy $repeater
       if {![llength [$out getITerms]]} { odb::dbNet_destroy $out }
     }
+    set out [[$dummy findITerm X] getNet]
+    [$dummy findITerm X] disconnect
+    if {![llength [$out getITerms]]} { odb::dbNet_destroy $out }
     dict set reset_rerouted [$net getName] $net
-    edit_note [format "reset tap: %s second stage and %d clock pin(s) from %+.3f to about %+.3f ns from the mean at ss, on %s through %d clkbuf_8 (%d chain(s) tried; %d old repeater(s) taken out)" \
-      $sync [llength $sinks] [expr {$now - $mean}] [expr {$predicted - $mean}] [$net getName] $count $tried [llength $old_chain]]
+    edit_note [format "reset tap: %s second stage and %d clock pin(s) from %+.3f to about %+.3f ns from the mean at ss, on %s through %d clkbuf_8 (%d chain(s) tried: %s); %s kept as a dummy load, %d old repeater(s) taken out" \
+      $sync [llength $sinks] [expr {$now - $mean}] [expr {$predicted - $mean}] [$net getName] $count $tried [join $reset_seen {, }] [$dummy getName] [expr {[llength $old_chain] - 1}]]
   }
   dict for {net_name net} $reset_rerouted {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   }
+  # Parasitics again after the removed cells: the session's repair stopped
+  # with EST-0104 when this part ran alone
+  estimate_parasitics -placement
+  read_spef $spef
 }
 
 # 4c. Slow leaf nets behind the largest clock buffer (last slow session)
