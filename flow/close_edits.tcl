@@ -961,6 +961,31 @@ if {[part macro]} {
     }
   }
   edit_note "macro output: $macro_long SRAM output net(s) over 80% of the pin's load limit; [dict size $macro_cleared] net(s) to be routed again"
+  # The router names each new diode ANTENNA_<n+1>, after the n diodes that
+  # the block holds; with one removed that name was taken, and the route
+  # step's antenna repair crashed in dbInst::getBBox (signal 11, run
+  # reset_chains). The diodes left are numbered 1 to n again, as in
+  # flow/lp/routed_edits.tcl.
+  if {[part macrodiodes]} {
+    set diode_numbers [dict create]
+    foreach cell [$block getInsts] {
+      if {[regexp {^ANTENNA_(\d+)$} [$cell getName] -> number]} { dict set diode_numbers $number $cell }
+    }
+    set diode_count [dict size $diode_numbers]
+    set diode_free {}
+    for {set number 1} {$number <= $diode_count} {incr number} {
+      if {![dict exists $diode_numbers $number]} { lappend diode_free $number }
+    }
+    set diode_renumbered 0
+    foreach number [lsort -integer [dict keys $diode_numbers]] {
+      if {$number <= $diode_count} continue
+      set to [lindex $diode_free $diode_renumbered]
+      if {![[dict get $diode_numbers $number] rename ANTENNA_$to]} { error "close edits: ANTENNA_$number could not become ANTENNA_$to" }
+      incr diode_renumbered
+    }
+    if {$diode_renumbered != [llength $diode_free]} { error "close edits: $diode_renumbered diodes renumbered for [llength $diode_free] free numbers" }
+    edit_note "macro output: $diode_renumbered diode(s) renumbered into the numbers 1 to $diode_count"
+  }
 }
 
 # Guard (ff and tt sessions)
