@@ -175,7 +175,7 @@ $(FLOW_BUILD)/19_close_typical.odb: $(FLOW_BUILD)/stamps/close_typical.hash
 
 $(FLOW_BUILD)/20_close_final.odb: $(FLOW_BUILD)/stamps/close_final.hash
 	$(ROUTE_ENV) ECO_CORNER=slow ECO_INPUT=19_close_typical.odb ECO_OUTPUT=20_close_final.odb ECO_TAG=close_final ECO_EDITS=flow/close_edits.tcl \
-	  CLOSE_PARTS="guard repair macro macrodiodes reset leafsplit" $(OPENROAD) -exit -no_init -log $(FLOW_BUILD)/logs/20_close_final.log flow/route_eco.tcl > /dev/null
+	  CLOSE_PARTS="guard repair macro macrodiodes leafsplit" $(OPENROAD) -exit -no_init -log $(FLOW_BUILD)/logs/20_close_final.log flow/route_eco.tcl > /dev/null
 
 $(FLOW_BUILD)/21_close_wires.odb: $(FLOW_BUILD)/stamps/close_wires.hash
 	$(ROUTE_ENV) ECO_CORNER=slow ECO_INPUT=20_close_final.odb ECO_OUTPUT=21_close_wires.odb ECO_TAG=close_wires ECO_EDITS=flow/close_wires.tcl \
