@@ -74,7 +74,7 @@ A case stays open until the test or run beside it exists and passes, and the las
      - ``axil_rst_n`` alone falls just before the ``clk`` edge that loads a ``SKEW_LIMIT`` write. The AXI4-Lite flops clear at once, so the core register can load a mix of bits and freeze healthy traffic, and the divider can put a runt pulse on ``axil_clk``. ``rst_n`` alone does the same to live AXI4-Lite state. Zero-delay simulation and synchronous timing both miss it.
      - serious
      - Both resets assert and release on ``clk`` edges through ``weald_reset_sync``, so every change that one reset makes reaches the other domain as a path from a second stage, and the divider stops at a clock edge. The timer leaves paths through clear and preset arcs out unless ``sta_preset_clear_arcs_enabled`` is set, so the SDCs set it; they leave out only paths that end at a register the same stage clears and those to the AXI4-Lite outputs and the release payload, which ``axil_phase`` and ``rel_valid`` qualify.
-     - bench run ``test=reset_min`` passes; sign-off ``slack`` on run ``close_round``: the reset inputs' 5 ns bounds met with 4.29 ns to spare at ss (``flow/timing_report.tcl``), recovery and removal met at every corner. That run did not time the clear and preset arcs. With them timed (run ``reset_arcs``, database ``20_close_final``, ss, 12.5 ns, ``flow/reset_paths.tcl``): worst setup -0.444 ns at ``a_ready`` from the core reset and -0.327 ns at ``axil_phase`` from the AXI4-Lite reset, both missed; clock gate enables +0.224 ns and +5.186 ns; hold +2.616 ns and +2.162 ns. Run ``reset_closure`` placed the freeze register beside the core reset's second stage and gave ``axil_phase``'s clear a bypass of its own; on its database ``17_close_slow`` the same report reads +0.604 ns for the core reset and +0.404 ns for ``axil_phase`` at 12.5 ns, and +0.104 ns and -0.096 ns at 12.0 ns. No sign-off run has judged these paths yet.
+     - bench run ``test=reset_min`` passes. Base on the current RTL, run ``rebuilt_base`` (``SIGNOFF PASS``, sign-off's ``slack`` times these paths at every corner in both modes): our own report (``flow/reset_paths.tcl``) on the sign-off's parasitics at 12.5 ns reads, for the core reset, setup +0.111 ns at ss (into ``u_queue_b.g_queue[1].u_gate_alloc.u_gate``'s enable, which is also the worst gating setup), hold +0.765 ns at ff and gating hold +1.539 ns at ff; for the AXI4-Lite reset, setup +0.370 ns at ss at ``axil_phase``, hold +0.474 ns at ff, gating setup +5.287 ns and gating hold +1.788 ns. ECO revision at 12.0 ns on that base: not signed off, sign-off's ``slack`` reads -0.037 ns into ``u_ingress_b.crc_state[24]`` from the core reset and -0.119 ns at ``axil_phase`` from the AXI4-Lite reset. Open for the ECO revision
    * - S2
      - With ``rel_ready`` low and every credit used, a transaction that passed its header compare owes reads that cannot issue. A freeze then leaves a readout that is served only in cycles that owe no release read waiting for ever, and a readout with no freeze had no defined response.
      - serious

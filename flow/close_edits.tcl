@@ -22,7 +22,7 @@ proc lib_cell {name} {
 }
 
 # Parts (CLOSE_PARTS): clock, skew, paths, tree, repair and macro at ss,
-# macrodiodes, reset and leafsplit in the last slow session,
+# macrodiodes and leafsplit in the last slow session (reset in none),
 # guard in the ff and tt sessions
 set close_parts [expr {[info exists ::env(CLOSE_PARTS)] ? $::env(CLOSE_PARTS) : "clock skew paths tree repair"}]
 proc part {name} {
@@ -538,6 +538,14 @@ if {[part skew]} {
 # as a dummy load, so that net keeps its load and its wire, and the rest of
 # the old chain goes. A chain that makes any other load of the tapped net
 # more than reset_disturb later on the estimates is not taken.
+# No session lists this part since run reset_chains. There it moved the AXI4-Lite
+# stage from +0.112 to about -0.136 ns and the core stage from +0.143 to
+# about -0.060 ns at ss (on clknet_1_0_1_clk_regs and clknet_3_1_0_clk_regs,
+# both above u_ingress_a.port_beat[45]). Sign-off then read port skew
+# 0.507 ns at ss (8 of 1,510 port registers over) and 160.58 ps of
+# clock-pin slew at tt at axil_phase and the stage, at the end of the
+# chain's last segment. The estimates had shown no other load of either
+# tapped net later; both nets' wires were routed again.
 if {[part reset]} {
   set reset_aims [dict create u_axil_rst_sync 0.15 u_core_rst_sync 0.0]
   set reset_lead 0.3

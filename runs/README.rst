@@ -79,6 +79,10 @@ core, SRAMs included. A run that decided something has a record:
      - the mended RTL with reset assertion paths timed: three starts of the base's flow, the reset sources' placement and clock taps, and the paths still missing at the closing stage; not signed off
    * - ``reset_closure.rst``
      - the freeze register beside the core reset's second stage, a bypass of its own for ``axil_phase``'s clear and the reset taps through repeaters; the assertion paths met at 12.5 ns after the first closing stage, and the fast-corner closing stage stopped on congestion; not signed off
+   * - ``closing_order.rst``
+     - the closing round on the current RTL in six runs (``leg_balance``, ``late_ports``, ``closing_order``, ``closing_copies``, ``reset_taps``, ``closing_diodes``): the SDC read after the parasitics, the tree's legs, late port registers on copies of earlier leaves, SRAM output nets, the reset synchronizers' taps, the leaf split, each judged by a whole sign-off run, and the ECO round on each base by sign-off's timing checks
+   * - ``reset_chains.rst``
+     - the current RTL from an empty build: the reset-tap part with its first repeater at the tapped net's driver (run ``reset_chains``, port skew and clock-pin slew over in the base, reset assertion paths still short at 12.0 ns), and the base without it (run ``rebuilt_base``) with its sign-off and the ECO round on it
    * - ``eco.csv``
      - one row an ECO round (``make eco-table``, ``scripts/eco_table.py``): setup and hold at 12.0 ns by corner and mode, slew and load misses, cells touched, equivalence, DRC and LVS
 

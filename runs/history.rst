@@ -153,6 +153,20 @@ wires. Its whole recorded sign-off at commit aad7f40's flow ended
 electrical``, on one slew pin at ss (0.7635 ns), at 144.42 mW. No release
 was made from it.
 
+Current RTL
+-----------
+
+The RTL mended after release 1.0 and the constraints that time the reset
+assertion paths were laid out in the closing round of runs ``leg_balance``
+to ``closing_diodes`` on run ``reset_closure``'s routing
+(``closing_order.rst``), and then from an empty ``build/``
+(``reset_chains.rst``). Run ``rebuilt_base``, the flow at a4e70bc, ended
+``SIGNOFF PASS weald_iov: 29 passed`` in a recorded run, with our own checks
+passed and the reset assertion paths met at every corner. The ECO round on
+it missed two reset assertion paths at 12.0 ns (-0.037 ns and -0.119 ns)
+and failed our own ECO check on an antenna diode that its router put on a
+clock net, so the ECO revision has no sign-off on the current RTL.
+
 Continuous integration
 ----------------------
 

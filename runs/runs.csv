@@ -31,3 +31,11 @@ lp_fourth_attempt,NUM_QUEUES 8,sign-off,,,0.282,0.000,0.046,0.0992,0,512345,46.0
 lp_closing_edits,NUM_QUEUES 8,sign-off,,,0.283,0.000,0.048,0.0992,0,513295,46.0,52663,lp_closing_edits.rst,"weald_iov_lp fourth attempt: closing rounds 2 and 3 start with edits on the routed wires (flow/lp/routed_edits.tcl: repeaters along wires over 0.74 ns at ss kept off the SRAM rows and gaps, clock leaves over 140 ps at tt up a size or doubled, SRAM pin drivers moved back); a first attempt at a 0.70 ns bar made four nets slower (up to 3.30 ns) and was stopped; whole make signoff-lp SIGNOFF_FLAGS=--record on round 3: SIGNOFF OPEN, 28 passed, open electrical on one slew pin at ss (0.7635 ns, net22689); power 144.42 mW, clock tree 9.82 mW, clock pins at most 140.15 ps at tt, port skew 0.382 ns; own checks passed (floorplan 47 of 47)"
 reset_arcs,NUM_QUEUES 8 mended (45ead10),closing stages (21_close_wires; no GDS),,,,,,,,,,,reset_arcs.rst,reset assertion paths timed; at 20_close_final ss 12.5 ns a_ready -0.444 and axil_phase -0.327 on those paths (flow/reset_paths.tcl); not signed off
 reset_closure,NUM_QUEUES 8 mended (45ead10),closing stages (18_close_fast stopped on congestion; no GDS),,,,,,,,,,,reset_closure.rst,"freeze beside the core reset stage, axil_phase on a NAND bypass of its own, reset taps through repeaters; at 17_close_slow ss (flow/reset_paths.tcl) core reset +0.604 ns at 12.5 and +0.104 ns at 12.0, axil_phase +0.404 and -0.096 ns; not signed off"
+leg_balance,NUM_QUEUES 8 mended (45ead10),sign-off (not recorded),-0.150,,,,-0.053,,0,583844,47.2,58929,closing_order.rst,"closing stages at 1a09cac on reset_closure's routing: SDC read after the SPEF, tree legs balanced with clkbuf_16, scan_in hold cells stepped within the ss slack; whole signoff run without --record: SIGNOFF FAIL, 25 passed: slew 0.85 ns on the root net, dout1[0] 32.13 fF, scan_out[7] -0.150 ns, shift-mode hold -0.053 ns at ff on axil_rready, port skew 0.639 ns, clock-pin slew 153.69 ps at tt; power 158.56 mW"
+late_ports,NUM_QUEUES 8 mended (45ead10),closing stages (17_close_slow; stopped),,,,,,,,,,,closing_order.rst,"late port registers moved to earlier leaves (d832c8b) with the scan_in path edit ahead of that move: the ss budget written for the ff stage was 0.3 ns too high (-0.04 ns in a check); stopped"
+closing_order,NUM_QUEUES 8 mended (45ead10),sign-off,0.100,0.000,,,0.005,,0,584631,47.2,59058,closing_order.rst,"parts in the order clock, tree, early skew, late, paths, repair; shift-mode hold step on AXI4-Lite inputs; make signoff-base --record at 3fab232: SIGNOFF FAIL, 27 passed, slack passed everywhere; failed electrical (9 diodes at 0.845 ns on the root net, dout1[0] 27.91 fF) and clocks (port skew 0.515 ns, clock-pin slew 229.5 ps at tt); power 158.84 mW; ECO round on it: 61 instances, --only slack at 12.0 ns -0.237 ns (core reset to u_ingress_b.crc_state) and -0.144 ns at axil_phase; figures taken out of signoff.csv"
+closing_copies,NUM_QUEUES 8 mended (45ead10),sign-off,0.113,0.000,,,0.033,,0,584672,47.2,59037,closing_order.rst,"closing stages at 74de3aa on reset_closure's routing: diodes follow their leg load, late port registers on copies of earlier leaves, SRAM output nets over 80% of their limit rerouted with neighbours; make signoff-base --record: SIGNOFF FAIL, 28 passed, only clocks: clock-pin slew 150.8 ps at tt on 3 pins of u_queue_b.g_queue[1].entry[79]; port skew 0.475 ns, dout1[0] 27.45 fF, power 158.96 mW; own checks passed; ECO round on it (74 instances): --only slack at 12.0 ns -0.043 ns (core reset to u_ingress_b.crc_state[24]) and -0.117 ns at axil_phase; figures not kept in signoff.csv"
+reset_taps,NUM_QUEUES 8 mended (45ead10),sign-off (stopped at DRC),,,,,,,,,,,closing_order.rst,"20_close_final of closing_copies again at 0d7724e with the reset-tap and leaf-split parts: clock-pin slew passed, slack passed; port skew 0.526 ns at ss (31 of 1,510 over) since the AXI4-Lite chain hung on clknet_2_1_0_clk_regs; dout1[0] 27.85 fF; ECO round on it: --only slack passed every mode and corner at 12.0 ns"
+closing_diodes,NUM_QUEUES 8 mended (45ead10),sign-off (verdict not read),,,,,,,,,,,closing_order.rst,"20_close_final of closing_copies again at 707f979 with the leaf split and the SRAM-output diode removal, without the reset part; the machine stopped before the sign-off verdict was read and the build folder was lost; run rebuilt_base (reset_chains.rst) rebuilt the same database and signed it off"
+reset_chains,NUM_QUEUES 8 mended (45ead10),sign-off (stopped at DRC),,,,,,,,,,,reset_chains.rst,"empty build at 707f979 and 3368a57; 20_close_final with the reset part (first repeater at the tapped driver, old first repeater a dummy load): AXI4-Lite stage +0.112 to -0.136 ns, core stage +0.143 to -0.060 ns at ss; make signoff-base --record stopped at DRC: clocks failed (port skew 0.507 ns at ss, 8 of 1,510 over; clock-pin slew 160.58 ps at tt at axil_phase), slack and electrical passed; ECO round on it: --only slack at 12.0 ns -0.044 ns (core reset to a clock gate enable) and -0.007 ns at axil_phase"
+rebuilt_base,NUM_QUEUES 8 mended (45ead10),sign-off,0.111,0.000,,,0.033,,0,584775,47.2,59042,reset_chains.rst,"stages 2 to 19 of reset_chains; 20_close_final at a4e70bc without the reset part; make signoff-base --record: SIGNOFF PASS weald_iov, 29 passed, own checks passed; port skew 0.476 ns, clock-pin slew 144.48 ps at tt, power 158.98 mW; reset assertion paths at ss 12.5 ns core +0.111, axil_phase +0.370; ECO round on it failed eco/check_eco.tcl (router's antenna diode on clock_half_3_net) and --only slack at 12.0 ns read -0.037 ns (core reset to crc_state[24]) and -0.119 ns at axil_phase"

@@ -1,19 +1,19 @@
 name,figure,value
 weald_iov,bench_latency_cycles,8
 weald_iov,bench_release_beat_rate_pct,100
-weald_iov,cell_area_um2,526297
+weald_iov,cell_area_um2,584775
 weald_iov,core_area_um2,6.19794e+06
 weald_iov,die_area_um2,6.32079e+06
-weald_iov,excepted_endpoints,8
-weald_iov,exceptions,8
-weald_iov,hold_slack_ns,0.037534
+weald_iov,excepted_endpoints,1783
+weald_iov,exceptions,11
+weald_iov,hold_slack_ns,0.032758
 weald_iov,max_delays_ns,5
 weald_iov,period_ns,12.5
-weald_iov,power_mw,153.812
-weald_iov,setup_slack_ns,0.218643
-weald_iov,synth_cells,40594
-weald_iov,timed_endpoints,33914
-weald_iov,wire_length_um,3.4692e+06
+weald_iov,power_mw,158.975
+weald_iov,setup_slack_ns,0.110605
+weald_iov,synth_cells,39097
+weald_iov,timed_endpoints,33909
+weald_iov,wire_length_um,3.61666e+06
 weald_iov_eco,bench_latency_cycles,8
 weald_iov_eco,bench_release_beat_rate_pct,100
 weald_iov_eco,cell_area_um2,526475

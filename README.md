@@ -9,7 +9,7 @@ A derivative, `weald_iov_lp`, implements the 83.3 MHz grade afresh for lower pow
 
 ![routed layout](runs/routed.png)
 
-The picture is the final database of run `close_channel`, the signed-off base revision, drawn by `make layout-image-routed` (`flow/layout_image.tcl`, cells and SRAMs without wiring).
+The picture is the final database of run `rebuilt_base`, the base revision signed off on the current RTL, drawn by `make layout-image-routed` (`flow/layout_image.tcl`, cells and SRAMs without wiring).
 SRAM rows A and B stand over the south band, where the ingress, scheduler and release logic sit, with each column's link registers and slices along the south edge under it.
 
 ## Status
@@ -18,17 +18,22 @@ SRAM rows A and B stand over the south band, where the ingress, scheduler and re
 |---|---|---|---|---|---|
 | `weald_iov`, base, release 1.0 | 12.5 ns (80 MHz) | **signed off** on the earlier RTL, `SIGNOFF PASS weald_iov: 30 passed` in release 1.0's `--release` run, our own checks passed | `close_channel` | a0c1a94, released at 48a3e4b | carries the two RTL faults and the untimed reset assertion paths below |
 | `weald_iov_eco`, ECO revision, release 1.0 | 12.0 ns (83.3 MHz) | **signed off** on the earlier RTL, `SIGNOFF PASS weald_iov_eco: 31 passed` in release 1.0's `--release` run, our own checks passed | `eco_round_1` | a0c1a94, released at 48a3e4b | as the base |
-| `weald_iov` and `weald_iov_eco`, current RTL and constraints | 12.5 ns, 12.0 ns | **not signed off**: the base's flow ran through routing and the first closing stage on the current RTL (run `reset_closure`), and its fast-corner closing stage stopped on congestion; no GDS, no ECO round, no sign-off run | `reset_closure` | fe9b270 | the closing round, the ECO round and both sign-offs |
+| `weald_iov`, base, current RTL and constraints | 12.5 ns (80 MHz) | **signed off**: `SIGNOFF PASS weald_iov: 29 passed` in the recorded run, our own checks passed; not released | `rebuilt_base` | a4e70bc | none |
+| `weald_iov_eco`, ECO revision, current RTL and constraints | 12.0 ns (83.3 MHz) | **not signed off**: the ECO round on run `rebuilt_base` fails our own ECO check (the router put an antenna diode on a clock net), and sign-off's `slack` misses two reset assertion paths at 12.0 ns; no GDS and no whole sign-off run of the revision | `rebuilt_base`, its ECO round | a4e70bc | reset assertion paths -0.037 ns into `u_ingress_b.crc_state` and -0.119 ns at `axil_phase`; the diode on `clock_half_3_net` |
 | `weald_iov_lp`, derivative, release 1.1 | 12.0 ns (83.3 MHz) | **not signed off**, release 1.1's verdict: `SIGNOFF OPEN` on the power goal alone (29 passed), `SIGNOFF FAIL` under `--release` | `lp_closing`, built again for release 1.1 | b8dadca, judged at 17b2602 | power goal, `weald_iov_lp:goals:power_mw` |
 | `weald_iov_lp`, fourth attempt | 12.0 ns (83.3 MHz) | **not signed off**: `SIGNOFF OPEN` on one slew pin at ss (28 passed), with the power goal met at 144.42 mW | `lp_closing_edits` | the commit that adds `runs/lp_closing_edits.rst` | one slew pin at ss, `weald_iov_lp:electrical:slew/*/ss_100C_1v60`; not released |
 
 The RTL was mended after release 1.0 in two places: two skew timeouts in one cycle are now ranked side A before side B, as the specification ranks causes, and STATUS bit 31, which gates every core-register access, now rises on the edge on which the core domain leaves reset rather than one `clk` edge later.
 The constraints now also time a reset's assertion through the registers' clear and preset arcs, which the timer had left out of every check, so sign-off had not timed the paths from one domain's reset into the other's registers.
 Release 1.0's two revisions, release 1.1 and every run of `weald_iov_lp` carry the earlier RTL with both faults and were judged without those paths.
-The current RTL is laid out by `make signoff` as it stands, and neither revision has been signed off on it yet.
-Run `reset_arcs` ([`runs/reset_arcs.rst`](runs/reset_arcs.rst)) missed the new paths to `a_ready` and `axil_phase`.
-Run `reset_closure` ([`runs/reset_closure.rst`](runs/reset_closure.rst)) placed the freeze register beside the core reset's second stage, gave `axil_phase`'s clear a bypass of its own and reached the earlier clock taps through repeaters.
-After its first closing stage our own report reads +0.604 ns for the core reset and +0.404 ns for `axil_phase` at ss and 12.5 ns, and +0.104 ns and -0.096 ns at 12.0 ns; its fast-corner closing stage then stopped in global routing on congestion from about 225 hold buffers.
+The current RTL is laid out by `make signoff` as it stands, from an empty `build/` ([`runs/reset_chains.rst`](runs/reset_chains.rst)).
+Its base, run `rebuilt_base`, is signed off: `SIGNOFF PASS weald_iov: 29 passed` with setup +0.111 ns at ss, hold +0.033 ns at ff, port skew 0.476 ns, clock-pin slew 144.48 ps at tt and 158.98 mW, and our own checks passed.
+The reset assertion paths are timed there and met at every corner: at ss the core reset's worst setup is +0.111 ns (into a clock gate's enable) and the AXI4-Lite reset's +0.370 ns at `axil_phase`.
+The ECO revision is not signed off on the current RTL.
+Its round on that base misses two reset assertion paths at 12.0 ns in sign-off's `slack`: -0.037 ns from the core reset's second stage into `u_ingress_b.crc_state[24]` (3 endpoints) and -0.119 ns at `axil_phase` from the AXI4-Lite reset's.
+Both second stages are clocked after `clk`'s mean, and the ECO may not change the tree; earlier taps built in the base's last closing stage (run `reset_chains`) moved port skew to 0.507 ns and clock-pin slew to 160.58 ps, and still left -0.044 ns at 12.0 ns, so no session builds them.
+The same round also fails our own ECO check, since its router put an antenna diode on the clock net `clock_half_3_net`.
+So the last signed-off ECO revision is release 1.0's, of commit 48a3e4b with the earlier RTL: it carries both RTL faults and was judged without the reset assertion paths.
 
 `weald_iov_lp` is not signed off.
 Release 1.1 is its released build: it reads 147.98 mW against the power goal of 145.0 mW after three attempts, and every other check of its sign-off passes.
@@ -45,6 +50,7 @@ How each verdict was reached is summarized in [`runs/history.rst`](runs/history.
 
 Figures come from the whole sign-off run on each revision's final database (`signoff run signoff/NAME.toml`) and from our own checks, on the runs named in the header.
 [`runs/signoff.csv`](runs/signoff.csv) holds the main figures of each revision and [`runs/runs.csv`](runs/runs.csv) has one line a run.
+The base and ECO columns below are release 1.0's runs `close_channel` and `eco_round_1`, on the earlier RTL; `runs/signoff.csv` holds the base's figures of run `rebuilt_base` on the current RTL, summarized under Status, and still the ECO revision's of release 1.0.
 The derivative's column is run `lp_closing` (third attempt, fourth closing round), which release 1.1 rebuilt equal at b8dadca.
 
 | target | specification | base, 12.5 ns | ECO revision, 12.0 ns | `weald_iov_lp`, 12.0 ns | state |
