@@ -78,6 +78,23 @@ Each ends with ``BENCH PASS``, or prints ``BENCH FAIL`` with the cycle and the c
 
 ``make sim`` builds the bench once with Verilator and runs every entry of design.json, and fails if any run does not end with ``BENCH PASS``.
 
+Readout bench
+-------------
+
+A second bench of the same top, ``weald_iov_readout_tb`` (``tests/weald_iov_readout_tb.sv``), takes a bank readout into release reads on the bank's read port.
+No run of the main bench has a release read in the first cycle of a readout's request, so none shows whether the readout then waits for its turn, as the specification's readout rule asks.
+The sign-off configuration lists the bench as an extra bench, so the coverage and mutant checks run it (though not at a release, where the main bench alone counts), and ``make sim`` runs it after the main bench's runs.
+
+The bench runs 29 rounds, each from a reset of both domains.
+With ``rel_ready`` low it sends transactions of 3, 5 and 5 beats in queues 0, 1 and 2 on both sides, so the release buffer's credits run out after the third transaction's header and its four data reads are owed.
+A parity error on side A's header of a queue 5 doorbell then freezes the block, and a readout of bank A's word 1 in queue 1's first slot begins.
+``rel_ready`` rises 0 to 28 cycles after ``arvalid``, one offset per round, so the owed reads take the read port in each cycle of the readout's wait in turn.
+Each readout must answer OKAY with the stored word within 11 ``axil_clk`` cycles, and the three transactions must then leave the release link whole and in order.
+
+``tests/faults/readout_issue_inverted.patch`` makes the compare leave its request state when ``readout_issue`` is low instead of high.
+On that copy of the RTL every run of the main bench passes, and the readouts of this bench at offsets 0 to 2 get no response.
+The configuration's fault entry has the sign-off command's ``faults`` check show the bench failing on it.
+
 Results on the RTL
 ------------------
 
@@ -95,7 +112,7 @@ Results on the RTL
      - 8 (at most 10)
 
 Every run passes at 12.5 ns and 12.0 ns with ``NUM_QUEUES`` = 8.
-The sign-off mutant check passes with 29 of 30 mutants and 19 of 20 control mutants caught.
+The sign-off mutant check passes with 29 of 30 mutants and 19 of 20 control mutants caught, with the same verdict for each mutant with and without the readout bench (``signoff run signoff/weald_iov.toml --only lock,design,bench,mutants,coverage``, the same draw).
 Neither survivor changes anything seen at the ports.
 One lowers the admission room of queue 6 on side B by up to nine slots, but a ring of 64 slots never holds more than four descriptors' worth of beats (20) and the transaction being read, so no admission changes.
 The other alters the readout error flag only while no readout is acknowledged, and the flag is used only together with the acknowledge.
@@ -110,9 +127,9 @@ None of these runs has cell or wire delays, so timing rests on the sign-off comm
 Coverage
 --------
 
-The sign-off command measures line and branch coverage of the RTL over all twelve runs, counting each module once however many instances it has, and CI runs it with the function checks.
-The figures below come from ``signoff run signoff/weald_iov.toml --only coverage --out build/cov/run2 -j 4``.
-The earlier column is the same command on the bench before its ``scan_mode`` reset phases (``build/cov/run1``).
+The sign-off command measures line and branch coverage of the RTL over the main bench's twelve runs and the readout bench's run, counting each module once however many instances it has, and CI runs it with the function checks.
+The figures below come from ``signoff run signoff/weald_iov.toml --only lock,design,bench,mutants,coverage --out build/signoff/readout_function -j 8`` on the current RTL, with the readout bench, which adds no point to the main bench's.
+The earlier column is ``signoff run signoff/weald_iov.toml --only coverage --out build/cov/run1 -j 4`` on the bench before its ``scan_mode`` reset phases.
 
 .. list-table::
    :header-rows: 1
@@ -123,7 +140,7 @@ The earlier column is the same command on the bench before its ``scan_mode`` res
      - required
    * - lines
      - 98.1% (575 of 586)
-     - 98.5% (575 of 584)
+     - 98.4% (571 of 580)
      - 90%
    * - branches
      - 97.0% (225 of 232)
@@ -162,7 +179,7 @@ Five branches stay uncovered and are not excluded, because the ports can reach t
    * - ``weald_axil_regs``, 239 and 240
      - readout answered with the compare's error flag
      - an ``rst_n`` glitch between two ``clk`` edges with ``scan_mode`` high, during a frozen bank readout
-   * - ``weald_compare``, 335
+   * - ``weald_compare``, 332
      - readout request seen while not frozen
      - an ``rst_n`` pulse shorter than two cycles during a frozen bank readout
 

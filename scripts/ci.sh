@@ -31,7 +31,7 @@ tools_present() {
 }
 
 step tools tools_present
-step function signoff run signoff/weald_iov.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_function -j "$THREADS"
+step function signoff run signoff/weald_iov.toml --only lock,design,bench,mutants,coverage,faults --out build/signoff/ci_function -j "$THREADS"
 step reset_xcheck make sim4
 step flow_to_placement make ci-place FLOW_PLACE_THREADS="$THREADS"
 step placed_integrity make check-placed

@@ -49,6 +49,20 @@ reason = "Both resets are outside pins, asynchronous to clk, and each enters a t
 # Kept by the testbench's owner: [power], [[extra_bench]], [coverage],
 # [[mutants.keep]], [[fault]] and [[allow]] entries go below this line.
 
+# Bank readouts that meet release reads, which the main bench's runs never
+# bring into the readout request's first cycle.
+[[extra_bench]]
+top = "weald_iov_readout_tb"
+files = ["tb/weald_ref_model.sv", "tests/weald_iov_readout_tb.sv"]
+plusargs = ["+test=readout_wait"]
+
+# The readout bench runs in the coverage and mutant checks, not in bench, so
+# the fault is shown by its own make target.
+[[fault]]
+patch = "tests/faults/readout_issue_inverted.patch"
+command = "make sim-readout"
+says = "no readout response"
+
 [[coverage.exclude]]
 module = "weald_axil_regs"
 text = ["default: begin"]

@@ -110,11 +110,11 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the sign-off command's function checks (lock, design, bench, mutants and coverage), the four-state reset simulation, the flow through placement with its own checks, the floorplan and scan target check, and the sign-off command's early checks on the placed database.
+It runs the sign-off command's function checks (lock, design, bench, mutants and coverage, with the readout bench) and its `faults` check, which shows the readout bench failing on a copy of the RTL with a fault in the readout handshake, the four-state reset simulation, the flow through placement with its own checks, the floorplan and scan target check, and the sign-off command's early checks on the placed database.
 
 | target | what it does |
 |---|---|
-| `make sim` | the top-level testbench, every run, in Verilator |
+| `make sim` | the top-level testbench, every run, then the readout bench (`tests/weald_iov_readout_tb.sv`), in Verilator |
 | `make sim4` | a short four-state reset simulation in Icarus |
 | `make model` | the Murphi models of pairing and scheduling (rumur, outside CI) |
 | `make synth`, `make place` | the flow through synthesis and placement |
