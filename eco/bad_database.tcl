@@ -1,5 +1,5 @@
 # A copy of a database with one fault that eco/check_eco.tcl must catch
-# (ECO_BAD: flop, sram or clock; ECO_BAD_INPUT, ECO_BAD_OUTPUT)
+# (ECO_BAD: flop, sram, clock or diode; ECO_BAD_INPUT, ECO_BAD_OUTPUT)
 read_db $::env(ECO_BAD_INPUT)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -38,6 +38,27 @@ switch $::env(ECO_BAD) {
         break
       }
     }
+  }
+  diode {
+    # An antenna diode beside a clock pin of the first clock net with a
+    # sink, as the route step's antenna repair had added one
+    set master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+    set done 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK" || $done} continue
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [odb::dbInst_create $block $master eco_bad_diode]
+        lassign [[$iterm getInst] getLocation] x y
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        [$inst findITerm DIODE] connect $net
+        puts "bad database: eco_bad_diode on [$net getName] at [$iterm getName]"
+        set done 1
+        break
+      }
+    }
+    if {!$done} { error "bad database: no clock net with a sink" }
   }
   default { error "bad database: no fault $::env(ECO_BAD)" }
 }

@@ -16,7 +16,9 @@ ECO_START ?= $(ECO_BASE)/final.odb
 ECO_CONFIG ?= signoff/weald_iov_eco.toml
 ECO_LAST = $(ECO_BUILD)/round_$(lastword $(ECO_ROUNDS))
 # ECO_FREE_GATES, ECO_SLEW_MARGIN and ECO_EDITS are the derivative's
-# settings (flow/lp.mk); the revision's rounds leave them unset. ECO_EDITS_N,
+# settings (flow/lp.mk); the revision's rounds leave them unset.
+# ECO_RESET_DELAYS=0 leaves the reset delay cells of the setup step alone,
+# as the derivative's rounds were built. ECO_EDITS_N,
 # where set, takes the place of ECO_EDITS in round N, and ECO_INPUTS_N names
 # the files that its edits read besides. The edits go to the
 # sessions with commas between the scripts, since the route step's command
@@ -24,9 +26,9 @@ ECO_LAST = $(ECO_BUILD)/round_$(lastword $(ECO_ROUNDS))
 eco_comma := ,
 eco_space := $(subst ,, )
 eco_edits = $(strip $(if $(ECO_EDITS_$(1)),$(ECO_EDITS_$(1)),$(ECO_EDITS)))
-ECO_ENV = FLOW_BUILD=$(ECO_BASE) THREADS=$(FLOW_THREADS) $(if $(ECO_FREE_GATES),ECO_FREE_GATES=$(ECO_FREE_GATES)) $(if $(ECO_SLEW_MARGIN),ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN))
+ECO_ENV = FLOW_BUILD=$(ECO_BASE) THREADS=$(FLOW_THREADS) $(if $(ECO_RESET_DELAYS),ECO_RESET_DELAYS=$(ECO_RESET_DELAYS)) $(if $(ECO_FREE_GATES),ECO_FREE_GATES=$(ECO_FREE_GATES)) $(if $(ECO_SLEW_MARGIN),ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN))
 eco_env = $(ECO_ENV) $(if $(call eco_edits,$(1)),ECO_EDITS=$(subst $(eco_space),$(eco_comma),$(call eco_edits,$(1))))
-ECO_SCRIPTS = eco/eco_round.tcl flow/config.tcl flow/load.tcl flow/rc.tcl constraints/weald_iov_func.sdc constraints/weald_iov_eco_func.sdc
+ECO_SCRIPTS = eco/eco_round.tcl eco/reset_delays.tcl flow/config.tcl flow/load.tcl flow/rc.tcl constraints/weald_iov_func.sdc constraints/weald_iov_eco_func.sdc
 eco_scripts = $(ECO_SCRIPTS) $(if $(call eco_edits,$(1)),$(call eco_edits,$(1)) flow/close_edits.tcl flow/clock_lib.tcl $(ECO_BUILD)/stamps/settings_$(1).txt) $(ECO_INPUTS_$(1))
 ECO_VARS = -D eco=$(ECO_BUILD) -D base=$(ECO_BASE)
 ECO_SDC = constraints/weald_iov_func.sdc constraints/weald_iov_eco_func.sdc constraints/weald_iov_shift.sdc
@@ -51,7 +53,7 @@ endef
 # that hash it change with them
 $(foreach n,$(ECO_ROUNDS),$(ECO_BUILD)/stamps/settings_$(n).txt): $(ECO_BUILD)/stamps/settings_%.txt: FORCE
 	@mkdir -p $(@D)
-	@printf 'ECO_FREE_GATES=%s\nECO_SLEW_MARGIN=%s\nECO_EDITS=%s\n' "$(ECO_FREE_GATES)" "$(ECO_SLEW_MARGIN)" "$(call eco_edits,$*)" > $@.new
+	@printf 'ECO_FREE_GATES=%s\nECO_SLEW_MARGIN=%s\nECO_EDITS=%s\nECO_RESET_DELAYS=%s\n' "$(ECO_FREE_GATES)" "$(ECO_SLEW_MARGIN)" "$(call eco_edits,$*)" "$(ECO_RESET_DELAYS)" > $@.new
 	@$(if $(ECO_PREPARE_EDITS_$*),printf 'ECO_PREPARE_EDITS=%s\n' "$(strip $(ECO_PREPARE_EDITS_$*))" >> $@.new,:)
 	@cmp -s $@.new $@ || mv $@.new $@
 	@rm -f $@.new
@@ -190,10 +192,11 @@ eco-gds: $(ECO_LAST)/final.gds
 eco-check: $(ECO_LAST)/check.txt
 
 # The check must fail on copies of the base with one flop added, one SRAM
-# moved or one clock buffer resized. The target fails if any of them passes.
+# moved, one clock buffer resized or one diode added on a clock net. The
+# target fails if any of them passes.
 eco-check-bad: $(ECO_BASE)/final.odb
 	@mkdir -p $(ECO_BUILD)/bad
-	for fault in flop sram clock; do \
+	for fault in flop sram clock diode; do \
 	  ECO_BAD=$$fault ECO_BAD_INPUT=$< ECO_BAD_OUTPUT=$(ECO_BUILD)/bad/$$fault.odb \
 	    $(OPENROAD) -exit -no_init eco/bad_database.tcl > $(ECO_BUILD)/bad/$$fault.log 2>&1 || { cat $(ECO_BUILD)/bad/$$fault.log; exit 1; }; \
 	  if ECO_CHECK_BASE=$< ECO_CHECK_DB=$(ECO_BUILD)/bad/$$fault.odb $(OPENROAD) -exit -no_init eco/check_eco.tcl \

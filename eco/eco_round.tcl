@@ -34,6 +34,53 @@ read_db $input
 source flow/rc.tcl
 set block [ord::get_db_block]
 
+# Pins of each clock net (signal type CLOCK), as a dictionary of sorted
+# lists; ports as PIN/name
+proc clock_net_pins {block} {
+  set pins [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set names {}
+    foreach iterm [$net getITerms] { lappend names [$iterm getName] }
+    foreach bterm [$net getBTerms] { lappend names PIN/[$bterm getName] }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+
+# Clock nets whose pins differ from those in before, or that are new
+proc clock_nets_changed {block before} {
+  set now [clock_net_pins $block]
+  set changed {}
+  dict for {name pins} $before {
+    if {![dict exists $now $name] || [dict get $now $name] ne $pins} { lappend changed $name }
+  }
+  foreach name [dict keys $now] {
+    if {![dict exists $before $name]} { lappend changed $name }
+  }
+  return $changed
+}
+
+# Removes each antenna cell that is on a clock net and was not on it in
+# before; returns how many
+proc drop_clock_diodes {block before} {
+  set dropped 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set name [$net getName]
+    set old [expr {[dict exists $before $name] ? [dict get $before $name] : {}}]
+    foreach iterm [$net getITerms] {
+      if {[lsearch -exact -sorted $old [$iterm getName]] >= 0} continue
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] getType] ne "CORE_ANTENNACELL"} continue
+      puts "eco route: diode [$inst getName] taken off clock net $name"
+      odb::dbInst_destroy $inst
+      incr dropped
+    }
+  }
+  return $dropped
+}
+
 # Detailed route, antennas and fill
 # ECO_CLEAR_PINS names pins that the router found without access point
 # (DRT-1231) in an earlier attempt, on nets that the edits did not touch.
@@ -64,6 +111,16 @@ if {$step eq "route"} {
   }
   puts "eco route: wires of $cleared more nets removed"
 
+  # Clock nets keep their pins
+  # The antenna repair reads every net, clock nets too, and with its 10%
+  # margin it put a diode on a leaf net that no edit of the round had
+  # touched. A round adds no pin to a clock net and removes none, so each
+  # diode that the repair puts on a clock net is taken off again before the
+  # router runs, and any other change to a clock net's pins stops the step.
+  # A clock net that then still breaks the antenna rule stops it too.
+  set clock_before [clock_net_pins $block]
+  set clock_diodes 0
+
   set route_args [list -output_drc $reports/route_drc.rpt -drc_report_iter_step 5 -verbose 1]
   set start [clock seconds]
   detailed_route {*}$route_args
@@ -71,10 +128,23 @@ if {$step eq "route"} {
   set rounds 0
   while {[check_antennas] && $rounds < 3} {
     repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10
+    incr clock_diodes [drop_clock_diodes $block $clock_before]
     detailed_route {*}$route_args
     incr rounds
   }
   check_antennas -report_file $reports/route_antennas.rpt
+  puts "eco route: $clock_diodes diodes taken off clock nets"
+  set clock_changed [clock_nets_changed $block $clock_before]
+  if {[llength $clock_changed] > 0} {
+    error "eco route: pins of [llength $clock_changed] clock nets changed: [lrange $clock_changed 0 9]"
+  }
+  set clock_violations {}
+  foreach name [dict keys $clock_before] {
+    if {[check_antennas -net $name] > 0} { lappend clock_violations $name }
+  }
+  if {[llength $clock_violations] > 0} {
+    error "eco route: [llength $clock_violations] clock nets break the antenna rule, and a round adds no diode to a clock net: [lrange $clock_violations 0 9]"
+  }
   puts "eco route: [expr {[clock seconds] - $start}] s of routing, $rounds antenna rounds"
 
   filler_placement {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
@@ -225,6 +295,46 @@ if {[info exists ::env(ECO_EDITS)] && $::env(ECO_EDITS) ne ""} {
   foreach object $held { $object setDoNotTouch 1 }
   puts "eco $step: edits of $::env(ECO_EDITS) made, [llength $held] clock nets and cells held again"
   figures $report edited
+}
+
+# Reset delay cells
+# Hold repair in the base put a delay cell right after each reset
+# synchronizer's second stage, for the removal checks of the registers that
+# it clears, and at 12.0 ns that cell is what the reset assertion paths
+# through the clear arcs lack. The timing repair cannot size it, since the
+# delay cells are barred from setup repair. Each delay cell between a second
+# stage and the first clocked cells after it, whose worst path at ss misses
+# the guard below, is swapped for the largest delay cell of the same
+# footprint family that meets the guard, or the smallest one. The hold
+# steps then repair at ff and tt whatever removal margin that takes.
+set reset_delays [expr {![info exists ::env(ECO_RESET_DELAYS)] || $::env(ECO_RESET_DELAYS)}]
+if {$step eq "setup" && $reset_delays} {
+  set reset_delay_guard 0.1
+  set reset_delay_masters {sky130_fd_sc_hd__dlygate4sd3_1 sky130_fd_sc_hd__dlygate4sd2_1 sky130_fd_sc_hd__dlygate4sd1_1}
+  source eco/reset_delays.tcl
+  proc worst_through {pin} {
+    set path [lindex [find_timing_paths -through $pin -path_delay max -group_path_count 1 -sort_by_slack] 0]
+    return [get_property $path slack]
+  }
+  foreach sync $reset_syncs {
+    set stage [reset_second_stage $block $sync]
+    foreach cell [stage_delay_cells $stage] {
+      set name [$cell getName]
+      set old [[$cell getMaster] getName]
+      set pin [get_pins $name/X]
+      set before [worst_through $pin]
+      if {$before >= $reset_delay_guard} continue
+      set chosen $old
+      foreach master $reset_delay_masters {
+        replace_cell [get_cells $name] [get_lib_cells */$master]
+        set chosen $master
+        if {[worst_through $pin] >= $reset_delay_guard} break
+      }
+      puts [format "eco setup: reset delay cell %s of %s from %s to %s, worst setup through it %.3f to %.3f ns" \
+        $name $sync $old $chosen $before [worst_through $pin]]
+    }
+  }
+  figures $report reset_delays
 }
 
 # Repair
