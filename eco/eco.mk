@@ -4,21 +4,21 @@
 # final.odb. `make eco` runs every round in ECO_ROUNDS, with no early stop,
 # so that the revision always comes from the same rounds. A round that finds
 # nothing to repair only routes again. Stages rerun when the hashed content
-# of their inputs changes, as in the flow. On the base of run close_channel
-# one round closed the revision (run eco_round_1), so the revision is that
-# round; ECO_ROUNDS="1 2" and so on run more.
+# of their inputs changes, as in the flow. Two rounds make the revision.
+# A round times the nets that it rewires by their placement estimates, and
+# on the current base the first round's routed wires left reset assertion
+# paths short at ss, which the second round repairs on that round's
+# extracted wires.
 
 ECO_BASE ?= build/flow
 ECO_BUILD ?= build/eco
-ECO_ROUNDS ?= 1
+ECO_ROUNDS ?= 1 2
 # Round 1 reads the base's final database unless told otherwise
 ECO_START ?= $(ECO_BASE)/final.odb
 ECO_CONFIG ?= signoff/weald_iov_eco.toml
 ECO_LAST = $(ECO_BUILD)/round_$(lastword $(ECO_ROUNDS))
 # ECO_FREE_GATES, ECO_SLEW_MARGIN and ECO_EDITS are the derivative's
-# settings (flow/lp.mk); the revision's rounds leave them unset.
-# ECO_RESET_DELAYS=0 leaves the reset delay cells of the setup step alone,
-# as the derivative's rounds were built. ECO_EDITS_N,
+# settings (flow/lp.mk); the revision's rounds leave them unset. ECO_EDITS_N,
 # where set, takes the place of ECO_EDITS in round N, and ECO_INPUTS_N names
 # the files that its edits read besides. The edits go to the
 # sessions with commas between the scripts, since the route step's command
@@ -26,9 +26,9 @@ ECO_LAST = $(ECO_BUILD)/round_$(lastword $(ECO_ROUNDS))
 eco_comma := ,
 eco_space := $(subst ,, )
 eco_edits = $(strip $(if $(ECO_EDITS_$(1)),$(ECO_EDITS_$(1)),$(ECO_EDITS)))
-ECO_ENV = FLOW_BUILD=$(ECO_BASE) THREADS=$(FLOW_THREADS) $(if $(ECO_RESET_DELAYS),ECO_RESET_DELAYS=$(ECO_RESET_DELAYS)) $(if $(ECO_FREE_GATES),ECO_FREE_GATES=$(ECO_FREE_GATES)) $(if $(ECO_SLEW_MARGIN),ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN))
+ECO_ENV = FLOW_BUILD=$(ECO_BASE) THREADS=$(FLOW_THREADS) $(if $(ECO_FREE_GATES),ECO_FREE_GATES=$(ECO_FREE_GATES)) $(if $(ECO_SLEW_MARGIN),ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN))
 eco_env = $(ECO_ENV) $(if $(call eco_edits,$(1)),ECO_EDITS=$(subst $(eco_space),$(eco_comma),$(call eco_edits,$(1))))
-ECO_SCRIPTS = eco/eco_round.tcl eco/reset_delays.tcl flow/config.tcl flow/load.tcl flow/rc.tcl constraints/weald_iov_func.sdc constraints/weald_iov_eco_func.sdc
+ECO_SCRIPTS = eco/eco_round.tcl flow/config.tcl flow/load.tcl flow/rc.tcl constraints/weald_iov_func.sdc constraints/weald_iov_eco_func.sdc
 eco_scripts = $(ECO_SCRIPTS) $(if $(call eco_edits,$(1)),$(call eco_edits,$(1)) flow/close_edits.tcl flow/clock_lib.tcl $(ECO_BUILD)/stamps/settings_$(1).txt) $(ECO_INPUTS_$(1))
 ECO_VARS = -D eco=$(ECO_BUILD) -D base=$(ECO_BASE)
 ECO_SDC = constraints/weald_iov_func.sdc constraints/weald_iov_eco_func.sdc constraints/weald_iov_shift.sdc
@@ -53,7 +53,7 @@ endef
 # that hash it change with them
 $(foreach n,$(ECO_ROUNDS),$(ECO_BUILD)/stamps/settings_$(n).txt): $(ECO_BUILD)/stamps/settings_%.txt: FORCE
 	@mkdir -p $(@D)
-	@printf 'ECO_FREE_GATES=%s\nECO_SLEW_MARGIN=%s\nECO_EDITS=%s\nECO_RESET_DELAYS=%s\n' "$(ECO_FREE_GATES)" "$(ECO_SLEW_MARGIN)" "$(call eco_edits,$*)" "$(ECO_RESET_DELAYS)" > $@.new
+	@printf 'ECO_FREE_GATES=%s\nECO_SLEW_MARGIN=%s\nECO_EDITS=%s\n' "$(ECO_FREE_GATES)" "$(ECO_SLEW_MARGIN)" "$(call eco_edits,$*)" > $@.new
 	@$(if $(ECO_PREPARE_EDITS_$*),printf 'ECO_PREPARE_EDITS=%s\n' "$(strip $(ECO_PREPARE_EDITS_$*))" >> $@.new,:)
 	@cmp -s $@.new $@ || mv $@.new $@
 	@rm -f $@.new

@@ -297,46 +297,6 @@ if {[info exists ::env(ECO_EDITS)] && $::env(ECO_EDITS) ne ""} {
   figures $report edited
 }
 
-# Reset delay cells
-# Hold repair in the base put a delay cell right after each reset
-# synchronizer's second stage, for the removal checks of the registers that
-# it clears, and at 12.0 ns that cell is what the reset assertion paths
-# through the clear arcs lack. The timing repair cannot size it, since the
-# delay cells are barred from setup repair. Each delay cell between a second
-# stage and the first clocked cells after it, whose worst path at ss misses
-# the guard below, is swapped for the largest delay cell of the same
-# footprint family that meets the guard, or the smallest one. The hold
-# steps then repair at ff and tt whatever removal margin that takes.
-set reset_delays [expr {![info exists ::env(ECO_RESET_DELAYS)] || $::env(ECO_RESET_DELAYS)}]
-if {$step eq "setup" && $reset_delays} {
-  set reset_delay_guard 0.1
-  set reset_delay_masters {sky130_fd_sc_hd__dlygate4sd3_1 sky130_fd_sc_hd__dlygate4sd2_1 sky130_fd_sc_hd__dlygate4sd1_1}
-  source eco/reset_delays.tcl
-  proc worst_through {pin} {
-    set path [lindex [find_timing_paths -through $pin -path_delay max -group_path_count 1 -sort_by_slack] 0]
-    return [get_property $path slack]
-  }
-  foreach sync $reset_syncs {
-    set stage [reset_second_stage $block $sync]
-    foreach cell [stage_delay_cells $stage] {
-      set name [$cell getName]
-      set old [[$cell getMaster] getName]
-      set pin [get_pins $name/X]
-      set before [worst_through $pin]
-      if {$before >= $reset_delay_guard} continue
-      set chosen $old
-      foreach master $reset_delay_masters {
-        replace_cell [get_cells $name] [get_lib_cells */$master]
-        set chosen $master
-        if {[worst_through $pin] >= $reset_delay_guard} break
-      }
-      puts [format "eco setup: reset delay cell %s of %s from %s to %s, worst setup through it %.3f to %.3f ns" \
-        $name $sync $old $chosen $before [worst_through $pin]]
-    }
-  }
-  figures $report reset_delays
-}
-
 # Repair
 # Setup at ss by sizing alone first, then with buffers. Hold in each
 # corner's own session, since axil_clk takes the slow latency to its gate

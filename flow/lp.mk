@@ -88,7 +88,7 @@ $(eval $(call lp_stage,13_route_padding,13_route.odb,13_route_padding.odb,flow/l
 LP_CLOSE = $(LP_BUILD)/close
 LP_EDIT_ROUNDS = $(filter-out 1,$(LP_ROUNDS))
 LP_CLOSE_ARGS = ECO_BASE=$(LP_BUILD) ECO_START=$(LP_BUILD)/13_route_padding.odb ECO_BUILD=$(LP_CLOSE) \
-  FLOW_THREADS=$(LP_CLOSE_THREADS) ECO_FREE_GATES=1 ECO_RESET_DELAYS=0 \
+  FLOW_THREADS=$(LP_CLOSE_THREADS) ECO_FREE_GATES=1 \
   $(foreach n,$(LP_EDIT_ROUNDS),ECO_PREPARE_$(n)=flow/lp/routed_edits.tcl ECO_INPUTS_$(n)="flow/lp/routed_lib.tcl $(LP_CLOSE)/round_$(n)/0_clock_leaves.txt")
 
 lp-close: $(LP_BUILD)/13_route_padding.odb

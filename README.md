@@ -126,7 +126,7 @@ It runs the sign-off command's function checks (lock, design, bench, mutants and
 | `make signoff-base` | the base's part of `make signoff` alone |
 | `make views`, `make views-eco` | the hand-off views of each revision (GDS, LEF, Liberty per corner, netlists, SPEF per corner, SDC per mode, scan chain view) |
 | `make pin-table` | the south and west pin table of the integration notes, checked against the floorplan's order |
-| `make eco` | the 83.3 MHz revision's ECO rounds on the routed base (`ECO_ROUNDS`, one round unless set), with their check against the base (`make eco-check`, and `make eco-check-bad` showing it failing on four bad databases) |
+| `make eco` | the 83.3 MHz revision's ECO rounds on the routed base (`ECO_ROUNDS`, rounds 1 and 2 unless set), with their check against the base (`make eco-check`, and `make eco-check-bad` showing it failing on four bad databases) |
 | `make signoff-eco` | the ECO revision's part of `make signoff` alone, building the base's final database first if needed |
 | `make eco-paths`, `make eco-table` | each round's setup paths at 12.0 ns before and after it, and `runs/eco.csv` from each round's check and sign-off runs |
 | `make lp`, `make lp-place`, `make lp-cts`, `make lp-global-route`, `make lp-route` | the derivative in `build/lp`: the released synthesis with the clock gates of `flow/lp/clock_gates.txt`, the released stages 2 to 6, its own placement (anchors of `flow/lp/anchors.tcl`), designed clock tree (`flow/lp/tree.tcl`), hold and global route at 12.0 ns, routing, and three closing rounds with the ECO round's script (`LP_ROUNDS`), the later two starting with the edits of `flow/lp/routed_edits.tcl` on the clock list of `flow/lp/clock_leaves.tcl` |
