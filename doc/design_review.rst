@@ -74,7 +74,7 @@ A case stays open until the test or run beside it exists and passes, and the las
      - ``axil_rst_n`` alone falls just before the ``clk`` edge that loads a ``SKEW_LIMIT`` write. The AXI4-Lite flops clear at once, so the core register can load a mix of bits and freeze healthy traffic, and the divider can put a runt pulse on ``axil_clk``. ``rst_n`` alone does the same to live AXI4-Lite state. Zero-delay simulation and synchronous timing both miss it.
      - serious
      - Both resets assert and release on ``clk`` edges through ``weald_reset_sync``, so every change that one reset makes reaches the other domain as a path from a second stage, and the divider stops at a clock edge. The timer leaves paths through clear and preset arcs out unless ``sta_preset_clear_arcs_enabled`` is set, so the SDCs set it; they leave out only paths that end at a register the same stage clears and those to the AXI4-Lite outputs and the release payload, which ``axil_phase`` and ``rel_valid`` qualify.
-     - bench run ``test=reset_min`` passes. Base on the current RTL, run ``rebuilt_base`` (``SIGNOFF PASS``, sign-off's ``slack`` times these paths at every corner in both modes): our own report (``flow/reset_paths.tcl``) on the sign-off's parasitics at 12.5 ns reads, for the core reset, setup +0.111 ns at ss (into ``u_queue_b.g_queue[1].u_gate_alloc.u_gate``'s enable, which is also the worst gating setup), hold +0.765 ns at ff and gating hold +1.539 ns at ff; for the AXI4-Lite reset, setup +0.370 ns at ss at ``axil_phase``, hold +0.474 ns at ff, gating setup +5.287 ns and gating hold +1.788 ns. ECO revision at 12.0 ns on that base: not signed off, sign-off's ``slack`` reads -0.037 ns into ``u_ingress_b.crc_state[24]`` from the core reset and -0.119 ns at ``axil_phase`` from the AXI4-Lite reset. Open for the ECO revision
+     - bench run ``test=reset_min`` passes. Base on the current RTL, run ``rebuilt_base`` (``SIGNOFF PASS``, sign-off's ``slack`` times these paths at every corner in both modes): our own report (``flow/reset_paths.tcl``) on the sign-off's parasitics at 12.5 ns reads, for the core reset, setup +0.111 ns at ss (into ``u_queue_b.g_queue[1].u_gate_alloc.u_gate``'s enable, which is also the worst gating setup), hold +0.765 ns at ff and gating hold +1.539 ns at ff; for the AXI4-Lite reset, setup +0.370 ns at ss at ``axil_phase``, hold +0.474 ns at ff, gating setup +5.287 ns and gating hold +1.788 ns. ECO revision at 12.0 ns, two rounds on that base (run ``eco_two_rounds``, ``SIGNOFF OPEN`` on one of these paths): the same report on its sign-off's parasitics reads, for the core reset, setup +0.057 ns at ss (into ``u_ingress_b.crc_state[29]``), hold +0.763 ns at ff and gating setup +0.059 ns at ss; for the AXI4-Lite reset, setup -0.119 ns at ss at ``axil_phase``, which stands in ``signoff/pending`` as a miss, and hold +0.471 ns at ff. Open for the ECO revision
    * - S2
      - With ``rel_ready`` low and every credit used, a transaction that passed its header compare owes reads that cannot issue. A freeze then leaves a readout that is served only in cycles that owe no release read waiting for ever, and a readout with no freeze had no defined response.
      - serious

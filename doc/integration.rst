@@ -10,7 +10,7 @@ What the ports do is specified in the Weald-IOV interface document, and how the 
 These notes cover what a parent needs to place, feed, clock and time the block.
 
 The first stepping is signed off: run ``close_channel`` ended ``SIGNOFF PASS`` in a whole sign-off run at 12.5 ns.
-The second stepping is run ``eco_round_1``, one ECO round on that database; the README's status section gives its sign-off verdict.
+The second stepping is run ``eco_round_1``, one ECO round on that database. Both are release 1.0's, and the README's status section gives the verdicts of the current RTL's builds.
 Every figure below names the run that gave it, and the open items close these notes.
 
 Outline
@@ -376,7 +376,7 @@ Open items
 - The abstract has not been through a parent's router yet, and its antenna figures leave out the area of the block's own wiring.
 - ``weald_iov_lp`` is not signed off on its power goal: it reads 147.98 mW against 145.0 mW (best of three attempts 147.09 mW). Release 1.1 was built from a clean checkout (``runs/release_1_1.rst``). Its release run ended ``SIGNOFF FAIL`` on that goal alone, since ``--release`` allows nothing open, and the run without the release bars ended ``SIGNOFF OPEN`` on it, 29 passed. The build's sign-off verdicts came from a second ``make signoff-lp`` in the same checkout, which rebuilt nothing, not from the one-piece run.
 - The released port-register search in ``flow/clock_lib.tcl`` takes the kit's hold delay cells for latches. Its ``is_sequential`` matches ``__(sdf|df|dl|sdl|edf|sedf)`` in a cell's name, and ``dl`` also matches ``sky130_fd_sc_hd__dlygate4sd3``, the cell that hold repair puts after the input ports. ``port_registers`` therefore stops at such a cell and does not count the registers behind it as port registers. In release 1.1 the released port-skew edit (``flow/close_edits.tcl``, part ``skew``, in the derivative's first three closing rounds) missed the two ingress units' input registers for this reason, which is why release 1.1's fourth round had a port-early edit of its own (``runs/lp_closing.rst``). Our own clock report (``flow/clock_report.tcl``) builds its port group of the base and the ECO revision with the same search. Sign-off's ``clocks`` check finds port registers without it, and it was the check that flagged the ingress registers in the third round, so sign-off's port checks are unaffected. The released file stays as it is, because a change to it reruns the base's closing stages, whose stamps in ``flow/flow.mk`` include it. The derivative's flow has its own register test and port-register search in ``flow/lp/registers.tcl``, which does not read the released file (``runs/lp_tree_design.rst``).
-- The RTL was mended after release 1.0 (skew causes of one cycle ranked side A first; STATUS bit 31 from the core's synchronized reset), and the constraints now time a reset's assertion through the registers' clear and preset arcs; the SDC views start with ``set sta_preset_clear_arcs_enabled 1``, which a parent's timer needs for the same paths. Every view and figure above comes from the earlier RTL and constraints, release 1.0's. The base on the current RTL is signed off (run ``rebuilt_base``, ``runs/reset_chains.rst``: ``SIGNOFF PASS``, insertion delay at ss about 5.02 ns to clk's mean, port skew 0.476 ns), but its views have not been written. The ECO revision on the current RTL is not signed off: its round misses the reset assertion paths at 12.0 ns (-0.037 ns into ``u_ingress_b.crc_state``, -0.119 ns at ``axil_phase``) and breaks the frozen tree with one antenna diode on a clock net.
+- The RTL was mended after release 1.0 (skew causes of one cycle ranked side A first; STATUS bit 31 from the core's synchronized reset), and the constraints now time a reset's assertion through the registers' clear and preset arcs; the SDC views start with ``set sta_preset_clear_arcs_enabled 1``, which a parent's timer needs for the same paths. Every view and figure above comes from the earlier RTL and constraints, release 1.0's. The base on the current RTL is signed off (run ``rebuilt_base``, ``runs/reset_chains.rst``: ``SIGNOFF PASS``, insertion delay at ss about 5.02 ns to clk's mean, port skew 0.476 ns), but its views have not been written. The ECO revision on the current RTL is not signed off (run ``eco_two_rounds``, two ECO rounds, ``runs/eco_two_rounds.rst``): its sign-off is ``SIGNOFF OPEN`` on the AXI4-Lite reset's assertion path to ``axil_phase``, -0.119 ns at ss at 12.0 ns. In the cycle in which an ``axil_rst_n`` assertion reaches the second stage, ``axil_phase`` can therefore fall up to 0.119 ns later at ss than its 10 ns output budget allows. Every other path of that revision meets, and its views have not been written.
 - In the cycle in which a domain enters reset, the AXI4-Lite outputs and the release payload may change later than their port budgets; ``axil_phase`` and ``rel_valid`` are the qualifiers that stay timed (interface specification, Resets).
 - No test generation tool has read the scan chain view yet.
 - The frozen RTL against the netlist rests on simulation, not proof, for 98 of 24,616 compare points (sign-off's ``rtl`` check passes with that note in both revisions).

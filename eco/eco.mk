@@ -6,9 +6,9 @@
 # nothing to repair only routes again. Stages rerun when the hashed content
 # of their inputs changes, as in the flow. Two rounds make the revision.
 # A round times the nets that it rewires by their placement estimates, and
-# on the current base the first round's routed wires left reset assertion
-# paths short at ss, which the second round repairs on that round's
-# extracted wires.
+# the first round's routed wires left three core reset assertion paths
+# 0.037 ns short at ss, which the second round repairs from that round's
+# extraction.
 
 ECO_BASE ?= build/flow
 ECO_BUILD ?= build/eco

@@ -83,6 +83,8 @@ core, SRAMs included. A run that decided something has a record:
      - the closing round on the current RTL in six runs (``leg_balance``, ``late_ports``, ``closing_order``, ``closing_copies``, ``reset_taps``, ``closing_diodes``): the SDC read after the parasitics, the tree's legs, late port registers on copies of earlier leaves, SRAM output nets, the reset synchronizers' taps, the leaf split, each judged by a whole sign-off run, and the ECO round on each base by sign-off's timing checks
    * - ``reset_chains.rst``
      - the current RTL from an empty build: the reset-tap part with its first repeater at the tapped net's driver (run ``reset_chains``, port skew and clock-pin slew over in the base, reset assertion paths still short at 12.0 ns), and the base without it (run ``rebuilt_base``) with its sign-off and the ECO round on it
+   * - ``eco_two_rounds.rst``
+     - the ECO revision on the current RTL: clock nets kept through the route step's antenna repair, a trial on the routed database that showed why one round misses, two rounds on the base of run ``rebuilt_base`` and the whole sign-off, open on the AXI4-Lite reset's assertion path at ``axil_phase``
    * - ``eco.csv``
      - one row an ECO round (``make eco-table``, ``scripts/eco_table.py``): setup and hold at 12.0 ns by corner and mode, slew and load misses, cells touched, equivalence, DRC and LVS
 

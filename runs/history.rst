@@ -165,7 +165,12 @@ to ``closing_diodes`` on run ``reset_closure``'s routing
 passed and the reset assertion paths met at every corner. The ECO round on
 it missed two reset assertion paths at 12.0 ns (-0.037 ns and -0.119 ns)
 and failed our own ECO check on an antenna diode that its router put on a
-clock net, so the ECO revision has no sign-off on the current RTL.
+clock net. With the route step keeping clock nets' pins and a second round
+(run ``eco_two_rounds`` at e800db9, ``eco_two_rounds.rst``), the revision's
+recorded sign-off ended ``SIGNOFF OPEN weald_iov_eco: 29 passed`` on one
+path, the AXI4-Lite reset's assertion at ``axil_phase`` (-0.119 ns at ss),
+which the ECO cannot close with the tree kept. So the ECO revision has no
+sign-off on the current RTL.
 
 Continuous integration
 ----------------------

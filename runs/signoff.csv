@@ -16,19 +16,19 @@ weald_iov,timed_endpoints,33909
 weald_iov,wire_length_um,3.61666e+06
 weald_iov_eco,bench_latency_cycles,8
 weald_iov_eco,bench_release_beat_rate_pct,100
-weald_iov_eco,cell_area_um2,526475
+weald_iov_eco,cell_area_um2,585440
 weald_iov_eco,core_area_um2,6.19794e+06
 weald_iov_eco,die_area_um2,6.32079e+06
-weald_iov_eco,excepted_endpoints,24
-weald_iov_eco,exceptions,10
-weald_iov_eco,hold_slack_ns,0.039717
+weald_iov_eco,excepted_endpoints,1799
+weald_iov_eco,exceptions,13
+weald_iov_eco,hold_slack_ns,0.034374
 weald_iov_eco,max_delays_ns,5
 weald_iov_eco,period_ns,12
-weald_iov_eco,power_mw,158.221
-weald_iov_eco,setup_slack_ns,0.065533
-weald_iov_eco,synth_cells,40594
-weald_iov_eco,timed_endpoints,33898
-weald_iov_eco,wire_length_um,3.46919e+06
+weald_iov_eco,power_mw,163.644
+weald_iov_eco,setup_slack_ns,-0.118918
+weald_iov_eco,synth_cells,39097
+weald_iov_eco,timed_endpoints,33893
+weald_iov_eco,wire_length_um,3.61843e+06
 weald_iov_lp,bench_latency_cycles,8
 weald_iov_lp,bench_release_beat_rate_pct,100
 weald_iov_lp,cell_area_um2,513295

@@ -19,7 +19,7 @@ SRAM rows A and B stand over the south band, where the ingress, scheduler and re
 | `weald_iov`, base, release 1.0 | 12.5 ns (80 MHz) | **signed off** on the earlier RTL, `SIGNOFF PASS weald_iov: 30 passed` in release 1.0's `--release` run, our own checks passed | `close_channel` | a0c1a94, released at 48a3e4b | carries the two RTL faults and the untimed reset assertion paths below |
 | `weald_iov_eco`, ECO revision, release 1.0 | 12.0 ns (83.3 MHz) | **signed off** on the earlier RTL, `SIGNOFF PASS weald_iov_eco: 31 passed` in release 1.0's `--release` run, our own checks passed | `eco_round_1` | a0c1a94, released at 48a3e4b | as the base |
 | `weald_iov`, base, current RTL and constraints | 12.5 ns (80 MHz) | **signed off**: `SIGNOFF PASS weald_iov: 29 passed` in the recorded run, our own checks passed; not released | `rebuilt_base` | a4e70bc | none |
-| `weald_iov_eco`, ECO revision, current RTL and constraints | 12.0 ns (83.3 MHz) | **not signed off**: the ECO round on run `rebuilt_base` fails our own ECO check (the router put an antenna diode on a clock net), and sign-off's `slack` misses two reset assertion paths at 12.0 ns; no GDS and no whole sign-off run of the revision | `rebuilt_base`, its ECO round | a4e70bc | reset assertion paths -0.037 ns into `u_ingress_b.crc_state` and -0.119 ns at `axil_phase`; the diode on `clock_half_3_net` |
+| `weald_iov_eco`, ECO revision, current RTL and constraints | 12.0 ns (83.3 MHz) | **not signed off**: `SIGNOFF OPEN weald_iov_eco: 29 passed` in the recorded run, open on one reset assertion path in `slack`, our own checks passed; not released | `eco_two_rounds` | e800db9 | AXI4-Lite reset's assertion path at `axil_phase`, -0.119 ns at ss (`weald_iov_eco:slack:output_setup/func/ss_100C_1v60`) |
 | `weald_iov_lp`, derivative, release 1.1 | 12.0 ns (83.3 MHz) | **not signed off**, release 1.1's verdict: `SIGNOFF OPEN` on the power goal alone (29 passed), `SIGNOFF FAIL` under `--release` | `lp_closing`, built again for release 1.1 | b8dadca, judged at 17b2602 | power goal, `weald_iov_lp:goals:power_mw` |
 | `weald_iov_lp`, fourth attempt | 12.0 ns (83.3 MHz) | **not signed off**: `SIGNOFF OPEN` on one slew pin at ss (28 passed), with the power goal met at 144.42 mW | `lp_closing_edits` | the commit that adds `runs/lp_closing_edits.rst` | one slew pin at ss, `weald_iov_lp:electrical:slew/*/ss_100C_1v60`; not released |
 
@@ -29,10 +29,12 @@ Release 1.0's two revisions, release 1.1 and every run of `weald_iov_lp` carry t
 The current RTL is laid out by `make signoff` as it stands, from an empty `build/` ([`runs/reset_chains.rst`](runs/reset_chains.rst)).
 Its base, run `rebuilt_base`, is signed off: `SIGNOFF PASS weald_iov: 29 passed` with setup +0.111 ns at ss, hold +0.033 ns at ff, port skew 0.476 ns, clock-pin slew 144.48 ps at tt and 158.98 mW, and our own checks passed.
 The reset assertion paths are timed there and met at every corner: at ss the core reset's worst setup is +0.111 ns (into a clock gate's enable) and the AXI4-Lite reset's +0.370 ns at `axil_phase`.
+The reset-tap part of `flow/close_edits.tcl` (`CLOSE_PARTS` part `reset`), which clocked the two second stages through taps of their own, stays in the tree, but no session of the flow runs it; the flow at commit 3368a57 runs it in the last slow session (run `reset_chains`), where it moved port skew to 0.507 ns.
 The ECO revision is not signed off on the current RTL.
-Its round on that base misses two reset assertion paths at 12.0 ns in sign-off's `slack`: -0.037 ns from the core reset's second stage into `u_ingress_b.crc_state[24]` (3 endpoints) and -0.119 ns at `axil_phase` from the AXI4-Lite reset's.
-Both second stages are clocked after `clk`'s mean, and the ECO may not change the tree; earlier taps built in the base's last closing stage (run `reset_chains`) moved port skew to 0.507 ns and clock-pin slew to 160.58 ps, and still left -0.044 ns at 12.0 ns, so no session builds them.
-The same round also fails our own ECO check, since its router put an antenna diode on the clock net `clock_half_3_net`.
+Two ECO rounds on that base, run `eco_two_rounds` ([`runs/eco_two_rounds.rst`](runs/eco_two_rounds.rst)), touch 91 of 59,050 instances (0.15%), add no flop and keep every clock net, clock cell, SRAM and pin.
+Its whole recorded sign-off ends `SIGNOFF OPEN weald_iov_eco: 29 passed` with DRC, LVS and antennas clean, port skew 0.470 ns, clock-pin slew 144.47 ps at tt, hold +0.034 ns and 163.64 mW, and our own checks passed.
+The core reset's assertion paths meet at 12.0 ns (setup +0.057 ns at ss), but the AXI4-Lite reset's path to `axil_phase` misses by -0.119 ns at ss.
+Its second stage is clocked 0.10 ns after `clk`'s mean arrival, the port's reference, by the tree that the ECO keeps, and no cell swap on the path closes it (the best, the second stage one size down, leaves -0.073 ns), so it stands in `signoff/pending` as a miss.
 So the last signed-off ECO revision is release 1.0's, of commit 48a3e4b with the earlier RTL: it carries both RTL faults and was judged without the reset assertion paths.
 
 `weald_iov_lp` is not signed off.
@@ -50,7 +52,7 @@ How each verdict was reached is summarized in [`runs/history.rst`](runs/history.
 
 Figures come from the whole sign-off run on each revision's final database (`signoff run signoff/NAME.toml`) and from our own checks, on the runs named in the header.
 [`runs/signoff.csv`](runs/signoff.csv) holds the main figures of each revision and [`runs/runs.csv`](runs/runs.csv) has one line a run.
-The base and ECO columns below are release 1.0's runs `close_channel` and `eco_round_1`, on the earlier RTL; `runs/signoff.csv` holds the base's figures of run `rebuilt_base` on the current RTL, summarized under Status, and still the ECO revision's of release 1.0.
+The base and ECO columns below are release 1.0's runs `close_channel` and `eco_round_1`, on the earlier RTL; `runs/signoff.csv` holds the figures of runs `rebuilt_base` and `eco_two_rounds` on the current RTL, summarized under Status.
 The derivative's column is run `lp_closing` (third attempt, fourth closing round), which release 1.1 rebuilt equal at b8dadca.
 
 | target | specification | base, 12.5 ns | ECO revision, 12.0 ns | `weald_iov_lp`, 12.0 ns | state |
@@ -85,7 +87,7 @@ Check out 48a3e4b, or any later commit, with `build/` empty and run
     make views
     make views-eco
 
-`make signoff` builds the base from synthesis to GDS, runs the sign-off command and our own checks on it, then the ECO round with its check, the sign-off command and our own checks on the revision.
+`make signoff` builds the base from synthesis to GDS, runs the sign-off command and our own checks on it, then the ECO rounds with their check, the sign-off command and our own checks on the revision.
 In release 1.0's build both release runs ended `SIGNOFF PASS` and make exited 0.
 At later commits the views also hold the scan chain view as a 17th file, and `drc` includes the density rules.
 [`runs/release_1_0.rst`](runs/release_1_0.rst) has the commands, the times, the tool's lines and the released files' sums.
