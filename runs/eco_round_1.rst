@@ -142,5 +142,6 @@ the clock report at each corner (port registers' mean 5.131 ns at ss,
 scan shift simulation through all eight chains and the four-state reset
 check.
 
-Since round 1 closed the revision, ``make eco`` runs one round
-(``ECO_ROUNDS`` is 1) and the revision is this round's database.
+Since round 1 closed the revision, ``make eco`` ran one round in release
+1.0 and the revision was this round's database. On the current RTL it runs
+two (``eco_two_rounds.rst``).

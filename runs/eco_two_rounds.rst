@@ -12,8 +12,9 @@ The base
 
 ``make gds`` from an empty ``build/`` at commit 2105b74 rebuilt the base in
 1 hour 42 minutes (placement to global route at 4 threads, detailed route
-and the closing stages at 8). No flow stage input differs from a4e70bc, the
-flow of run ``rebuilt_base``, and the database times as that run's did: at
+and the closing stages at 8). Its stage inputs differ from a4e70bc, the
+flow of run ``rebuilt_base``, only in comments of ``flow/close_edits.tcl``,
+and the database times as that run's did: at
 12.0 ns at ss with the revision's SDCs it misses by -0.389 ns on the same
 35 endpoints. Every figure below rests on that database.
 
