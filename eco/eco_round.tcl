@@ -62,7 +62,10 @@ proc clock_nets_changed {block before} {
 }
 
 # Removes each antenna cell that is on a clock net and was not on it in
-# before; returns how many
+# before, and puts a filler of its width in its place; returns how many.
+# Without that filler, the filler placement later in the same session left
+# the diode's two sites empty in round 1 of run eco_two_rounds, and DRC
+# found an nwell spacing error there.
 proc drop_clock_diodes {block before} {
   set dropped 0
   foreach net [$block getNets] {
@@ -72,9 +75,23 @@ proc drop_clock_diodes {block before} {
     foreach iterm [$net getITerms] {
       if {[lsearch -exact -sorted $old [$iterm getName]] >= 0} continue
       set inst [$iterm getInst]
-      if {[[$inst getMaster] getType] ne "CORE_ANTENNACELL"} continue
-      puts "eco route: diode [$inst getName] taken off clock net $name"
+      set master [$inst getMaster]
+      if {[$master getType] ne "CORE_ANTENNACELL"} continue
+      set filler ""
+      foreach size {1 2 4 8} {
+        set candidate [[ord::get_db] findMaster sky130_fd_sc_hd__fill_$size]
+        if {[$candidate getWidth] == [$master getWidth]} { set filler $candidate }
+      }
+      if {$filler eq ""} { error "eco route: no filler as wide as [$master getName]" }
+      set diode [$inst getName]
+      lassign [$inst getLocation] x y
+      set orient [$inst getOrient]
       odb::dbInst_destroy $inst
+      set fill [odb::dbInst_create $block $filler FILLER_CLOCK_DIODE_[incr ::clock_diode_fillers]]
+      $fill setOrient $orient
+      $fill setLocation $x $y
+      $fill setPlacementStatus PLACED
+      puts "eco route: diode $diode taken off clock net $name, [$filler getName] in its place"
       incr dropped
     }
   }
@@ -120,6 +137,7 @@ if {$step eq "route"} {
   # A clock net that then still breaks the antenna rule stops it too.
   set clock_before [clock_net_pins $block]
   set clock_diodes 0
+  set ::clock_diode_fillers 0
 
   set route_args [list -output_drc $reports/route_drc.rpt -drc_report_iter_step 5 -verbose 1]
   set start [clock seconds]
