@@ -31,7 +31,7 @@ it routes, takes off each antenna cell that the repair puts on a clock net
 before the router runs again, and stops if a clock net's pins changed or a
 clock net still breaks the antenna rule. Round 1 logged::
 
-  eco route: diode ANTENNA_3996 taken off clock net clock_half_3_net
+  eco route: diode ANTENNA_3996 taken off clock net clock_half_3_net, sky130_fd_sc_hd__fill_2 in its place
   eco route: 1 diodes taken off clock nets
 
 and ``check_antennas`` found no violation after the next pass. Round 2 put
@@ -43,6 +43,20 @@ shows the check failing on it as on the other three faults::
   FAIL SRAMs added, removed or moved
   FAIL clock buffers or gates changed
   FAIL pins on the clock nets changed
+
+The first run of the rounds, at commit e800db9, took the diode off but
+left its two sites empty: the filler placement later in the same session
+placed no filler there, beside ``clock_reach_13130872`` at (1339.06,
+486.88) um, and sign-off's ``--only drc,lvs`` on round 1 read::
+
+  fail rule/nwell.2a: 1 of 'nwell.2a : min. nwell spacing (merged if less) : 1.27um' at (1339.52, 487.68) in weald_iov
+
+Round 2 of that run, whose route step dropped no diode, was clean. The
+route step now puts a filler of the diode's width in its place at once
+(commit 35684f2). Run again on round 1's ``3_hold_tt.odb``, it placed
+``FILLER_CLOCK_DIODE_1`` (``fill_2``) in those sites and the same 422,079
+fillers elsewhere, and ``eco/check_eco.tcl`` passed it. Both rounds were
+then run again at 35684f2, and the figures below are that run's.
 
 Trial on the routed database (run ``eco_trial_route``)
 -----------------------------------------------------
@@ -73,7 +87,7 @@ rounds below.
 The two rounds (run ``eco_two_rounds``)
 ---------------------------------------
 
-``make eco`` at commit e800db9 and 8 threads took 25 minutes for both
+``make eco`` at commit 35684f2 and 8 threads took 24 minutes for both
 rounds. Figures are each session's own, at 12.0 ns with the revision's
 SDCs:
 
@@ -108,6 +122,10 @@ SDCs:
      - +0.069 ns
      - +0.069 ns
      - 0
+
+Every session's figures equal those of the first run at e800db9, and the
+routed wires of round 2 differ from that run's in a few segments, so the
+sign-off below was run again on this run's database.
 
 Sign-off's ``--only timing`` on round 1's database read the two misses of
 the earlier round again: setup -0.037 ns into ``u_ingress_b.crc_state[24]``

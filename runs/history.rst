@@ -166,7 +166,7 @@ passed and the reset assertion paths met at every corner. The ECO round on
 it missed two reset assertion paths at 12.0 ns (-0.037 ns and -0.119 ns)
 and failed our own ECO check on an antenna diode that its router put on a
 clock net. With the route step keeping clock nets' pins and a second round
-(run ``eco_two_rounds`` at e800db9, ``eco_two_rounds.rst``), the revision's
+(run ``eco_two_rounds`` at 35684f2, ``eco_two_rounds.rst``), the revision's
 recorded sign-off ended ``SIGNOFF OPEN weald_iov_eco: 29 passed`` on one
 path, the AXI4-Lite reset's assertion at ``axil_phase`` (-0.119 ns at ss),
 which the ECO cannot close with the tree kept. So the ECO revision has no
@@ -175,9 +175,10 @@ sign-off on the current RTL.
 Continuous integration
 ----------------------
 
-On a clean clone at commit c997910, with an empty HOME, ``bash .ci/run``
-(``make ci THREADS=8``) took 32 minutes beside a closing round, and ended
-``ci: 7 passed, 0 failed``. Earlier, at commit 7fc7560, ``make ci
+On a clean clone at commit 3323811, with an empty HOME, ``bash .ci/run``
+(``make ci THREADS=8``) took 14 minutes beside the ECO rounds' sign-off
+runs, and ended ``ci: 7 passed, 0 failed``. At commit c997910 it took 32
+minutes beside a closing round and ended the same way. Earlier, at commit 7fc7560, ``make ci
 THREADS=3`` took 35 minutes beside a flow run and a DRC run and ended the
 same way. The function checks passed (design, bench,
 mutants and coverage, with two mutant survivors argued unobservable in

@@ -40,4 +40,4 @@ closing_diodes,NUM_QUEUES 8 mended (45ead10),sign-off (verdict not read),,,,,,,,
 reset_chains,NUM_QUEUES 8 mended (45ead10),sign-off (stopped at DRC),,,,,,,,,,,reset_chains.rst,"empty build at 707f979 and 3368a57; 20_close_final with the reset part (first repeater at the tapped driver, old first repeater a dummy load): AXI4-Lite stage +0.112 to -0.136 ns, core stage +0.143 to -0.060 ns at ss; make signoff-base --record stopped at DRC: clocks failed (port skew 0.507 ns at ss, 8 of 1,510 over; clock-pin slew 160.58 ps at tt at axil_phase), slack and electrical passed; ECO round on it: --only slack at 12.0 ns -0.044 ns (core reset to a clock gate enable) and -0.007 ns at axil_phase"
 rebuilt_base,NUM_QUEUES 8 mended (45ead10),sign-off,0.111,0.000,,,0.033,,0,584775,47.2,59042,reset_chains.rst,"stages 2 to 19 of reset_chains; 20_close_final at a4e70bc without the reset part; make signoff-base --record: SIGNOFF PASS weald_iov, 29 passed, own checks passed; port skew 0.476 ns, clock-pin slew 144.48 ps at tt, power 158.98 mW; reset assertion paths at ss 12.5 ns core +0.111, axil_phase +0.370; ECO round on it failed eco/check_eco.tcl (router's antenna diode on clock_half_3_net) and --only slack at 12.0 ns read -0.037 ns (core reset to crc_state[24]) and -0.119 ns at axil_phase"
 eco_trial_route,NUM_QUEUES 8 mended (45ead10),ECO rounds 1 and 2 on 13_route.odb (sign-off slack),,,0.047,0.000,-0.009,,,,,,eco_two_rounds.rst,"two rounds at 2105b74 on a copy of the base's 13_route.odb at 6 threads: round 1 read +0.052 ns after its repair on its own parasitics and -0.076 ns in sign-off's slack (core reset through the clear arc of u_ingress_b.skid_read_ptr, 7 endpoints); round 2 read the same -0.0763 ns on its extraction, and sign-off +0.047 ns after it; hold -0.009 ns in shift at ff on axil_bready, on a database without the closing stages"
-eco_two_rounds,NUM_QUEUES 8 mended (45ead10),sign-off,,,-0.119,-0.119,0.034,,0,585440,,,eco_two_rounds.rst,"make eco at e800db9 on the base rebuilt from an empty build at 2105b74 (as rebuilt_base): rounds 1 and 2, 91 of 59050 instances (0.15%), no flop, clock nets and cells kept (the router's diode ANTENNA_3996 taken off clock_half_3_net); make signoff-eco --record: SIGNOFF OPEN weald_iov_eco, 29 passed, open on output setup -0.119 ns at axil_phase (AXI4-Lite reset assertion, pending); core reset paths +0.057 ns; port skew 0.470 ns, clock-pin slew 144.47 ps, 163.64 mW; own checks passed"
+eco_two_rounds,NUM_QUEUES 8 mended (45ead10),sign-off,,,-0.119,-0.119,0.034,,0,585440,,,eco_two_rounds.rst,"make eco at 35684f2 on the base rebuilt from an empty build at 2105b74 (as rebuilt_base): rounds 1 and 2, 91 of 59050 instances (0.15%), no flop, clock nets and cells kept (the router's diode ANTENNA_3996 taken off clock_half_3_net); make signoff-eco --record: SIGNOFF OPEN weald_iov_eco, 29 passed, open on output setup -0.119 ns at axil_phase (AXI4-Lite reset assertion, pending); core reset paths +0.057 ns; port skew 0.470 ns, clock-pin slew 144.47 ps, 163.64 mW; own checks passed"

@@ -19,7 +19,7 @@ SRAM rows A and B stand over the south band, where the ingress, scheduler and re
 | `weald_iov`, base, release 1.0 | 12.5 ns (80 MHz) | **signed off** on the earlier RTL, `SIGNOFF PASS weald_iov: 30 passed` in release 1.0's `--release` run, our own checks passed | `close_channel` | a0c1a94, released at 48a3e4b | carries the two RTL faults and the untimed reset assertion paths below |
 | `weald_iov_eco`, ECO revision, release 1.0 | 12.0 ns (83.3 MHz) | **signed off** on the earlier RTL, `SIGNOFF PASS weald_iov_eco: 31 passed` in release 1.0's `--release` run, our own checks passed | `eco_round_1` | a0c1a94, released at 48a3e4b | as the base |
 | `weald_iov`, base, current RTL and constraints | 12.5 ns (80 MHz) | **signed off**: `SIGNOFF PASS weald_iov: 29 passed` in the recorded run, our own checks passed; not released | `rebuilt_base` | a4e70bc | none |
-| `weald_iov_eco`, ECO revision, current RTL and constraints | 12.0 ns (83.3 MHz) | **not signed off**: `SIGNOFF OPEN weald_iov_eco: 29 passed` in the recorded run, open on one reset assertion path in `slack`, our own checks passed; not released | `eco_two_rounds` | e800db9 | AXI4-Lite reset's assertion path at `axil_phase`, -0.119 ns at ss (`weald_iov_eco:slack:output_setup/func/ss_100C_1v60`) |
+| `weald_iov_eco`, ECO revision, current RTL and constraints | 12.0 ns (83.3 MHz) | **not signed off**: `SIGNOFF OPEN weald_iov_eco: 29 passed` in the recorded run, open on one reset assertion path in `slack`, our own checks passed; not released | `eco_two_rounds` | 35684f2 | AXI4-Lite reset's assertion path at `axil_phase`, -0.119 ns at ss (`weald_iov_eco:slack:output_setup/func/ss_100C_1v60`) |
 | `weald_iov_lp`, derivative, release 1.1 | 12.0 ns (83.3 MHz) | **not signed off**, release 1.1's verdict: `SIGNOFF OPEN` on the power goal alone (29 passed), `SIGNOFF FAIL` under `--release` | `lp_closing`, built again for release 1.1 | b8dadca, judged at 17b2602 | power goal, `weald_iov_lp:goals:power_mw` |
 | `weald_iov_lp`, fourth attempt | 12.0 ns (83.3 MHz) | **not signed off**: `SIGNOFF OPEN` on one slew pin at ss (28 passed), with the power goal met at 144.42 mW | `lp_closing_edits` | the commit that adds `runs/lp_closing_edits.rst` | one slew pin at ss, `weald_iov_lp:electrical:slew/*/ss_100C_1v60`; not released |
 
