@@ -80,8 +80,8 @@ The same trial tried a part of the setup step that swapped delay cells
 after the reset synchronizers' second stages. On ``11_hold.odb`` each
 second stage drove a ``dlygate4sd3_1`` from hold repair, about 1.2 ns at
 ss. Neither cell is left in ``12_grt.odb``, after the global route
-stage's setup repair, no delay cell lay on a failing path of the routed
-database, and the part swapped nothing, so it was taken out before the
+stage's setup repair. On the routed database no delay cell lay on a
+failing path, and the part swapped nothing, so it was taken out before the
 rounds below.
 
 The two rounds (run ``eco_two_rounds``)
@@ -123,6 +123,11 @@ SDCs:
      - +0.069 ns
      - 0
 
+The ff hold session of round 1 added 42 delay cells and left its worst
+path at +0.035 ns, under its 0.05 ns margin. Sign-off's worst hold at ff
+is +0.039 ns in func mode, from ``scan_in[7]`` into the scan input of
+``u_compare.capture_a[13]``. Both meet, and they were left as they are.
+
 Every session's figures equal those of the first run at e800db9, and the
 routed wires of round 2 differ from that run's in a few segments, so the
 sign-off below was run again on this run's database.
@@ -140,7 +145,7 @@ round 2 against the base::
   clock nets 1953: 0 changed, 0 added; clock tree cells 1952: 0 changed
   eco check: PASS
 
-``runs/eco.csv`` has each round's sign-off figures (``make eco-table``).
+``runs/eco.csv`` has each round's sign-off figures (``make eco-table``), with DRC and LVS clean in both. Release 1.0's single round is in ``eco_round_1.rst``.
 
 The sign-off
 ------------

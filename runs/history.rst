@@ -175,8 +175,8 @@ sign-off on the current RTL.
 Continuous integration
 ----------------------
 
-On a clean clone at commit 3323811, with an empty HOME, ``bash .ci/run``
-(``make ci THREADS=8``) took 14 minutes beside the ECO rounds' sign-off
+On a clean clone at commit 5c2be76, with an empty HOME, ``bash .ci/run``
+(``make ci THREADS=8``) took 18 minutes beside the ECO rounds' sign-off
 runs, and ended ``ci: 7 passed, 0 failed``. At commit c997910 it took 32
 minutes beside a closing round and ended the same way. Earlier, at commit 7fc7560, ``make ci
 THREADS=3`` took 35 minutes beside a flow run and a DRC run and ended the
